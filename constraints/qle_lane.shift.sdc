@@ -1,0 +1,53 @@
+# Scan shift clock
+create_clock -name clk -period 5000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Shift mode
+# Hold scan_en high: every flop takes its scan input and every clock gate stays open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port environment
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# The ports keep their functional budgets, because the wires behind them are the same.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+# Ingress, west edge
+set ingress_inputs [get_ports {ing_valid ing_first ing_dir ing_conn[*] ing_bytes[*] ing_data[*]}]
+set_input_delay {*}$core_clock -max 320 $ingress_inputs
+set_input_delay {*}$core_clock -min 0 $ingress_inputs
+set_output_delay {*}$core_clock -max 320 [get_ports ing_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports ing_ready]
+
+# Links to the top column, east edge
+set link_inputs [get_ports -filter "direction == input" {cmp_req_* slow_req_* reg_req_* reg_rsp_*}]
+set link_outputs [get_ports -filter "direction == output" {cmp_req_* slow_req_* reg_req_* reg_rsp_*}]
+set_input_delay {*}$core_clock -max 413 $link_inputs
+set_input_delay {*}$core_clock -min 0 $link_inputs
+set_output_delay {*}$core_clock -max 413 $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# Reset and scan, from the top's distribution flops
+set_input_delay {*}$core_clock -max 413 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_output_delay {*}$core_clock -max 413 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,119 @@
+# Synthesis and physical flow of the three levels, included by the top Makefile
+REPO_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(REPO_DIR)/tools/tools.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+LEVELS := qle_lane qle_stats qle_top
+BUILD_DIR := $(REPO_DIR)/build
+
+# Threads for each run; two runs side by side stay within eight.
+SYNTH_THREADS ?= 4
+FLOW_THREADS ?= 4
+
+# Platform cells that the flow must never pick: those that crowd the routing, DFFHQx4 (no scan twin),
+# the asynchronous-reset flop (none either) and the clock gates, of which the RTL instantiates its own.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
+
+.PHONY: $(foreach step,synth floorplan place timing abstract picture check early,$(addprefix $(step)-,$(LEVELS)))
+
+# Hook scripts that every level's flow sources
+FLOW_HOOKS := $(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl partition_pdn.tcl scan_swap.tcl scan_stitch.tcl)
+
+# level_files LEVEL: the RTL of one level, as its design description lists it
+level_files = $(shell $(PYTHON) $(REPO_DIR)/scripts/design_files.py $(1))
+results_dir = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+placed_db = $(call results_dir,$(1))/3_6_place_repair_timing.odb
+view = $(BUILD_DIR)/$(1)/abstract/$(1)_$(2).lib
+
+# The top takes the partitions as hardened blocks, with the views of their placed layouts.
+views_qle_top = $(call view,qle_lane,slow) $(call view,qle_stats,slow)
+blackboxes_qle_top = blackbox:qle_lane=$(call view,qle_lane,slow) blackbox:qle_stats=$(call view,qle_stats,slow)
+abstract_lefs_qle_top = $(BUILD_DIR)/qle_lane/abstract/qle_lane.lef $(BUILD_DIR)/qle_stats/abstract/qle_stats.lef
+
+# orfs LEVEL, TARGETS: OpenROAD-flow-scripts on one level, from the synthesized netlist. Its own rules
+# are not safe to run in parallel, so it gets one job whatever make was given.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(REPO_DIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+	NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(BUILD_DIR)/$(1)/synth/$(1).v \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	$(FLOW_TOOL_VARIABLES) \
+	-o $(call results_dir,$(1))/1_2_yosys.v -o $(call results_dir,$(1))/1_2_yosys.sdc \
+	$(2)
+
+define level_rules
+
+# Synthesis
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(call level_files,$(1)) $(REPO_DIR)/constraints/$(1).func.sdc $(REPO_DIR)/tools/synth.tcl $(views_$(1))
+	mkdir -p $(BUILD_DIR)/$(1)/synth $(BUILD_DIR)/flow
+	rm -rf $(BUILD_DIR)/$(1)/synth/stages
+	cd $(REPO_DIR) && $(call synthesize,$(1),$(BUILD_DIR)/$(1)/synth,$(SYNTH_THREADS),constraints/$(1).func.sdc,$(blackboxes_$(1)) $(call level_files,$(1))) \
+		> $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1)
+	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $$@ --level $(1) --record $(BUILD_DIR)/flow/cells.txt
+	cp $$@ $(BUILD_DIR)/$(1)/synth.v
+
+synth-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
+
+# Hand the netlist to the flow as its synthesis result. The flow is told not to remake that result, so a
+# new netlist or a changed script clears all that the flow made from the old one.
+$(call results_dir,$(1))/1_2_yosys.v: $(BUILD_DIR)/$(1)/synth/$(1).v $(REPO_DIR)/constraints/$(1).func.sdc \
+		$(wildcard $(REPO_DIR)/flow/$(1)/*) $(FLOW_HOOKS)
+	mkdir -p $(call results_dir,$(1))
+	rm -f $(call results_dir,$(1))/[1-6]_*
+	cp $(REPO_DIR)/constraints/$(1).func.sdc $(call results_dir,$(1))/1_2_yosys.sdc
+	cp $$< $$@
+
+# Floorplan, macros, pins, taps, power grid and scan swap
+$(call results_dir,$(1))/2_floorplan.odb: $(call results_dir,$(1))/1_2_yosys.v
+	$(call orfs,$(1),floorplan)
+
+floorplan-$(1): $(call results_dir,$(1))/2_floorplan.odb
+
+# Placement with scan stitching and repair, and a DEF for the checks, pictures and sign-off
+$(call placed_db,$(1)): $(call results_dir,$(1))/2_floorplan.odb
+	$(call orfs,$(1),place place_repair_timing)
+
+$(BUILD_DIR)/$(1)/placed.def: $(call placed_db,$(1)) $(REPO_DIR)/flow/write_def.tcl
+	cd $(BUILD_DIR)/$(1) && PLACED_DB=$(call placed_db,$(1)) PLACED_DEF=$$@ \
+		$(call run_layout_script,$(REPO_DIR)/flow/write_def.tcl) > $(BUILD_DIR)/$(1)/write_def.log 2>&1
+
+place-$(1): $(BUILD_DIR)/$(1)/placed.def
+
+# Abstract views for the top, one corner a session, from the constraints without their port drivers
+$(call view,$(1),slow): $(call placed_db,$(1)) $(REPO_DIR)/flow/abstract.tcl $(REPO_DIR)/constraints/$(1).func.sdc
+	mkdir -p $(BUILD_DIR)/$(1)/abstract
+	grep -v "^set_driving_cell" $(REPO_DIR)/constraints/$(1).func.sdc > $(BUILD_DIR)/$(1)/abstract/$(1).view.sdc
+	for corner in fast typical slow; do \
+		cd $(BUILD_DIR)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_DIR=$(BUILD_DIR)/$(1)/abstract \
+			VIEW_SDC=$(BUILD_DIR)/$(1)/abstract/$(1).view.sdc PLACED_DB=$(call placed_db,$(1)) \
+			$(call run_layout_script,$(REPO_DIR)/flow/abstract.tcl) > $(BUILD_DIR)/$(1)/abstract/$$$$corner.log 2>&1 || exit 1; \
+	done
+
+abstract-$(1): $(call view,$(1),slow)
+
+# Timing at the slow corner with the sign-off constraints
+timing-$(1): $(call placed_db,$(1))
+	cd $(BUILD_DIR)/$(1) && LEVEL=$(1) REPO_DIR=$(REPO_DIR) PLACED_DB=$(call placed_db,$(1)) \
+		$(call run_layout_script,$(REPO_DIR)/flow/placed_timing.tcl) > $(BUILD_DIR)/$(1)/placed_timing.txt 2>&1
+	grep -E "^(wns|tns|worst)" $(BUILD_DIR)/$(1)/placed_timing.txt
+
+# Layout picture
+picture-$(1): $(BUILD_DIR)/$(1)/placed.def
+	cd $(BUILD_DIR)/$(1) && QT_QPA_PLATFORM=offscreen ABSTRACT_LEFS="$(abstract_lefs_$(1))" PLACED_DEF=$(BUILD_DIR)/$(1)/placed.def \
+		PICTURE=$(BUILD_DIR)/$(1)/placed.png openroad -exit -no_init -no_splash $(REPO_DIR)/flow/picture.tcl \
+		> $(BUILD_DIR)/$(1)/picture.log 2>&1
+
+# Floorplan, scan and threshold targets on the placed design
+check-$(1): $(BUILD_DIR)/$(1)/placed.def
+	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py $(1) $(BUILD_DIR)/$(1)/placed.def
+	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $(BUILD_DIR)/$(1)/placed.def --level $(1)
+
+# Constraints and taps before routing
+early-$(1): $(BUILD_DIR)/$(1)/placed.def
+	cd $(REPO_DIR) && signoff run signoff/$(1).toml --early build/$(1)/placed.def
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -1,0 +1,48 @@
+export DESIGN_NAME = qle_lane
+export DESIGN_NICKNAME = qle_lane
+export PLATFORM = asap7
+
+LEVEL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
+export REPO_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# Netlist and constraints
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(REPO_DIR)/constraints/qle_lane.func.sdc
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# A 2.16 um margin puts the core edges on both the row grid and the M4 track grid, so macros can sit
+# flush with them; the pins sit on the die edge.
+export DIE_AREA = 0 0 204.12 108.00
+export CORE_AREA = 2.16 2.16 201.96 105.84
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

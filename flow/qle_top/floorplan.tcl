@@ -1,0 +1,1 @@
+source $::env(REPO_DIR)/flow/scan_swap.tcl
