@@ -1,0 +1,15 @@
+# Tools of the flow, and the options that are their own
+SYNTHESIS := gatesyn
+PLACE_ROUTE := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# synthesize LEVEL, OUT_DIR, THREADS, SDC, WORDS: one level from RTL to a flat netlist
+synthesize = $(SYNTHESIS) $(REPO_DIR)/tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# Layout steps run under OpenROAD-flow-scripts, with the place-and-route tool as its OpenROAD.
+FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PLACE_ROUTE)
+
+# run_layout_script SCRIPT: an OpenROAD Tcl script, run by the place-and-route tool; it reads its
+# arguments from the environment.
+run_layout_script = $(PLACE_ROUTE) -exit -no_init -no_splash $(1)
