@@ -93,12 +93,6 @@ module qle_top
   logic [LANES-1:0]                   lane_rsp_ack;
   logic [LANES*REG_DATA_BITS-1:0]     lane_rsp_data;
 
-  // The crossbar needs no occupancy: its landing buffers take a word on every
-  // ack, whatever bank the word is for.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SLOT_COUNT*OCC_BITS-1:0]     cmp_req_occ;
-  /* verilator lint_on UNUSEDSIGNAL */
-
   // statistics links
   logic [BANKS-1:0]                   bank_req_val;
   logic [BANKS-1:0]                   bank_req_ack;
@@ -161,7 +155,6 @@ module qle_top
     .cmp_req_val   (cmp_req_val[0*SLOTS +: SLOTS]),
     .cmp_req_ack   (cmp_req_ack[0*SLOTS +: SLOTS]),
     .cmp_req_data  (cmp_req_data[0*SLOTS*CMP_BITS +: SLOTS*CMP_BITS]),
-    .cmp_req_occ   (cmp_req_occ[0*SLOTS*OCC_BITS +: SLOTS*OCC_BITS]),
     .slow_req_val  (slow_req_val[0]),
     .slow_req_ack  (slow_req_ack[0]),
     .slow_req_data (slow_req_data[0*REC_BITS +: REC_BITS]),
@@ -191,7 +184,6 @@ module qle_top
     .cmp_req_val   (cmp_req_val[1*SLOTS +: SLOTS]),
     .cmp_req_ack   (cmp_req_ack[1*SLOTS +: SLOTS]),
     .cmp_req_data  (cmp_req_data[1*SLOTS*CMP_BITS +: SLOTS*CMP_BITS]),
-    .cmp_req_occ   (cmp_req_occ[1*SLOTS*OCC_BITS +: SLOTS*OCC_BITS]),
     .slow_req_val  (slow_req_val[1]),
     .slow_req_ack  (slow_req_ack[1]),
     .slow_req_data (slow_req_data[1*REC_BITS +: REC_BITS]),
@@ -221,7 +213,6 @@ module qle_top
     .cmp_req_val   (cmp_req_val[2*SLOTS +: SLOTS]),
     .cmp_req_ack   (cmp_req_ack[2*SLOTS +: SLOTS]),
     .cmp_req_data  (cmp_req_data[2*SLOTS*CMP_BITS +: SLOTS*CMP_BITS]),
-    .cmp_req_occ   (cmp_req_occ[2*SLOTS*OCC_BITS +: SLOTS*OCC_BITS]),
     .slow_req_val  (slow_req_val[2]),
     .slow_req_ack  (slow_req_ack[2]),
     .slow_req_data (slow_req_data[2*REC_BITS +: REC_BITS]),
@@ -251,7 +242,6 @@ module qle_top
     .cmp_req_val   (cmp_req_val[3*SLOTS +: SLOTS]),
     .cmp_req_ack   (cmp_req_ack[3*SLOTS +: SLOTS]),
     .cmp_req_data  (cmp_req_data[3*SLOTS*CMP_BITS +: SLOTS*CMP_BITS]),
-    .cmp_req_occ   (cmp_req_occ[3*SLOTS*OCC_BITS +: SLOTS*OCC_BITS]),
     .slow_req_val  (slow_req_val[3]),
     .slow_req_ack  (slow_req_ack[3]),
     .slow_req_data (slow_req_data[3*REC_BITS +: REC_BITS]),
