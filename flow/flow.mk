@@ -15,7 +15,8 @@ FLOW_THREADS ?= 4
 # the asynchronous-reset flop (none either) and the clock gates, of which the RTL instantiates its own.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
-.PHONY: $(foreach step,synth floorplan place timing abstract picture check early,$(addprefix $(step)-,$(LEVELS)))
+.PHONY: $(addprefix synth-,$(LEVELS)) early-qle_top
+.PHONY: $(foreach step,floorplan place timing abstract picture check early,$(addprefix $(step)-,qle_lane qle_stats))
 
 # Hook scripts that every level's flow sources
 FLOW_HOOKS := $(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl partition_pdn.tcl scan_swap.tcl scan_stitch.tcl)
@@ -55,6 +56,10 @@ $(BUILD_DIR)/$(1)/synth/$(1).v: $(call level_files,$(1)) $(REPO_DIR)/constraints
 	cp $$@ $(BUILD_DIR)/$(1)/synth.v
 
 synth-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
+
+endef
+
+define layout_rules
 
 # Hand the netlist to the flow as its synthesis result. The flow is told not to remake that result, so a
 # new netlist or a changed script clears all that the flow made from the old one.
@@ -117,3 +122,10 @@ early-$(1): $(BUILD_DIR)/$(1)/placed.def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The partitions run the flow here; the top has its own rules in flow/qle_top/top.mk.
+PARTITIONS := qle_lane qle_stats
+$(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
+
+early-qle_top:
+	cd $(REPO_DIR) && signoff run signoff/qle_top.toml --early build/qle_top/placed.def

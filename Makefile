@@ -1,0 +1,45 @@
+# Query latency engine
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+include flow/qle_top/top.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD_DIR)/signoff
+
+.PHONY: all ci model model-check bench function layout early checks signoff
+
+all: layout
+
+# Murphi models of pairing and of the lane pipeline, outside CI
+model:
+	model/murphi/run.sh
+
+# Reference model against its worked examples, and the cases against their generator
+model-check:
+	$(PYTHON) -m unittest model/test_model.py
+	$(PYTHON) model/gen_cases.py --check
+
+# Testbench on the RTL, every run
+bench:
+	tb/run.sh
+
+# Lock, design description and bench, at each level
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+
+# Flow through placement: the partitions side by side, then the top on their views
+layout:
+	$(MAKE) -j2 place-qle_lane place-qle_stats
+	$(MAKE) abstract-qle_lane abstract-qle_stats
+	$(MAKE) top-place
+
+# Constraints and taps of each placed level
+early: $(addprefix early-,$(LEVELS))
+
+# Floorplan, scan and threshold targets of each placed level
+checks: check-qle_lane check-qle_stats top-check
+
+ci: model-check function layout early checks
