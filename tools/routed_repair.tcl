@@ -1,0 +1,9 @@
+# Repair after detailed routing, on extracted parasitics (the flow's POST_DETAIL_ROUTE_TCL)
+# The stages before routing repair hold on estimated wires, which read the clock tree up to 10 ps
+# off. This pass times the routed wires, repairs what still misses the routed margin, and routes the
+# change. It reroutes and extracts by itself, and takes back a round that makes things worse.
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin 0 \
+    -extract_args [list -ext_model_file $rules]
+report_worst_slack -max
+report_worst_slack -min

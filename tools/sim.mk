@@ -1,0 +1,5 @@
+# Simulation for the project's checks
+# The simulator runs through tools/simulate.sh, which the check scripts find in SIMULATE.
+SIM_THREADS ?= 3
+export SIM_THREADS
+export SIMULATE := $(REPO_DIR)/tools/simulate.sh
