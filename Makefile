@@ -3,6 +3,7 @@
 
 include flow/flow.mk
 include flow/qle_top/top.mk
+include checks/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
@@ -42,4 +43,4 @@ early: $(addprefix early-,$(LEVELS))
 # Floorplan, scan and threshold targets of each placed level
 checks: check-qle_lane check-qle_stats top-check
 
-ci: model-check function layout early checks
+ci: model-check function layout early checks project-checks

@@ -844,7 +844,8 @@ def main(argv=None) -> int:
                 stale += 1
     if not args.cases:
         for name in sorted(os.listdir(args.out)):
-            if os.path.isdir(os.path.join(args.out, name)) and name not in CASES:
+            # fault inputs of the project's own checks live beside the cases
+            if os.path.isdir(os.path.join(args.out, name)) and name not in CASES and name != "faults":
                 print(f"stale: {name} is no longer generated")
                 stale += 1
     shutil.rmtree(scratch)
