@@ -8,7 +8,7 @@ include checks/checks.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: all ci model model-check bench function layout early checks signoff
+.PHONY: all ci model model-check bench function layout early checks own-checks signoff
 
 all: layout
 
@@ -43,4 +43,14 @@ early: $(addprefix early-,$(LEVELS))
 # Floorplan, scan and threshold targets of each placed level
 checks: check-qle_lane check-qle_stats top-check
 
-ci: model-check function layout early checks project-checks
+# The project's own checks, each under its key in signoff/pending
+OWN_CHECKS := check-qle_lane check-qle_stats top-check \
+              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-placed-qle_lane equiv-placed-qle_stats \
+              reset-rtl reset-netlist scan-qle_lane scan-qle_stats scan-qle_top
+
+own-checks:
+	failed=0; for key in $(OWN_CHECKS); do \
+		scripts/run_check.sh $$key $(MAKE) --no-print-directory $$key || failed=1; \
+	done; exit $$failed
+
+ci: model-check function layout early own-checks
