@@ -70,7 +70,18 @@
     "seconds": 40,
     "instance": "dut.u_stats",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=protocol",
+      "+test=framing",
+      "+test=ring_full",
+      "+test=timestamps",
+      "+test=records",
+      "+test=banks",
+      "+test=latency",
+      "+test=axi +axi_phase=1",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/spec.rst",

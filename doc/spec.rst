@@ -16,7 +16,7 @@ The engine runs on ``clk`` at 1.41 GHz (709 ps). The AXI4-Lite slave runs on ``a
 the exact statement text, and ``final`` normalizes literals before hashing. Both use the same outlines,
 pins and macro placement.
 
-The port tables, register maps and word formats are in the interface document (doc/interface.rst). This
+The port tables, register maps and word formats are in the interface document. This
 document gives the behaviour behind them, then the implementation.
 
 

@@ -43,3 +43,21 @@ input_ns = [0.0, 0.413]
 output_ns = [0.0, 0.413]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
+
+# The lane leaves the lane number (bits 107:106) to the top's record merge, and bits 127:108 of a
+# record are reserved, so these outputs are held at 0.
+[[allow]]
+what = "constant_output"
+names = ["slow_req_data[106]", "slow_req_data[107]", "slow_req_data[108]", "slow_req_data[109]",
+         "slow_req_data[110]", "slow_req_data[111]", "slow_req_data[112]", "slow_req_data[113]",
+         "slow_req_data[114]", "slow_req_data[115]", "slow_req_data[116]", "slow_req_data[117]",
+         "slow_req_data[118]", "slow_req_data[119]", "slow_req_data[120]", "slow_req_data[121]",
+         "slow_req_data[122]", "slow_req_data[123]", "slow_req_data[124]", "slow_req_data[125]",
+         "slow_req_data[126]", "slow_req_data[127]"]
+reason = "record bits 127:106 are the lane number, filled in by the top, and reserved bits, both sent as 0"
+
+# Lane registers hold at most a 30-bit timestamp, so the top two bits of a register write are unread.
+[[allow]]
+what = "unread_input"
+names = ["reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "the widest lane register is the 30-bit slow-query threshold"

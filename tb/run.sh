@@ -1,0 +1,64 @@
+#!/bin/sh
+# Build the testbench in Verilator and run every entry of tb/runs.txt from the project root.
+# Usage: tb/run.sh [RUN ...]
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/bench
+threads=2
+period=0.709
+only="$*"
+mkdir -p "$out/logs"
+
+# design sources: models, packages, then modules
+: > "$out/design.f"
+for file in sim/*.sv rtl/qle_pkg.sv rtl/*/*_pkg.sv; do
+  echo "$file" >> "$out/design.f"
+done
+for file in rtl/*/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) echo "$file" >> "$out/design.f" ;;
+  esac
+done
+cat "$out/design.f" tb/files.f > "$out/all.f"
+
+# Split the C++ output as the sign-off build does, and start unknown bits as
+# unique values so that +verilator+rand+reset can choose them.
+echo "building in Verilator"
+start=$(date +%s)
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+       --x-initial unique --x-assign unique --output-split-cfuncs 1000 \
+       --top-module qle_tb -Mdir "$out/obj" -f "$out/all.f" > "$out/build.log" 2>&1; then
+  tail -20 "$out/build.log"
+  echo "BUILD FAILED"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+failed=0
+total_start=$(date +%s.%N)
+while read -r plusargs; do
+  [ -z "$plusargs" ] && continue
+  name=$(echo "$plusargs" | sed -e 's/^+test=//' -e 's/ +verilator.*//' -e 's/ +/,/g' -e 's/=/-/g')
+  if [ -n "$only" ] && ! echo " $only " | grep -q " $name "; then
+    continue
+  fi
+  log="$out/logs/$name.log"
+  run_start=$(date +%s.%N)
+  "$out/obj/Vqle_tb" $plusargs +period_ns=$period > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  # Verilator's own closing lines and the figures are not the verdict
+  last=$(grep -v -E '^\s*$|^FIGURE |^- (Verilator|S i m|.*: Verilog )' "$log" | tail -1)
+  if [ "$status" != 0 ] || [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    failed=$((failed + 1))
+    first=$(grep -m1 -E "MISMATCH|%Error|Error:" "$log")
+    printf '%-12s %6.1f s  FAIL  %s\n' "$name" "$seconds" "$first"
+  else
+    printf '%-12s %6.1f s  %s\n' "$name" "$seconds" "$last"
+  fi
+  grep "^FIGURE" "$log" | sed 's/^/             /'
+done < tb/runs.txt
+echo "all runs: $(echo "$(date +%s.%N) - $total_start" | bc) s, $failed failing"
+[ "$failed" = 0 ]
