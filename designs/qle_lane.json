@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/qle_lane/config.mk",
     "sdc": [
-      "constraints/qle_lane.func.sdc",
-      "constraints/qle_lane.shift.sdc"
+      "constraints/qle_lane.func.sdc"
     ]
   },
   "goal": null,

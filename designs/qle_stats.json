@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/qle_stats/config.mk",
     "sdc": [
-      "constraints/qle_stats.func.sdc",
-      "constraints/qle_stats.shift.sdc"
+      "constraints/qle_stats.func.sdc"
     ]
   },
   "goal": null,

@@ -107,8 +107,7 @@
   "flow": {
     "config": "flow/qle_top/config.mk",
     "sdc": [
-      "constraints/qle_top.func.sdc",
-      "constraints/qle_top.shift.sdc"
+      "constraints/qle_top.func.sdc"
     ]
   },
   "goal": null,
