@@ -87,7 +87,8 @@
   "spec": "doc/spec.rst",
   "model": "model/qle_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
