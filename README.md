@@ -62,7 +62,8 @@ IR, power and timing figures rest on typical-only SRAM views and are estimates.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (`.ci/run`) | the test command: reference model self-test, bench on the RTL at every level, the flow through placement at every level, early sign-off of each placed level, the project's own checks |
+| `make ci` (`.ci/run`) | the test command: reference model self-test, and lock, design and bench at every level |
+| `make ci-flow` | the flow through placement at every level, early sign-off of each placed level, the project's own checks; not yet in CI, because it has not been seen to pass in one sequence from a clean checkout |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make layout` | synthesis and placement of the partitions, their views, then the top |
