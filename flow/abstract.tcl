@@ -1,4 +1,4 @@
-# Abstract views of a placed partition for the top
+# Abstract views of a routed partition for the top
 # Each session loads one corner, because with both loaded the fast view would take the slow
 # clock-to-output.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -15,10 +15,18 @@ if {$::env(LEVEL) eq "qle_lane"} {
     read_liberty $lib_dir/fakeram_256x64.lib
 }
 
-read_db $::env(PLACED_DB)
+read_db $::env(FINAL_DB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Insertion delay for the top's tree
+set report [open $::env(CLOCK_REPORT) a]
+puts $report [format "clk %s %.1f" $corner [mean_clock_arrival clk]]
+close $report
+report_clock_latency -clock clk
 
 # The model takes the source latency into its arcs, so leave it out.
 set_clock_latency -source 0 [all_clocks]

@@ -7,6 +7,9 @@ PYTHON ?= python3
 LEVELS := qle_lane qle_stats qle_top
 BUILD_DIR := $(REPO_DIR)/build
 
+# Routed pictures, microns a pixel
+PICTURE_RESOLUTION ?= 0.4
+
 # Threads for each run; two runs side by side stay within eight.
 SYNTH_THREADS ?= 4
 FLOW_THREADS ?= 4
@@ -16,18 +19,23 @@ FLOW_THREADS ?= 4
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN*
 
 .PHONY: $(addprefix synth-,$(LEVELS)) early-qle_top
-.PHONY: $(foreach step,floorplan place timing abstract picture check early,$(addprefix $(step)-,qle_lane qle_stats))
+.PHONY: $(foreach step,floorplan place cts global-route route final timing abstract picture check early,$(addprefix $(step)-,qle_lane qle_stats))
 
 # Hook scripts that every level's flow sources
 FLOW_HOOKS := $(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl partition_pdn.tcl scan_swap.tcl scan_stitch.tcl)
+CTS_HOOKS := $(addprefix $(REPO_DIR)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl)
 
 # level_files LEVEL: the RTL of one level, as its design description lists it
 level_files = $(shell $(PYTHON) $(REPO_DIR)/scripts/design_files.py $(1))
 results_dir = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
 placed_db = $(call results_dir,$(1))/3_6_place_repair_timing.odb
+cts_db = $(call results_dir,$(1))/4_cts.odb
+global_route_db = $(call results_dir,$(1))/5_1_grt.odb
+route_db = $(call results_dir,$(1))/5_route.odb
+final_db = $(call results_dir,$(1))/6_final.odb
 view = $(BUILD_DIR)/$(1)/abstract/$(1)_$(2).lib
 
-# The top takes the partitions as hardened blocks, with the views of their placed layouts.
+# The top takes the partitions as hardened blocks, with the views of their routed layouts.
 views_qle_top = $(call view,qle_lane,slow) $(call view,qle_stats,slow)
 blackboxes_qle_top = blackbox:qle_lane=$(call view,qle_lane,slow) blackbox:qle_stats=$(call view,qle_stats,slow)
 abstract_lefs_qle_top = $(BUILD_DIR)/qle_lane/abstract/qle_lane.lef $(BUILD_DIR)/qle_stats/abstract/qle_stats.lef
@@ -40,7 +48,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(BUILD_DIR)/$(1)/synth/$(1).v \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	$(FLOW_TOOL_VARIABLES) \
+	$(PARTITION_TOOL_VARIABLES) \
 	-o $(call results_dir,$(1))/1_2_yosys.v -o $(call results_dir,$(1))/1_2_yosys.sdc \
 	$(2)
 
@@ -64,7 +72,7 @@ define layout_rules
 # Hand the netlist to the flow as its synthesis result. The flow is told not to remake that result, so a
 # new netlist or a changed script clears all that the flow made from the old one.
 $(call results_dir,$(1))/1_2_yosys.v: $(BUILD_DIR)/$(1)/synth/$(1).v $(REPO_DIR)/constraints/$(1).func.sdc \
-		$(wildcard $(REPO_DIR)/flow/$(1)/*) $(FLOW_HOOKS)
+		$(filter-out %/route.mk,$(wildcard $(REPO_DIR)/flow/$(1)/*)) $(FLOW_HOOKS)
 	mkdir -p $(call results_dir,$(1))
 	rm -f $(call results_dir,$(1))/[1-6]_*
 	cp $(REPO_DIR)/constraints/$(1).func.sdc $(call results_dir,$(1))/1_2_yosys.sdc
@@ -86,17 +94,71 @@ $(BUILD_DIR)/$(1)/placed.def: $(call placed_db,$(1)) $(REPO_DIR)/flow/write_def.
 
 place-$(1): $(BUILD_DIR)/$(1)/placed.def
 
-# Abstract views for the top, one corner a session, from the constraints without their port drivers
-$(call view,$(1),slow): $(call placed_db,$(1)) $(REPO_DIR)/flow/abstract.tcl $(REPO_DIR)/constraints/$(1).func.sdc
+# Clock tree. The flow's tree step reads 3_place.odb, which it takes from before the placement repair,
+# so the repaired placement goes in its place, and all later results are cleared.
+$(call cts_db,$(1)): $(call placed_db,$(1)) $(CTS_HOOKS) $(REPO_DIR)/flow/$(1)/route.mk
+	rm -f $(call results_dir,$(1))/[456]_* $(call results_dir,$(1))/route.guide
+	cp $(call placed_db,$(1)) $(call results_dir,$(1))/3_place.odb
+	$(call orfs,$(1),do-cts)
+
+cts-$(1): $(call cts_db,$(1))
+
+# Global route with timing repair. The step stops on any overflow that remains.
+$(call global_route_db,$(1)): $(call cts_db,$(1))
+	$(call orfs,$(1),do-grt)
+
+global-route-$(1): $(call global_route_db,$(1))
+
+# Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells
+$(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK)
+	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+route-$(1): $(call route_db,$(1))
+
+# Final database, DEF and GDS, at the paths that sign-off reads
+$(call final_db,$(1)): $(call route_db,$(1))
+	$(call orfs,$(1),do-finish do-gds)
+
+$(BUILD_DIR)/$(1)/final.def: $(call final_db,$(1))
+	cp $(call results_dir,$(1))/6_final.def $$@
+	cp $(call results_dir,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds
+
+# Abstract views for the top from the routed layout, one corner a session, from the constraints without
+# their port drivers. Each session also records the mean clock arrival at the registers, which the top's
+# tree is balanced to.
+$(call view,$(1),slow): $(call final_db,$(1)) $(REPO_DIR)/flow/abstract.tcl $(REPO_DIR)/constraints/$(1).func.sdc
 	mkdir -p $(BUILD_DIR)/$(1)/abstract
 	grep -v "^set_driving_cell" $(REPO_DIR)/constraints/$(1).func.sdc > $(BUILD_DIR)/$(1)/abstract/$(1).view.sdc
+	echo "# $(1): mean clock arrival at the registers, ps (routed, extracted)" > $(BUILD_DIR)/$(1)/clock.txt
 	for corner in fast typical slow; do \
 		cd $(BUILD_DIR)/$(1) && LEVEL=$(1) VIEW_CORNER=$$$$corner VIEW_DIR=$(BUILD_DIR)/$(1)/abstract \
-			VIEW_SDC=$(BUILD_DIR)/$(1)/abstract/$(1).view.sdc PLACED_DB=$(call placed_db,$(1)) \
+			VIEW_SDC=$(BUILD_DIR)/$(1)/abstract/$(1).view.sdc FINAL_DB=$(call final_db,$(1)) \
+			CLOCK_REPORT=$(BUILD_DIR)/$(1)/clock.txt \
 			$(call run_layout_script,$(REPO_DIR)/flow/abstract.tcl) > $(BUILD_DIR)/$(1)/abstract/$$$$corner.log 2>&1 || exit 1; \
 	done
 
 abstract-$(1): $(call view,$(1),slow)
+
+# Routed timing in both modes at the slow and fast corners, one session each
+$(BUILD_DIR)/$(1)/final_timing.txt: $(call final_db,$(1)) $(REPO_DIR)/flow/routed_timing.tcl \
+		$(REPO_DIR)/constraints/$(1).func.sdc $(REPO_DIR)/constraints/$(1).shift.sdc
+	rm -f $$@
+	for mode in func shift; do for corner in slow fast; do \
+		report=$(BUILD_DIR)/$(1)/final_timing_$$$${mode}_$$$$corner.txt; \
+		cd $(BUILD_DIR)/$(1) && LEVEL=$(1) REPO_DIR=$(REPO_DIR) TIMING_MODE=$$$$mode TIMING_CORNER=$$$$corner \
+			FINAL_DB=$(call final_db,$(1)) $(call run_layout_script,$(REPO_DIR)/flow/routed_timing.tcl) > $$$$report 2>&1 || exit 1; \
+		echo "$$$$mode $$$$corner" >> $$@; grep -E "^(wns|tns|worst)" $$$$report >> $$@; \
+	done; done
+	cat $$@
+
+# Routed layout picture, small enough to keep
+$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(REPO_DIR)/flow/picture.tcl
+	cd $(BUILD_DIR)/$(1) && QT_QPA_PLATFORM=offscreen ABSTRACT_LEFS="" PLACED_DEF=$(BUILD_DIR)/$(1)/final.def \
+		PICTURE=$$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -exit -no_init -no_splash $(REPO_DIR)/flow/picture.tcl \
+		> $(BUILD_DIR)/$(1)/final_picture.log 2>&1
+
+# Routed layout at the paths that sign-off reads, its views for the top, its timing and its picture
+final-$(1): $(BUILD_DIR)/$(1)/final.def $(call view,$(1),slow) $(BUILD_DIR)/$(1)/final_timing.txt $(BUILD_DIR)/$(1)/final.png
 
 # Timing at the slow corner with the sign-off constraints
 timing-$(1): $(call placed_db,$(1))

@@ -8,5 +8,9 @@ foreach lef $::env(ABSTRACT_LEFS) {
     read_lef $lef
 }
 read_def $::env(PLACED_DEF)
-# The supply nets would hide the cells.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
+# The supply nets would hide the cells. A resolution in microns a pixel keeps a routed picture small.
+set size [list -width 2400]
+if {[info exists ::env(PICTURE_RESOLUTION)] && $::env(PICTURE_RESOLUTION) ne ""} {
+    set size [list -resolution $::env(PICTURE_RESOLUTION)]
+}
+save_image {*}$size -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

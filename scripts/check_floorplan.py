@@ -65,7 +65,7 @@ def sizes_from_lefs(paths):
 
 
 def flow_setting(level, name):
-    text = (ROOT / "flow" / level / "config.mk").read_text()
+    text = "\n".join(path.read_text() for path in sorted((ROOT / "flow" / level).glob("*.mk")))
     found = re.search(rf"^export {name}\s*\??=\s*(.*)$", text, re.M)
     return found.group(1).strip() if found else None
 

@@ -43,6 +43,5 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export TNS_END_PERCENT = 100
 
-# Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Clock tree, routing and finishing, kept apart so that a change there restarts the flow at the tree
+include $(LEVEL_DIR)/route.mk
