@@ -19,6 +19,10 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
+# Slew repair aims 10% under the limit. Two nets repaired to just under 320 ps on estimated wires
+# came out 1 to 4 ps over it once routed and extracted.
+export SLEW_MARGIN = 10
+
 # Routing
 # Signals on M2 to M6 and clocks on M4 to M6, under the partition's M6 supply straps.
 export MIN_ROUTING_LAYER = M2
