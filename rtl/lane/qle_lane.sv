@@ -41,6 +41,8 @@ module qle_lane
 
   logic                 lane_rst_n;
   beat_t                beat;
+  logic                 next_valid;
+  logic [CONN_BITS-1:0] next_conn;
   logic                 clear_busy;
   logic                 issue_hold;
   logic [TS_BITS-1:0]   ts_now;
@@ -76,6 +78,8 @@ module qle_lane
     .ts_now        (ts_now),
     .clear_busy    (clear_busy),
     .issue_hold    (issue_hold),
+    .next_valid    (next_valid),
+    .next_conn     (next_conn),
     .bundle        (beat),
     .write_valid   (write_valid),
     .write_conn    (write_conn),
@@ -89,6 +93,8 @@ module qle_lane
     .clk             (clk),
     .rst_n           (lane_rst_n),
     .scan_en         (scan_en),
+    .next_valid      (next_valid),
+    .next_conn       (next_conn),
     .beat            (beat),
     .clear_busy      (clear_busy),
     .history_valid   (history_valid),

@@ -1,8 +1,10 @@
-// Back half of the lane, stages T3 to O6. T3 tracks the protocol and hashes the texts of
+// Back half of the lane, stages T3 to O7. T3 tracks the protocol and hashes the texts of
 // a beat, W4 corrects the hashes and reads or writes the pending ring, R5 pops entries,
-// bins their latency and writes the context back, and O6 hands completions to the slots
-// and slow-query records to their FIFO. Each stage takes the state of its connection
-// from the beats ahead of it where they have not yet reached the context store.
+// measures their latency and writes the context back, B6 bins the latency and picks the
+// completion words, and O7 hands them to the slots and slow-query records to their FIFO.
+// Each stage takes the state of its connection from the beats ahead of it where they have
+// not yet reached the context store; which of them belong to the same connection is
+// worked out a stage ahead.
 module qle_lane_back
   import qle_pkg::*;
   import qle_lane_pkg::*;
@@ -14,6 +16,8 @@ module qle_lane_back
   input  logic                          scan_en,
 
   // front half
+  input  logic                          next_valid,
+  input  logic [CONN_BITS-1:0]          next_conn,
   input  beat_t                         beat,
   input  logic                          clear_busy,
   input  logic                          history_valid,
@@ -89,9 +93,8 @@ module qle_lane_back
 
   typedef struct packed {
     logic                         beat;
-    logic [2:0]                   messages;
-    logic [2:0]                   pushes;
-    logic [2:0]                   refused;
+    logic [SLOTS:0]               messages;
+    logic [PUSHES-1:0]            refused;
     logic                         lost;
   } t3_counts_t;
 
@@ -113,9 +116,8 @@ module qle_lane_back
   logic [RING_POINTER_BITS-1:0] t3_tail_out;
   hash_stage_t                  t3_hash;
   back_event_t [EVENTS-1:0]     t3_events;
-  logic [2:0]                   t3_messages;
-  logic [2:0]                   t3_pushes;
-  logic [2:0]                   t3_refused;
+  logic [SLOTS:0]               t3_messages;
+  logic [PUSHES-1:0]            t3_refused;
   logic                         t3_fault;
   logic                         t3_read;
   logic [31:0]                  t3_final_raw;
@@ -134,6 +136,12 @@ module qle_lane_back
   logic [31:0]                  w4_hash_fixed;
   pop_state_t                   w4_pop;
   logic [PUSHES-1:0][31:0]      w4_push_fingerprint;
+  logic [RING_SLOTS-1:0][PUSHES-1:0] w4_push_place;
+  logic                         w4_follows_history;
+  logic                         w4_ahead_in_r5;
+  logic [2:0]                   w4_messages;
+  logic [2:0]                   w4_pushes;
+  logic [2:0]                   w4_refused;
   logic [RING_SLOTS-1:0]        ring_write;
   entry_t [RING_SLOTS-1:0]      ring_entry;
 
@@ -155,8 +163,9 @@ module qle_lane_back
   logic [PUSHES-1:0]            r5_push_valid;
   entry_kind_t [PUSHES-1:0]     r5_push_kind;
   logic [PUSHES-1:0][31:0]      r5_push_fingerprint;
-  logic [2:0]                   r5_push_tail;
+  logic [RING_SLOTS-1:0][PUSHES-1:0] r5_push_place;
   logic                         r5_push_clk;
+  logic                         r5_follows_history;
   logic [31:0]                  r5_hash;
   pop_state_t                   r5_pop_in;
   logic [RING_POINTER_BITS-1:0] r5_head_out;
@@ -167,37 +176,56 @@ module qle_lane_back
   logic [EVENTS-1:0]            r5_done_error;
   logic [EVENTS-1:0][3:0]       r5_skipped;
   entry_t [RING_SLOTS-1:0]      r5_entry;
-  logic [RING_SLOTS-1:0][3:0]   r5_bin;
-  logic [RING_SLOTS-1:0]        r5_slow;
-  logic [TS_BITS-1:0]           slow_threshold;
-  logic                         r5_has_done;
-
-  // O6 signals
-  logic [CONN_BITS-1:0]         o6_conn;
-  logic [EVENTS-1:0]            o6_done;
-  logic [EVENTS-1:0][2:0]       o6_done_slot;
-  logic [EVENTS-1:0]            o6_done_error;
-  logic [EVENTS-1:0][3:0]       o6_skipped;
-  logic [3:0]                   o6_skipped_sum;
+  entry_t [RING_SLOTS-1:0]      w4_entry;
+  pop_table_t                   w4_table;
+  pop_table_t                   r5_table;
   logic [RING_SLOTS-1:0][TS_BITS-1:0] r5_latency;
-  logic [RING_SLOTS-1:0][TS_BITS-1:0] o6_latency;
-  entry_t [RING_SLOTS-1:0]      o6_entry;
-  logic [RING_SLOTS-1:0][3:0]   o6_bin;
-  logic [RING_SLOTS-1:0]        o6_slow;
+  logic [TS_BITS-1:0]           slow_threshold;
+  logic                         r5_has_events;
+
+  // B6 signals
+  logic [CONN_BITS-1:0]         b6_conn;
+  logic [EVENTS-1:0]            b6_done;
+  logic [EVENTS-1:0][2:0]       b6_done_slot;
+  logic [EVENTS-1:0]            b6_done_error;
+  logic [EVENTS-1:0][3:0]       b6_skipped;
+  logic [RING_SLOTS-1:0][TS_BITS-1:0] b6_latency;
+  entry_t [RING_SLOTS-1:0]      b6_entry;
+  logic [RING_SLOTS-1:0][3:0]   b6_bin;
+  logic [RING_SLOTS-1:0]        b6_slow;
+  logic                         b6_clk;
+
+  // O7 signals
+  logic [EVENTS-1:0]                  o7_done;
+  logic [EVENTS-1:0]                  o7_slow;
+  logic [EVENTS-1:0][CMP_BITS-1:0]    o7_word;
+  logic [EVENTS-1:0][RECORD_BITS-1:0] o7_record;
+  logic [3:0]                         o7_skipped_sum;
+  logic                               o7_clk;
   logic [$clog2(SLOTS)-1:0]     slot_next;
-  logic [2:0]                   o6_completions;
+  logic [2:0]                   o7_completions;
   logic [2:0]                   dropped_records;
   logic [2:0]                   dropped_completions;
   logic                         slot_crowded;
   logic                         sweep_hold;
-  logic                         o6_clk;
 
   // ---------------------------------------------------------------- T3
 
   assign t3_live = beat.valid;
-  assign match_w4 = w4.valid && w4.conn == beat.conn;
-  assign match_r5 = r5.valid && r5.conn == beat.conn;
-  assign match_history = history_valid && history_conn == beat.conn;
+
+  // Which beats ahead belong to the beat entering T3, compared while it is in C3,
+  // so that no compare sits in front of the tracker.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_w4 <= 1'b0;
+      match_r5 <= 1'b0;
+      match_history <= 1'b0;
+    end else begin
+      match_w4 <= next_valid && beat.valid && beat.conn == next_conn;
+      match_r5 <= next_valid && w4.valid && w4.conn == next_conn;
+      match_history <= next_valid && r5.valid && r5.conn == next_conn;
+    end
+  end
 
   // state of the connection before this beat
   always_comb begin
@@ -281,9 +309,8 @@ module qle_lane_back
     .push_kind     (t3_hash.push_kind),
     .push_source   (t3_hash.push_source),
     .event_kind    (t3_events),
-    .message_count (t3_messages),
-    .push_count    (t3_pushes),
-    .refuse_count  (t3_refused),
+    .message_done  (t3_messages),
+    .refuse_valid  (t3_refused),
     .fault         (t3_fault)
   );
 
@@ -344,9 +371,35 @@ module qle_lane_back
     w4_final_pad <= t3_final_pad;
     w4_counts.beat <= t3_live && beat.pass_begin == '0;
     w4_counts.messages <= t3_messages;
-    w4_counts.pushes <= t3_pushes;
     w4_counts.refused <= t3_refused;
     w4_counts.lost <= t3_fault;
+  end
+
+  // the beat one ahead of the W4 beat: in R5 now, and the history in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w4_follows_history <= 1'b0;
+      w4_ahead_in_r5 <= 1'b0;
+      r5_follows_history <= 1'b0;
+    end else begin
+      w4_follows_history <= match_r5;
+      w4_ahead_in_r5 <= match_w4;
+      r5_follows_history <= w4_ahead_in_r5;
+    end
+  end
+
+  // counter events of the beat
+  always_comb begin
+    w4_messages = '0;
+    w4_pushes = '0;
+    w4_refused = '0;
+    for (int m = 0; m <= SLOTS; m++) begin
+      w4_messages = w4_messages + 3'(w4_counts.messages[m]);
+    end
+    for (int p = 0; p < PUSHES; p++) begin
+      w4_pushes = w4_pushes + 3'(w4_hash.push_valid[p]);
+      w4_refused = w4_refused + 3'(w4_counts.refused[p]);
+    end
   end
 
   qle_lane_hash_fix u_fix_carried (
@@ -401,7 +454,7 @@ module qle_lane_back
   // R5 fields written at the edge that starts W4
   always_comb begin
     w4_pop = w4.pop;
-    if (history_valid && history_conn == w4.conn) begin
+    if (w4_follows_history) begin
       w4_pop.head = history_word.ring_head;
       w4_pop.error = history_spare.error;
       w4_pop.answered = history_spare.answered;
@@ -419,9 +472,34 @@ module qle_lane_back
     .write_valid (ring_write),
     .write_conn  (r5.conn),
     .write_entry (ring_entry),
+    .entry_next  (w4_entry),
     .entry       (r5_entry),
     .sweep_hold  (sweep_hold)
   );
+
+  // Pop tables from the entries as they are read, in ring order from the tail
+  always_comb begin
+    entry_kind_t [RING_SLOTS-1:0] ordered;
+    for (int d = 0; d < RING_SLOTS; d++) begin
+      ordered[d] = w4_entry[3'(w4.tail[2:0] + 3'(d))].kind;
+      w4_table.execute[d] = ordered[d] == KIND_EXECUTE;
+    end
+    for (int d = 0; d <= RING_SLOTS; d++) begin
+      logic found;
+      found = 1'b0;
+      w4_table.found[d] = 1'b0;
+      w4_table.query[d] = 1'b0;
+      w4_table.found_at[d] = 4'(RING_SLOTS);
+      for (int t = 0; t < RING_SLOTS; t++) begin
+        if (t >= d && !found && ordered[t] != KIND_EXECUTE) begin
+          found = 1'b1;
+          w4_table.found[d] = 1'b1;
+          w4_table.query[d] = ordered[t] == KIND_QUERY;
+          w4_table.found_at[d] = 4'(t);
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------- R5
 
@@ -444,9 +522,21 @@ module qle_lane_back
     r5.pop <= w4_pop;
     r5.event_kind <= w4.event_kind;
     r5_hash <= w4_hash_fixed;
+    r5_table <= w4_table;
   end
 
-  // pushes are written to the ring from these flops at the end of R5
+  // Pushes are written to the ring from these flops at the end of R5. The SRAM of
+  // each push is picked here from the tail, so the ring pins see one AND-OR.
+  always_comb begin
+    for (int k = 0; k < RING_SLOTS; k++) begin
+      logic [2:0] place;
+      place = 3'(k) - w4.tail_in[2:0];
+      for (int p = 0; p < PUSHES; p++) begin
+        w4_push_place[k][p] = place == 3'(p);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r5_push_valid <= '0;
@@ -465,22 +555,22 @@ module qle_lane_back
   always_ff @(posedge r5_push_clk) begin
     r5_push_kind <= w4_hash.push_kind;
     r5_push_fingerprint <= w4_push_fingerprint;
-    r5_push_tail <= w4.tail_in[2:0];
+    r5_push_place <= w4_push_place;
   end
 
   // pushes to consecutive slots from the tail
   always_comb begin
     for (int k = 0; k < RING_SLOTS; k++) begin
-      logic [2:0] place;
-      place = 3'(k) - r5_push_tail;
       ring_write[k] = 1'b0;
       ring_entry[k].stamp = r5.stamp;
       ring_entry[k].kind = KIND_NONE;
       ring_entry[k].fingerprint = '0;
-      if (place < 3'(PUSHES)) begin
-        ring_write[k] = r5_push_valid[place[1:0]];
-        ring_entry[k].kind = r5_push_kind[place[1:0]];
-        ring_entry[k].fingerprint = r5_push_fingerprint[place[1:0]];
+      for (int p = 0; p < PUSHES; p++) begin
+        if (r5_push_place[k][p]) begin
+          ring_write[k] = ring_write[k] | r5_push_valid[p];
+          ring_entry[k].kind = entry_kind_t'(ring_entry[k].kind | r5_push_kind[p]);
+          ring_entry[k].fingerprint = ring_entry[k].fingerprint | r5_push_fingerprint[p];
+        end
       end
     end
   end
@@ -488,7 +578,7 @@ module qle_lane_back
   // head loop through the word written at the last edge
   always_comb begin
     r5_pop_in = r5.pop;
-    if (history_valid && history_conn == r5.conn) begin
+    if (r5_follows_history) begin
       r5_pop_in.head = history_word.ring_head;
       r5_pop_in.error = history_spare.error;
       r5_pop_in.answered = history_spare.answered;
@@ -499,8 +589,7 @@ module qle_lane_back
   end
 
   qle_lane_pop u_pop (
-    .kind         ({r5_entry[7].kind, r5_entry[6].kind, r5_entry[5].kind, r5_entry[4].kind,
-                    r5_entry[3].kind, r5_entry[2].kind, r5_entry[1].kind, r5_entry[0].kind}),
+    .table_in     (r5_table),
     .tail         (r5.tail),
     .head_in      (r5_pop_in.head),
     .error_in     (r5_pop_in.error),
@@ -516,15 +605,10 @@ module qle_lane_back
     .skipped      (r5_skipped)
   );
 
-  for (genvar k = 0; k < RING_SLOTS; k++) begin : g_bin
-    qle_lane_bin u_bin (
-      .start_stamp (r5_entry[k].stamp),
-      .end_stamp   (r5.stamp),
-      .threshold   (slow_threshold),
-      .latency     (r5_latency[k]),
-      .bin         (r5_bin[k]),
-      .slow        (r5_slow[k])
-    );
+  always_comb begin
+    for (int k = 0; k < RING_SLOTS; k++) begin
+      r5_latency[k] = stamp_difference(r5.stamp, r5_entry[k].stamp);
+    end
   end
 
   // context write-back
@@ -544,48 +628,99 @@ module qle_lane_back
     ctx_write_word.spare = spare;
   end
 
-  assign r5_has_done = r5.valid && |r5_done;
+  // Only a backend beat with events can retire entries, and its events sit in flops.
+  always_comb begin
+    r5_has_events = 1'b0;
+    for (int e = 0; e < EVENTS; e++) begin
+      if (r5.event_kind[e] != BACK_NONE) begin
+        r5_has_events = r5.valid;
+      end
+    end
+  end
 
-  // ---------------------------------------------------------------- O6
+  // ---------------------------------------------------------------- B6
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      o6_done <= '0;
-      o6_skipped <= '0;
+      b6_done <= '0;
+      b6_skipped <= '0;
     end else begin
-      o6_done <= r5.valid ? r5_done : '0;
-      o6_skipped <= r5.valid ? r5_skipped : '0;
+      b6_done <= r5.valid ? r5_done : '0;
+      b6_skipped <= r5.valid ? r5_skipped : '0;
     end
   end
 
-  qle_clock_gate u_o6_gate (
+  qle_clock_gate u_b6_gate (
     .clk         (clk),
-    .enable      (r5_has_done),
+    .enable      (r5_has_events),
     .test_enable (scan_en),
-    .gated_clk   (o6_clk)
+    .gated_clk   (b6_clk)
   );
 
-  always_ff @(posedge o6_clk) begin
-    o6_conn <= r5.conn;
-    o6_done_slot <= r5_done_slot;
-    o6_done_error <= r5_done_error;
-    o6_entry <= r5_entry;
-    o6_bin <= r5_bin;
-    o6_slow <= r5_slow;
-    o6_latency <= r5_latency;
+  always_ff @(posedge b6_clk) begin
+    b6_conn <= r5.conn;
+    b6_done_slot <= r5_done_slot;
+    b6_done_error <= r5_done_error;
+    b6_entry <= r5_entry;
+    b6_latency <= r5_latency;
   end
 
-  always_comb begin
-    o6_skipped_sum = '0;
-    for (int e = 0; e < EVENTS; e++) begin
-      o6_skipped_sum = o6_skipped_sum + o6_skipped[e];
-    end
+  for (genvar k = 0; k < RING_SLOTS; k++) begin : g_bin
+    qle_lane_bin u_bin (
+      .latency   (b6_latency[k]),
+      .threshold (slow_threshold),
+      .bin       (b6_bin[k]),
+      .slow      (b6_slow[k])
+    );
   end
 
-  // completions in message order, to slots from the round-robin pointer
+  // completion words and records in message order
   logic [EVENTS-1:0][CMP_BITS-1:0]    done_word;
   logic [EVENTS-1:0]                  done_slow;
   logic [EVENTS-1:0][RECORD_BITS-1:0] done_record;
+
+  always_comb begin
+    for (int e = 0; e < EVENTS; e++) begin
+      entry_t picked;
+      logic [TS_BITS-1:0] latency;
+      logic [3:0] bin;
+      picked = b6_entry[b6_done_slot[e]];
+      latency = b6_latency[b6_done_slot[e]];
+      bin = b6_bin[b6_done_slot[e]];
+      done_word[e] = {b6_done_error[e], bin, picked.fingerprint};
+      done_slow[e] = b6_done[e] && b6_slow[b6_done_slot[e]];
+      done_record[e] = {picked.kind == KIND_EXECUTE, b6_done_error[e], bin, b6_conn, picked.stamp, latency,
+                        picked.fingerprint};
+    end
+  end
+
+  // ---------------------------------------------------------------- O7
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      o7_done <= '0;
+      o7_slow <= '0;
+      o7_skipped_sum <= '0;
+    end else begin
+      o7_done <= b6_done;
+      o7_slow <= done_slow;
+      o7_skipped_sum <= 4'(b6_skipped[0] + b6_skipped[1] + b6_skipped[2] + b6_skipped[3]);
+    end
+  end
+
+  qle_clock_gate u_o7_gate (
+    .clk         (clk),
+    .enable      (|b6_done),
+    .test_enable (scan_en),
+    .gated_clk   (o7_clk)
+  );
+
+  always_ff @(posedge o7_clk) begin
+    o7_word <= done_word;
+    o7_record <= done_record;
+  end
+
+  // completions to slots from the round-robin pointer
   logic [EVENTS-1:0][2:0]             done_rank;
   logic [SLOTS-1:0][CMP_WRITES-1:0]              slot_write;
   logic [SLOTS-1:0][CMP_WRITES-1:0][CMP_BITS-1:0] slot_word;
@@ -596,20 +731,12 @@ module qle_lane_back
     int rank;
     rank = 0;
     for (int e = 0; e < EVENTS; e++) begin
-      entry_t picked;
-      logic [TS_BITS-1:0] latency;
-      picked = o6_entry[o6_done_slot[e]];
-      latency = o6_latency[o6_done_slot[e]];
-      done_word[e] = {o6_done_error[e], o6_bin[o6_done_slot[e]], picked.fingerprint};
-      done_slow[e] = o6_done[e] && o6_slow[o6_done_slot[e]];
-      done_record[e] = {picked.kind == KIND_EXECUTE, o6_done_error[e], o6_bin[o6_done_slot[e]], o6_conn,
-                        picked.stamp, latency, picked.fingerprint};
       done_rank[e] = 3'(rank);
-      if (o6_done[e]) begin
+      if (o7_done[e]) begin
         rank = rank + 1;
       end
     end
-    o6_completions = 3'(rank);
+    o7_completions = 3'(rank);
   end
 
   always_comb begin
@@ -621,18 +748,18 @@ module qle_lane_back
       int turn;
       slot = (int'(slot_next) + int'(done_rank[e])) % SLOTS;
       turn = int'(done_rank[e]) / SLOTS;
-      if (o6_done[e]) begin
+      if (o7_done[e]) begin
         slot_write[slot][turn] = 1'b1;
-        slot_word[slot][turn] = done_word[e];
+        slot_word[slot][turn] = o7_word[e];
       end
     end
     records = 0;
     record_write = '0;
     record_word = '0;
     for (int e = 0; e < EVENTS; e++) begin
-      if (done_slow[e]) begin
+      if (o7_slow[e]) begin
         record_write[records] = 1'b1;
-        record_word[records] = done_record[e];
+        record_word[records] = o7_record[e];
         records = records + 1;
       end
     end
@@ -642,7 +769,7 @@ module qle_lane_back
     if (!rst_n) begin
       slot_next <= '0;
     end else begin
-      slot_next <= ($clog2(SLOTS))'((int'(slot_next) + int'(o6_completions)) % SLOTS);
+      slot_next <= ($clog2(SLOTS))'((int'(slot_next) + int'(o7_completions)) % SLOTS);
     end
   end
 
@@ -731,11 +858,11 @@ module qle_lane_back
     .ts_now                    (ts_now),
     .slow_threshold            (slow_threshold),
     .count_beat                (w4.valid && w4_counts.beat),
-    .count_messages            (w4.valid ? w4_counts.messages : 3'd0),
-    .count_pushes              (w4.valid ? w4_counts.pushes : 3'd0),
-    .count_completions         (o6_completions),
-    .count_skipped             (o6_skipped_sum),
-    .count_refused             (w4.valid ? w4_counts.refused : 3'd0),
+    .count_messages            (w4.valid ? w4_messages : 3'd0),
+    .count_pushes              (w4.valid ? w4_pushes : 3'd0),
+    .count_completions         (o7_completions),
+    .count_skipped             (o7_skipped_sum),
+    .count_refused             (w4.valid ? w4_refused : 3'd0),
     .count_lost                (w4.valid && w4_counts.lost),
     .count_dropped_records     (dropped_records),
     .count_dropped_completions (dropped_completions)

@@ -1,16 +1,13 @@
-// Latency of a ring entry, its log2 bin and the slow-query compare
+// Log2 bin of a ring entry's latency and the slow-query compare
 module qle_lane_bin
   import qle_pkg::*;
+  import qle_lane_pkg::*;
 (
-  input  logic [TS_BITS-1:0] start_stamp,
-  input  logic [TS_BITS-1:0] end_stamp,
+  input  logic [TS_BITS-1:0] latency,
   input  logic [TS_BITS-1:0] threshold,
-  output logic [TS_BITS-1:0] latency,
   output logic [3:0]         bin,
   output logic               slow
 );
-
-  assign latency = end_stamp - start_stamp;
 
   always_comb begin
     bin = 4'd15;
@@ -24,6 +21,6 @@ module qle_lane_bin
     end
   end
 
-  assign slow = threshold != '0 && latency >= threshold;
+  assign slow = threshold != '0 && at_least(latency, threshold);
 
 endmodule

@@ -8,7 +8,7 @@ package qle_lane_crc_pkg;
 
   typedef logic [31:0][31:0] crc_matrix_t;
   typedef logic [31:0][127:0] crc_data_matrix_t;
-  typedef crc_matrix_t [16:0] crc_matrix_table_t;
+  typedef crc_matrix_t [31:0] crc_matrix_table_t;
 
   function automatic logic [31:0] crc_bit_step(input logic [31:0] state);
     return {1'b0, state[31:1]} ^ (state[0] ? CRC_POLY : 32'h0);
@@ -50,11 +50,21 @@ package qle_lane_crc_pkg;
     return matrix;
   endfunction
 
-  // Moves of the state over 0 to 16 bytes
+  // Moves of the state over 0 to 16 bytes, indexed by a 5-bit byte count; counts
+  // above 16 move it by 16, as a beat of more than 16 bytes counts 16.
   function automatic crc_matrix_table_t crc_advance_table();
     crc_matrix_table_t matrices;
-    for (int n = 0; n <= 16; n++) begin
-      matrices[n] = crc_state_matrix(n);
+    for (int n = 0; n < 32; n++) begin
+      matrices[n] = crc_state_matrix((n < 16) ? n : 16);
+    end
+    return matrices;
+  endfunction
+
+  // Steps back over 0 to 15 zero bytes, indexed by the pad count
+  function automatic crc_matrix_table_t crc_unpad_table();
+    crc_matrix_table_t matrices;
+    for (int n = 0; n < 32; n++) begin
+      matrices[n] = crc_state_matrix(-(n % 16));
     end
     return matrices;
   endfunction

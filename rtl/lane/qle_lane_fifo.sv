@@ -2,7 +2,8 @@
 // Writes are packed from write 0 and enter behind the entries that stay; a write that
 // finds no free entry is dropped and counted. The next state is prepared both for a
 // taken and for a kept output word, and out_ack only picks one of the two, so the
-// acknowledge from the port meets a single multiplexer before the flops.
+// acknowledge from the port meets a single multiplexer before the flops. It never
+// reaches a clock gate, whose enable would have to arrive early.
 module qle_lane_fifo #(
   parameter int WIDTH = 37,
   parameter int DEPTH = 4,
@@ -71,16 +72,21 @@ module qle_lane_fifo #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] held;
+    logic [WIDTH-1:0] kept_next;
+    logic [WIDTH-1:0] taken_next;
+
+    assign kept_next = load[0][i] ? next_data[0][i] : held;
+    assign taken_next = load[1][i] ? next_data[1][i] : held;
 
     qle_clock_gate u_gate (
       .clk         (clk),
-      .enable      (taken ? load[1][i] : load[0][i]),
+      .enable      (load[0][i] | load[1][i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      held <= taken ? next_data[1][i] : next_data[0][i];
+      held <= taken ? taken_next : kept_next;
     end
 
     assign store[i] = held;

@@ -104,7 +104,17 @@ module qle_lane_frame_loop
   assign high_zero[2] = carry.value[21:16] == '0;
   assign high_zero[3] = carry.value[21:8] == '0;
   assign high_zero[4] = carry.value[21:0] == '0;
-  assign step = code_step[carry.value[CODE_SEEN_LSB +: 2]][carry.value[CODE_CLASS_LSB +: 2]];
+  // Class code 3 is never written; it reads as a fault, so every index is in range.
+  code_check_t step_row [4];
+
+  always_comb begin
+    for (int class_code = 0; class_code < 3; class_code++) begin
+      step_row[class_code] = code_step[carry.value[CODE_SEEN_LSB +: 2]][class_code];
+    end
+    step_row[3] = '{fault: 1'b1, default: '0};
+  end
+
+  assign step = step_row[carry.value[CODE_CLASS_LSB +: 2]];
   assign short_untyped = state_untyped & ~beat.dir & ~empty & (bytes < 5'd8);
 
   for (genvar k = 2; k <= 4; k++) begin : g_untyped_header

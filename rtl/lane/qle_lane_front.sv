@@ -18,6 +18,8 @@ module qle_lane_front
   output logic                 clear_busy,
 
   input  logic                 issue_hold,
+  output logic                 next_valid,
+  output logic [CONN_BITS-1:0] next_conn,
   output beat_t                bundle,
 
   input  logic                 write_valid,
@@ -198,6 +200,9 @@ module qle_lane_front
   );
 
   // C3
+  assign next_valid = framed.valid;
+  assign next_conn = framed.beat.conn;
+
   qle_lane_frame_bundle u_bundle (
     .clk           (clk),
     .rst_n         (rst_n),

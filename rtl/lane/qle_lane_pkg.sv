@@ -201,4 +201,63 @@ package qle_lane_pkg;
     context_t              context_word;
   } beat_t;
 
+  // a - b for time stamps, with a prefix carry network in place of the ripple chain
+  // that synthesis would otherwise build
+  function automatic logic [TS_BITS-1:0] stamp_difference(input logic [TS_BITS-1:0] a,
+                                                           input logic [TS_BITS-1:0] b);
+    logic [TS_BITS-1:0] generate_bit;
+    logic [TS_BITS-1:0] propagate_bit;
+    logic [TS_BITS-1:0] carry_generate;
+    logic [TS_BITS-1:0] carry_propagate;
+    logic [TS_BITS-1:0] half_sum;
+    logic [TS_BITS:0]   carry;
+    half_sum = a ^ ~b;
+    generate_bit = a & ~b;
+    propagate_bit = a | ~b;
+    carry_generate = generate_bit;
+    carry_propagate = propagate_bit;
+    for (int span = 1; span < TS_BITS; span = span * 2) begin
+      for (int i = TS_BITS - 1; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | carry_propagate[i] & carry_generate[i - span];
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    carry[0] = 1'b1;
+    for (int i = 0; i < TS_BITS; i++) begin
+      carry[i + 1] = carry_generate[i] | carry_propagate[i];
+    end
+    return half_sum ^ carry[TS_BITS-1:0];
+  endfunction
+
+  // a >= b for time stamps and latencies, as a tree of greater and equal flags over
+  // bit pairs, because synthesis otherwise takes a ripple chain through all 30 bits
+  function automatic logic at_least(input logic [TS_BITS-1:0] a, input logic [TS_BITS-1:0] b);
+    localparam int GROUPS = (TS_BITS + 1) / 2;
+    logic [2*GROUPS-1:0] left;
+    logic [2*GROUPS-1:0] right;
+    logic [GROUPS-1:0]   greater;
+    logic [GROUPS-1:0]   equal;
+    int                  width;
+    left = (2*GROUPS)'(a);
+    right = (2*GROUPS)'(b);
+    for (int g = 0; g < GROUPS; g++) begin
+      greater[g] = left[2*g+1] & ~right[2*g+1] | (left[2*g+1] ~^ right[2*g+1]) & left[2*g] & ~right[2*g];
+      equal[g] = (left[2*g+1] ~^ right[2*g+1]) & (left[2*g] ~^ right[2*g]);
+    end
+    width = GROUPS;
+    for (int level = 0; level < 5; level++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (2*g + 1 < width) begin
+          greater[g] = greater[2*g+1] | equal[2*g+1] & greater[2*g];
+          equal[g] = equal[2*g+1] & equal[2*g];
+        end else if (2*g < width) begin
+          greater[g] = greater[2*g];
+          equal[g] = equal[2*g];
+        end
+      end
+      width = (width + 1) / 2;
+    end
+    return greater[0] | equal[0];
+  endfunction
+
 endpackage

@@ -1,6 +1,8 @@
 // Lane registers on the register link: time base, slow-query threshold and event counters.
 // One request is taken at a time, and its response word goes out before the next one is
-// acknowledged, so every request gets exactly one response in order.
+// acknowledged, so every request gets exactly one response in order. The request ports
+// and the counter increments are registered before any logic sees them, so the
+// acknowledge is raised for single cycles and a transfer is acted on one cycle after it.
 module qle_lane_regs
   import qle_pkg::*;
 (
@@ -43,6 +45,11 @@ module qle_lane_regs
   localparam logic [LANE_REG_ADDR_BITS-1:0] ADDR_THRESHOLD = 8'h02;
   localparam logic [LANE_REG_ADDR_BITS-1:0] ADDR_COUNTERS = 8'h08;
 
+  logic                     request_valid;
+  logic                     request_write;
+  logic [LANE_REG_ADDR_BITS-1:0] request_addr;
+  logic [REG_DATA_BITS-1:0] request_wdata;
+  logic                     offered;
   logic                     accept;
   logic                     write_shift;
   logic                     write_time;
@@ -58,12 +65,29 @@ module qle_lane_regs
   logic                     threshold_clk;
   logic                     response_clk;
 
-  assign accept = reg_req_val && reg_req_ack;
-  assign write_shift = accept && reg_req_write && reg_req_addr == ADDR_TS_SHIFT;
-  assign write_time = accept && reg_req_write && reg_req_addr == ADDR_TIMESTAMP;
-  assign write_threshold = accept && reg_req_write && reg_req_addr == ADDR_THRESHOLD;
+  // request ports
+  always_ff @(posedge clk) begin
+    request_valid <= reg_req_val;
+    request_write <= reg_req_write;
+    request_addr <= reg_req_addr;
+    request_wdata <= reg_req_wdata;
+  end
 
-  // link handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      offered <= reg_req_ack;
+    end
+  end
+
+  assign accept = request_valid && offered;
+  assign write_shift = accept && request_write && request_addr == ADDR_TS_SHIFT;
+  assign write_time = accept && request_write && request_addr == ADDR_TIMESTAMP;
+  assign write_threshold = accept && request_write && request_addr == ADDR_THRESHOLD;
+
+  // Link handshake. The acknowledge falls after every cycle it was high, because the
+  // request that it may have taken is only seen a cycle later.
   always_ff @(posedge clk) begin
     if (!rst_n || clear_busy) begin
       reg_req_ack <= 1'b0;
@@ -71,27 +95,27 @@ module qle_lane_regs
     end else if (accept) begin
       reg_req_ack <= 1'b0;
       reg_rsp_val <= 1'b1;
-    end else if (reg_rsp_val && reg_rsp_ack) begin
-      reg_req_ack <= 1'b1;
-      reg_rsp_val <= 1'b0;
-    end else if (!reg_rsp_val) begin
-      reg_req_ack <= 1'b1;
+    end else if (reg_rsp_val) begin
+      reg_req_ack <= 1'b0;
+      reg_rsp_val <= !reg_rsp_ack;
+    end else begin
+      reg_req_ack <= !reg_req_ack;
     end
   end
 
   // read data
   always_comb begin
     read_value = '0;
-    if (!reg_req_write) begin
-      if (reg_req_addr == ADDR_TS_SHIFT) begin
+    if (!request_write) begin
+      if (request_addr == ADDR_TS_SHIFT) begin
         read_value = 32'(ts_shift);
-      end else if (reg_req_addr == ADDR_TIMESTAMP) begin
+      end else if (request_addr == ADDR_TIMESTAMP) begin
         read_value = 32'(ts_now);
-      end else if (reg_req_addr == ADDR_THRESHOLD) begin
+      end else if (request_addr == ADDR_THRESHOLD) begin
         read_value = 32'(slow_threshold);
       end
       for (int c = 0; c < COUNTERS; c++) begin
-        if (reg_req_addr == ADDR_COUNTERS + LANE_REG_ADDR_BITS'(c)) begin
+        if (request_addr == ADDR_COUNTERS + LANE_REG_ADDR_BITS'(c)) begin
           read_value = counter[c];
         end
       end
@@ -121,7 +145,7 @@ module qle_lane_regs
     if (!rst_n) begin
       ts_shift <= 4'(TS_SHIFT_RESET);
     end else begin
-      ts_shift <= reg_req_wdata[3:0];
+      ts_shift <= request_wdata[3:0];
     end
   end
 
@@ -136,7 +160,7 @@ module qle_lane_regs
     if (!rst_n) begin
       slow_threshold <= '0;
     end else begin
-      slow_threshold <= reg_req_wdata[TS_BITS-1:0];
+      slow_threshold <= request_wdata[TS_BITS-1:0];
     end
   end
 
@@ -145,7 +169,7 @@ module qle_lane_regs
     if (clear_busy) begin
       cycles_next = '0;
     end else if (write_time) begin
-      cycles_next = TIME_BITS'(reg_req_wdata[TS_BITS-1:0]) << ts_shift;
+      cycles_next = TIME_BITS'(request_wdata[TS_BITS-1:0]) << ts_shift;
     end else begin
       cycles_next = cycles + 1'b1;
     end
@@ -161,19 +185,28 @@ module qle_lane_regs
     end
   end
 
-  // event counters
+  // event counters, one cycle behind their events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < COUNTERS; c++) begin
+        increment[c] <= '0;
+      end
+    end else begin
+      increment[0] <= 4'(count_beat);
+      increment[1] <= 4'(count_messages);
+      increment[2] <= 4'(count_pushes);
+      increment[3] <= 4'(count_completions);
+      increment[4] <= count_skipped;
+      increment[5] <= 4'(count_refused);
+      increment[6] <= 4'(count_lost);
+      increment[7] <= 4'(count_dropped_records);
+      increment[8] <= 4'(count_dropped_completions);
+    end
+  end
+
   always_comb begin
-    increment[0] = 4'(count_beat);
-    increment[1] = 4'(count_messages);
-    increment[2] = 4'(count_pushes);
-    increment[3] = 4'(count_completions);
-    increment[4] = count_skipped;
-    increment[5] = 4'(count_refused);
-    increment[6] = 4'(count_lost);
-    increment[7] = 4'(count_dropped_records);
-    increment[8] = 4'(count_dropped_completions);
     for (int c = 0; c < COUNTERS; c++) begin
-      counter_clear[c] = accept && reg_req_write && reg_req_addr == ADDR_COUNTERS + LANE_REG_ADDR_BITS'(c);
+      counter_clear[c] = accept && request_write && request_addr == ADDR_COUNTERS + LANE_REG_ADDR_BITS'(c);
     end
   end
 

@@ -5,7 +5,7 @@
 // a later free edge and forwarded to reads of its connection meanwhile, as are the pushes
 // of the beat one ahead, which is in R5 while the reading beat captures its data. Free
 // edges also serve the sweep, which moves start times older than half the timestamp range
-// up to half the range.
+// up to half the range: one free edge reads a connection and a later one writes it back.
 module qle_lane_ring
   import qle_pkg::*;
   import qle_lane_pkg::*;
@@ -26,7 +26,8 @@ module qle_lane_ring
   input  logic [CONN_BITS-1:0]        write_conn,
   input  entry_t [RING_SLOTS-1:0]     write_entry,
 
-  // R5: the entries read by the beat now in R5
+  // W4: the entries as they will be captured for R5; R5: as captured
+  output entry_t [RING_SLOTS-1:0]     entry_next,
   output entry_t [RING_SLOTS-1:0]     entry,
 
   // one-cycle ingress hold that makes an idle edge for the sweep
@@ -34,13 +35,12 @@ module qle_lane_ring
 );
 
   localparam int HOLD_AFTER = 16384;
+  localparam int SWEEP_SETS = 2;
 
-  typedef enum logic [1:0] {
-    SWEEP_READ    = 2'd0,
-    SWEEP_CAPTURE = 2'd1,
-    SWEEP_DECIDE  = 2'd2,
-    SWEEP_WRITE   = 2'd3
-  } sweep_phase_t;
+  typedef struct packed {
+    entry_kind_t kind;
+    logic [31:0] fingerprint;
+  } swept_t;
 
   // parked queue per SRAM, place 0 the older
   logic [RING_SLOTS-1:0][1:0]  parked_valid;
@@ -57,25 +57,46 @@ module qle_lane_ring
 
   logic                        read_pending;
   logic [CONN_BITS-1:0]        read_pending_conn;
-  logic                        capture;
   logic                        entry_clk;
 
-  sweep_phase_t                sweep_phase;
-  logic [CONN_BITS-1:0]        sweep_conn;
+  // Sweep: two sets of registers, each holding one connection from its read to its
+  // write-back, so that every idle edge either reads a connection or writes one back.
   logic                        sweep_edge;
-  logic [RING_SLOTS-1:0]       sweep_cancel;
-  logic [RING_SLOTS-1:0]       sweep_old;
-  logic [RING_SLOTS-1:0]       sweep_store;
-  logic [RING_SLOTS-1:0]       sweep_keep_old;
-  entry_kind_t                 sweep_kind [RING_SLOTS];
-  logic [31:0]                 sweep_fingerprint [RING_SLOTS];
-  logic                        sweep_keep_clk;
+  logic                        parked_any;
+  logic [CONN_BITS-1:0]        sweep_conn;
+  logic [SWEEP_SETS-1:0]       set_busy;
+  logic [SWEEP_SETS-1:0]       set_full;
+  logic [SWEEP_SETS-1:0]       set_reading;
+  logic [CONN_BITS-1:0]        set_conn [SWEEP_SETS];
+  logic [RING_SLOTS-1:0]       set_store [SWEEP_SETS];
+  logic [RING_SLOTS-1:0]       set_cancel [SWEEP_SETS];
+  swept_t                      set_entry [SWEEP_SETS][RING_SLOTS];
+  logic [SWEEP_SETS-1:0]       set_clk;
+  logic                        sweep_write;
+  logic                        sweep_read;
+  logic                        write_set;
+  logic                        read_set;
+  logic [RING_SLOTS-1:0]       read_old;
   logic [TS_BITS-1:0]          sweep_stamp;
   logic [$clog2(HOLD_AFTER):0] starved;
 
   // port use at the coming edge
   assign sweep_edge = !read_valid && !front_in_t3;
   assign sweep_stamp = {~ts_now[TS_BITS-1], ts_now[TS_BITS-2:0]};
+
+  assign write_set = !set_full[0];
+  assign read_set = set_busy[0];
+  // A read waits while pushes are parked, because every free edge would otherwise go
+  // to the sweep and the parked queue would never drain.
+  always_comb begin
+    parked_any = 1'b0;
+    for (int k = 0; k < RING_SLOTS; k++) begin
+      parked_any = parked_any | parked_valid[k][0];
+    end
+  end
+
+  assign sweep_write = sweep_edge && |set_full;
+  assign sweep_read = sweep_edge && !(|set_full) && !(&set_busy) && !parked_any;
 
   always_comb begin
     for (int k = 0; k < RING_SLOTS; k++) begin
@@ -88,15 +109,16 @@ module qle_lane_ring
       if (read_valid) begin
         sram_enable[k] = 1'b1;
         park[k] = write_valid[k];
-      end else if (sweep_edge && sweep_phase == SWEEP_READ) begin
+      end else if (sweep_read) begin
         sram_enable[k] = 1'b1;
         sram_addr[k] = sweep_conn;
         park[k] = write_valid[k];
-      end else if (sweep_edge && sweep_phase == SWEEP_WRITE) begin
-        sram_enable[k] = sweep_store[k];
+      end else if (sweep_write) begin
+        sram_enable[k] = set_store[write_set][k] && !set_cancel[write_set][k];
         sram_write[k] = 1'b1;
-        sram_addr[k] = sweep_conn;
-        sram_data[k] = '{stamp: sweep_stamp, kind: sweep_kind[k], fingerprint: sweep_fingerprint[k]};
+        sram_addr[k] = set_conn[write_set];
+        sram_data[k] = '{stamp: sweep_stamp, kind: set_entry[write_set][k].kind,
+                         fingerprint: set_entry[write_set][k].fingerprint};
         park[k] = write_valid[k];
       end else if (write_valid[k]) begin
         sram_enable[k] = 1'b1;
@@ -180,102 +202,107 @@ module qle_lane_ring
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_valid || (sweep_edge && sweep_phase == SWEEP_READ);
+      read_pending <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_pending_conn <= read_valid ? read_conn : sweep_conn;
+    read_pending_conn <= read_conn;
   end
-
-  assign capture = read_pending;
 
   qle_clock_gate u_entry_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (read_pending),
     .test_enable (scan_en),
     .gated_clk   (entry_clk)
   );
 
-  always_ff @(posedge entry_clk) begin
-    for (int k = 0; k < RING_SLOTS; k++) begin
-      if (write_valid[k] && write_conn == read_pending_conn) begin
-        entry[k] <= write_entry[k];
-      end else if (parked_valid[k][1] && parked_conn[k][1] == read_pending_conn) begin
-        entry[k] <= parked_entry[k][1];
-      end else if (parked_valid[k][0] && parked_conn[k][0] == read_pending_conn) begin
-        entry[k] <= parked_entry[k][0];
-      end else begin
-        entry[k] <= sram_read[k];
-      end
-    end
-  end
-
-  // sweep
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sweep_phase <= SWEEP_READ;
-      sweep_conn <= '0;
-    end else begin
-      case (sweep_phase)
-        SWEEP_READ: begin
-          if (sweep_edge) begin
-            sweep_phase <= SWEEP_CAPTURE;
-          end
-        end
-        SWEEP_CAPTURE: sweep_phase <= SWEEP_DECIDE;
-        SWEEP_DECIDE: begin
-          if (|(sweep_old & ~sweep_cancel)) begin
-            sweep_phase <= SWEEP_WRITE;
-          end else begin
-            sweep_phase <= SWEEP_READ;
-            sweep_conn <= sweep_conn + 8'd1;
-          end
-        end
-        default: begin
-          if (sweep_edge) begin
-            sweep_phase <= SWEEP_READ;
-            sweep_conn <= sweep_conn + 8'd1;
-          end
-        end
-      endcase
-    end
-  end
-
-  // A push to the swept connection after its read wins over the sweep's write-back.
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < RING_SLOTS; k++) begin
-      if (sweep_phase == SWEEP_READ) begin
-        sweep_cancel[k] <= parked_valid[k][0] && parked_conn[k][0] == sweep_conn
-                           || parked_valid[k][1] && parked_conn[k][1] == sweep_conn
-                           || write_valid[k] && write_conn == sweep_conn;
-      end else if (write_valid[k] && write_conn == sweep_conn) begin
-        sweep_cancel[k] <= 1'b1;
-      end
-    end
-  end
-
   always_comb begin
     for (int k = 0; k < RING_SLOTS; k++) begin
-      logic [TS_BITS-1:0] age;
-      age = ts_now - entry[k].stamp;
-      sweep_old[k] = age[TS_BITS-1];
-      sweep_store[k] = sweep_keep_old[k] && !sweep_cancel[k];
+      if (write_valid[k] && write_conn == read_pending_conn) begin
+        entry_next[k] = write_entry[k];
+      end else if (parked_valid[k][1] && parked_conn[k][1] == read_pending_conn) begin
+        entry_next[k] = parked_entry[k][1];
+      end else if (parked_valid[k][0] && parked_conn[k][0] == read_pending_conn) begin
+        entry_next[k] = parked_entry[k][0];
+      end else begin
+        entry_next[k] = sram_read[k];
+      end
     end
   end
 
-  qle_clock_gate u_sweep_gate (
-    .clk         (clk),
-    .enable      (sweep_phase == SWEEP_DECIDE),
-    .test_enable (scan_en),
-    .gated_clk   (sweep_keep_clk)
-  );
+  always_ff @(posedge entry_clk) begin
+    entry <= entry_next;
+  end
 
-  always_ff @(posedge sweep_keep_clk) begin
+  // sweep: connection order and set states
+  always_comb begin
     for (int k = 0; k < RING_SLOTS; k++) begin
-      sweep_keep_old[k] <= sweep_old[k];
-      sweep_kind[k] <= entry[k].kind;
-      sweep_fingerprint[k] <= entry[k].fingerprint;
+      entry_t stored;
+      stored = sram_read[k];
+      read_old[k] = ts_now[TS_BITS-1] ^ stored.stamp[TS_BITS-1]
+                    ^ !at_least({1'b0, ts_now[TS_BITS-2:0]}, {1'b0, stored.stamp[TS_BITS-2:0]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_conn <= '0;
+      set_busy <= '0;
+      set_full <= '0;
+      set_reading <= '0;
+    end else begin
+      if (sweep_read) begin
+        sweep_conn <= sweep_conn + 8'd1;
+      end
+      for (int set = 0; set < SWEEP_SETS; set++) begin
+        set_reading[set] <= sweep_read && read_set == set[0];
+        if (sweep_read && read_set == set[0]) begin
+          set_busy[set] <= 1'b1;
+        end else if (set_reading[set]) begin
+          set_full[set] <= 1'b1;
+        end else if (sweep_write && write_set == set[0]) begin
+          set_busy[set] <= 1'b0;
+          set_full[set] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A push to a swept connection after its read wins over the sweep's write-back.
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < SWEEP_SETS; set++) begin
+      for (int k = 0; k < RING_SLOTS; k++) begin
+        if (sweep_read && read_set == set[0]) begin
+          set_cancel[set][k] <= parked_valid[k][0] && parked_conn[k][0] == sweep_conn
+                                || parked_valid[k][1] && parked_conn[k][1] == sweep_conn
+                                || write_valid[k] && write_conn == sweep_conn;
+        end else if (write_valid[k] && write_conn == set_conn[set]) begin
+          set_cancel[set][k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar set = 0; set < SWEEP_SETS; set++) begin : g_sweep_set
+    qle_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (sweep_read && read_set == set[0] || set_reading[set]),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk[set])
+    );
+
+    always_ff @(posedge set_clk[set]) begin
+      if (set_reading[set]) begin
+        for (int k = 0; k < RING_SLOTS; k++) begin
+          entry_t stored;
+          stored = sram_read[k];
+          set_store[set][k] <= read_old[k];
+          set_entry[set][k] <= '{kind: stored.kind, fingerprint: stored.fingerprint};
+        end
+      end else begin
+        set_conn[set] <= sweep_conn;
+      end
     end
   end
 

@@ -55,10 +55,9 @@ module qle_lane_track
   // backend events in message order
   output back_event_t [EVENTS-1:0]       event_kind,
 
-  // counter increments
-  output logic [2:0]                     message_count,
-  output logic [2:0]                     push_count,
-  output logic [2:0]                     refuse_count,
+  // counter events, summed a stage later
+  output logic [SLOTS:0]                 message_done,
+  output logic [PUSHES-1:0]              refuse_valid,
   output logic                           fault
 );
 
@@ -330,9 +329,8 @@ module qle_lane_track
     push_kind = '{default: KIND_NONE};
     push_source = '{default: SOURCE_RESERVED};
     event_kind = '{default: BACK_NONE};
-    push_count = '0;
-    refuse_count = '0;
-    message_count = '0;
+    refuse_valid = '0;
+    message_done = '0;
 
     // a first beat opens a new connection
     if (valid && first) begin
@@ -478,7 +476,7 @@ module qle_lane_track
       // the text becomes the hash
       if (text_here) begin
         if (!text_ends) begin
-          open_value = (text_index == 2'd3) ? CRC_INIT : text_value[text_index];
+          open_value = (text_index == 2'd3) ? CRC_INIT : text_value[(text_index == 2'd2) ? 2 : int'(text_index[0])];
           source = SOURCE_OPEN;
         end else if (m == 0 && text_end_at == '0) begin
           // The carried text ended with the last byte of the beat before, so the
@@ -498,7 +496,7 @@ module qle_lane_track
 
       // effect at the last byte
       if (ends[m] && !stopped) begin
-        message_count = message_count + 3'd1;
+        message_done[m] = 1'b1;
         if (dir) begin
           if (back != BACK_NONE && events < EVENTS) begin
             event_kind[events] = back;
@@ -530,9 +528,8 @@ module qle_lane_track
               push_source[pushes] = source;
             end
             tail = tail + 4'd1;
-            push_count = push_count + 3'd1;
           end else begin
-            refuse_count = refuse_count + 3'd1;
+            refuse_valid[pushes] = 1'b1;
             if (kind == KIND_EXECUTE) begin
               execute_refused = 1'b1;
             end else if (refused - answered == 2'd3) begin

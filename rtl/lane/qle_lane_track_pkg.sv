@@ -75,4 +75,13 @@ package qle_lane_track_pkg;
   localparam int EVENTS = 4;
   localparam int RING_SLOTS = 8;
 
+  // Ring entries of a backend beat in ring order from the tail, as the pop stage
+  // needs them: Executes, and from each place the first entry that is not one
+  typedef struct packed {
+    logic [RING_SLOTS-1:0]        execute;
+    logic [RING_SLOTS:0]          found;
+    logic [RING_SLOTS:0]          query;
+    logic [RING_SLOTS:0][3:0]     found_at;
+  } pop_table_t;
+
 endpackage
