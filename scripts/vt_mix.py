@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell count, cell area and threshold mix of a netlist or a placed DEF.
+"""Cell count, cell area and threshold mix of a netlist or a layout's DEF.
 
 Fails when the SLVT share of the standard cells passes --max-slvt percent.
 """
@@ -18,8 +18,8 @@ THRESHOLDS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def cell_areas():
-    areas = {}
+def cell_sizes():
+    sizes = {}
     for path in [PLATFORM / "lef" / name for name in LEFS] + sorted((ROOT / "build").glob("*/abstract/*.lef")):
         master = None
         for line in path.read_text().splitlines():
@@ -27,15 +27,40 @@ def cell_areas():
             if words[:1] == ["MACRO"]:
                 master = words[1]
             elif words[:1] == ["SIZE"] and master:
-                areas[master] = float(words[1]) * float(words[3])
-    return areas
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def cell_areas():
+    return {master: width * height for master, (width, height) in cell_sizes().items()}
+
+
+def def_components(path):
+    """(master, x, y, orientation) of every component of a DEF, in microns."""
+    text = pathlib.Path(path).read_text()
+    units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise ValueError(f"no units or components in {path}")
+    scale = int(units.group(1))
+    records = [record for record in section.group(2).split(";") if record.strip()]
+    if len(records) != int(section.group(1)):
+        raise ValueError(f"{len(records)} components read, {path} declares {section.group(1)}")
+    placed = []
+    for record in records:
+        found = re.search(r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                          record, re.S)
+        if not found:
+            raise ValueError(f"unplaced or unread component: {' '.join(record.split())[:100]}")
+        master, x, y, orientation = found.groups()
+        placed.append((master, int(x) / scale, int(y) / scale, orientation))
+    return placed
 
 
 def instances(path, areas):
-    text = pathlib.Path(path).read_text()
     if path.endswith(".def"):
-        section = text.split("COMPONENTS", 1)[1].split("END COMPONENTS", 1)[0]
-        return re.findall(r"^\s*-\s+\S+\s+(\S+)", section, re.M)
+        return [master for master, *_ in def_components(path)]
+    text = pathlib.Path(path).read_text()
     return [master for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", text, re.M) if master in areas]
 
 
@@ -46,16 +71,26 @@ def main():
     parser.add_argument("--max-slvt", type=float, default=28.0, help="largest SLVT share in percent")
     parser.add_argument("--record", help="append a line with the figures to this file")
     args = parser.parse_args()
+    name = args.level or args.design
 
+    def result(verdict, reason):
+        print(f"CHECK {verdict} vt {name}: {reason}")
+        return 0 if verdict == "PASS" else 1
+
+    if not pathlib.Path(args.design).is_file():
+        return result("FAIL", f"missing {args.design}")
     areas = cell_areas()
-    masters = instances(args.design, areas)
+    try:
+        masters = instances(args.design, areas)
+    except ValueError as error:
+        return result("FAIL", str(error))
     unknown = sorted({master for master in masters if master not in areas})
     if unknown:
-        sys.exit(f"cells without a LEF view: {' '.join(unknown[:5])}")
+        return result("FAIL", f"cells without a LEF view: {' '.join(unknown[:5])}")
     cells = [master for master in masters if "_ASAP7_75t_" in master and not PHYSICAL.match(master)]
     macros = [master for master in masters if "_ASAP7_75t_" not in master]
     if not cells:
-        sys.exit(f"no standard cells in {args.design}")
+        return result("FAIL", f"no standard cells in {args.design}")
     by_threshold = {}
     for master in cells:
         threshold = THRESHOLDS[master.rsplit("_", 1)[1]]
@@ -63,8 +98,8 @@ def main():
     area = sum(areas[master] for master in cells)
     slvt = 100.0 * by_threshold.get("SLVT", 0) / len(cells)
 
-    mix = ", ".join(f"{name} {count}" for name, count in sorted(by_threshold.items()))
-    line = (f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC  {args.level or args.design}  "
+    mix = ", ".join(f"{threshold} {count}" for threshold, count in sorted(by_threshold.items()))
+    line = (f"{datetime.datetime.now(datetime.timezone.utc):%Y-%m-%d %H:%M} UTC  {name}  "
             f"cells {len(cells)}  area {area:.1f} um2  macros {len(macros)}  SLVT {slvt:.1f}%  ({mix})")
     print(line)
     if args.record:
@@ -72,10 +107,8 @@ def main():
         with open(args.record, "a") as record:
             record.write(line + "\n")
     if slvt > args.max_slvt:
-        print(f"FAIL: SLVT share {slvt:.1f}% is over {args.max_slvt:g}%")
-        return 1
-    print(f"PASS: SLVT share {slvt:.1f}% is at most {args.max_slvt:g}%")
-    return 0
+        return result("FAIL", f"SLVT share {slvt:.1f}% is over {args.max_slvt:g}%")
+    return result("PASS", f"SLVT share {slvt:.1f}% is at most {args.max_slvt:g}%")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,96 @@
+# Flat timing across the levels in one mode at one corner
+source [file join [file dirname [info script]] flat_load.tcl]
+set failures {}
+puts "flat timing, mode $mode, corner $corner"
+
+# Parasitics
+# Nets without a load and the tie cells' constant nets need none.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [lrange [split $text \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    } elseif {[string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+puts "flat unannotated nets [llength $unannotated] [lrange $unannotated 0 4]"
+if {[llength $unannotated]} {
+    lappend failures "[llength $unannotated] nets without parasitics"
+}
+foreach level $estimated {
+    lappend failures "$level has estimated parasitics, not a routed layout"
+}
+
+# Endpoints without a constraint
+with_output_to_variable text {check_setup -verbose -unconstrained_endpoints}
+set names [regexp -all -inline -line {^\s+\S+} $text]
+if {![regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained]} {
+    set unconstrained [llength $names]
+}
+puts "flat unconstrained endpoints $unconstrained [lmap name [lrange $names 0 4] {string trim $name}]"
+if {$unconstrained} {
+    lappend failures "$unconstrained unconstrained endpoints"
+}
+
+# Setup and hold, with the failing endpoints by level
+set regions [concat [dict keys $partitions] top]
+foreach {check delay} {setup max hold min} {
+    set worst [sta::worst_slack_cmd $delay]
+    set total [sta::total_negative_slack_cmd $delay]
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set count [dict create]
+    set region_worst [dict create]
+    foreach region $regions {
+        dict set count $region 0
+        dict set region_worst $region 0
+    }
+    set violators 0
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= 0} continue
+        incr violators
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set region [lindex [split $endpoint /] 0]
+        if {$region ni $regions} {
+            set region top
+        }
+        dict incr count $region
+        if {$slack < [dict get $region_worst $region]} {
+            dict set region_worst $region $slack
+        }
+    }
+    set worst [sta::time_sta_ui $worst]
+    puts [format "flat %s worst %.1f wns %.1f tns %.1f violators %d" $check $worst [expr {min($worst, 0.0)}] \
+        [sta::time_sta_ui $total] $violators]
+    foreach region $regions {
+        if {[dict get $count $region]} {
+            puts [format "flat %s %s violators %d worst %.1f" $check $region [dict get $count $region] [dict get $region_worst $region]]
+        } else {
+            puts "flat $check $region violators 0"
+        }
+    }
+    if {$violators} {
+        lappend failures [format "%s %.1f ps at %d endpoints" $check $worst $violators]
+    }
+}
+
+# Worst paths
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+if {[llength $failures]} {
+    puts "CHECK FAIL flat timing $mode $corner: [join $failures {, }]"
+    exit 1
+} else {
+    puts "CHECK PASS flat timing $mode $corner"
+}
