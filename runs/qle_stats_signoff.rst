@@ -1,0 +1,49 @@
+Statistics partition, whole sign-off run
+========================================
+
+The first whole ``signoff run`` of ``qle_stats`` (both modes, with ``--record``) ran on the routed
+layout of commit c98f9a8 (the statistics RTL, constraints and flow are those of 682f064). It took 45
+minutes on four threads. Every layout, timing and logic check passed. Two checks failed: ``mutants``,
+because the bench catches 24 of 30 mutants (80%, against 85%) and 15 of 20 control mutants (75%), and
+``record``, only because its pending row had nothing left to fail once this run wrote
+``runs/signoff.csv``. ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option and
+is not edited by hand.
+
+Excerpt of the report::
+
+   PASS  placement    4 of 4 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL qle_stats (not signed off): 26 passed; failed: mutants, record
+
+=====================  ===============================  =================
+Figure                 Value                            Limit
+=====================  ===============================  =================
+setup slack            +28.4 ps                         0
+hold slack             +8.2 ps                          0
+static IR drop         0.50% (VDD), 0.50% (VSS)         0.8%
+clock port skew        11.8 ps (SS)                     35.5 ps
+clock slew             44.0 ps (TT)                     60 ps
+power                  160.4 mW, workload run           estimate
+cells (synthesized)    41,317                           1.5 x plan
+cell area              9,062 um2 in a 20,715 um2 core
+=====================  ===============================  =================
+
+The DRC deck ran on 51 of the die's 252 windows, as the command chooses, and the SRAM regfiles are
+black boxes taken as their LEF pins in LVS and DRC. Power and IR drop rest on the regfiles'
+typical-only views and are estimates. The six surviving mutants (a fingerprint table bit, a lookup clock
+gate enable, a regfile address bit, the table's allocate term, a bank's reset of its readout flag) are
+listed in the run's ``mutants.csv`` and need stronger bench checks.
