@@ -531,7 +531,7 @@ and the testbench prints that as ``update_latency_cycles``.
 Lane pipeline
 -------------
 
-The lane is an eight-stage pipeline that takes one beat a cycle and never stalls after the ingress
+The lane is a nine-stage pipeline that takes one beat a cycle and never stalls after the ingress
 register. Every piece of per-connection state closes its own one-cycle loop in one stage, and later beats
 of the same connection, a few cycles behind, take the values still in flight by bypass.
 
@@ -544,11 +544,16 @@ C1     context read (two regfiles of the connection's pair); the chains of start
        every possible first offset, with their outgoing carries
 C2     context with bypass; framer carry loop (select among the 16 prepared results), and the
        chosen chain registered
-C3     starts with their types, message ends and faults of the beat; the context word for T3
-T3     tracker, one composed step for all messages of the beat; hash update; pushes, ring tail
-W4     ring SRAM writes of the pushes, or reads of all eight entries for a backend beat; sweep
-R5     pop decision from the entry kinds, ring head; latency, bin, slow-query compare; context write
-O6     completion slot buffers and the slow-record FIFO; outputs from flops
+C3     starts with their types, message ends and faults of the beat; the context word for T3;
+       which beats ahead belong to the same connection
+T3     tracker, one composed step for all messages of the beat; CRC-32C of every text that starts
+       in the beat; pushes, ring tail, backend events; ring read address for a backend beat
+W4     open text and running hash picked, padding taken off the texts, push fingerprints; ring
+       entries of a backend beat read and ordered from the tail
+R5     pop decision from the entry kinds, ring head; latency of every entry; context write; pushes
+       written to the ring SRAMs at the end of the stage
+B6     log2 bin and slow-query compare; completion words and records in message order
+O7     completion slot buffers and the slow-record FIFO; outputs from flops
 =====  ========================================================================================
 
 The framer cannot chase up to four message pointers in one cycle (about 232 ps a hop at the slow corner,
@@ -559,10 +564,10 @@ composes its per-message steps into one table in the same way, and CRC-32C is li
 of a beat's bytes is formed before the hash loop and the loop is one exclusive-or with a shifted running
 value.
 
-A frontend beat writes its pushes in W4 to consecutive ring SRAMs (slot k of every connection lives in
-SRAM k, addressed by connection), so the up to four pushes of a beat never share an SRAM. A backend beat
-reads all eight SRAMs in W4, so R5 sees the kind of every entry and a ReadyForQuery after an error can
-retire up to eight entries at once. One port per SRAM is enough.
+A frontend beat writes its pushes at the end of R5 to consecutive ring SRAMs (slot k of every connection
+lives in SRAM k, addressed by connection), so the up to four pushes of a beat never share an SRAM. A
+backend beat reads all eight SRAMs at the end of T3, so R5 sees the kind of every entry and a
+ReadyForQuery after an error can retire up to eight entries at once. One port per SRAM is enough.
 
 Context word
 ~~~~~~~~~~~~

@@ -82,8 +82,9 @@ module qle_lane_back
     logic [3:0]                   first_pad;
     logic [31:0]                  second_value;
     logic [3:0]                   second_pad;
-    logic [31:0]                  open_value;
+    logic [1:0]                   open_text;
     logic [31:0]                  in_value;
+    logic [3:0]                   in_pad;
     logic                         in_ahead;
     hash_source_t                 source;
     logic [PUSHES-1:0]            push_valid;
@@ -120,12 +121,11 @@ module qle_lane_back
   logic [PUSHES-1:0]            t3_refused;
   logic                         t3_fault;
   logic                         t3_read;
-  logic [31:0]                  t3_final_raw;
-  logic [3:0]                   t3_final_pad;
 
   // W4 signals
   stage_t                       w4;
   hash_stage_t                  w4_hash;
+  logic [31:0]                  w4_open;
   logic [31:0]                  w4_final_raw;
   logic [3:0]                   w4_final_pad;
   t3_counts_t                   w4_counts;
@@ -303,7 +303,7 @@ module qle_lane_back
     .first_pad     (t3_hash.first_pad),
     .second_value  (t3_hash.second_value),
     .second_pad    (t3_hash.second_pad),
-    .open_value    (t3_hash.open_value),
+    .open_text     (t3_hash.open_text),
     .hash_source   (t3_hash.source),
     .push_valid    (t3_hash.push_valid),
     .push_kind     (t3_hash.push_kind),
@@ -315,33 +315,8 @@ module qle_lane_back
   );
 
   assign t3_hash.in_value = t3_hash_in;
+  assign t3_hash.in_pad = t3_pad_in;
   assign t3_hash.in_ahead = match_w4;
-
-  // the hash register as the next beat of this connection sees it
-  always_comb begin
-    case (t3_hash.source)
-      SOURCE_CARRIED: begin
-        t3_final_raw = t3_hash.carried_value;
-        t3_final_pad = t3_hash.carried_pad;
-      end
-      SOURCE_FIRST: begin
-        t3_final_raw = t3_hash.first_value;
-        t3_final_pad = t3_hash.first_pad;
-      end
-      SOURCE_SECOND: begin
-        t3_final_raw = t3_hash.second_value;
-        t3_final_pad = t3_hash.second_pad;
-      end
-      SOURCE_OPEN: begin
-        t3_final_raw = t3_hash.open_value;
-        t3_final_pad = '0;
-      end
-      default: begin
-        t3_final_raw = t3_hash_in;
-        t3_final_pad = t3_pad_in;
-      end
-    endcase
-  end
 
   assign t3_read = beat.valid && beat.dir;
 
@@ -367,8 +342,6 @@ module qle_lane_back
     w4.pop <= t3_pop_seen;
     w4.event_kind <= t3_events;
     w4_hash <= t3_hash;
-    w4_final_raw <= t3_final_raw;
-    w4_final_pad <= t3_final_pad;
     w4_counts.beat <= t3_live && beat.pass_begin == '0;
     w4_counts.messages <= t3_messages;
     w4_counts.refused <= t3_refused;
@@ -386,6 +359,43 @@ module qle_lane_back
       w4_ahead_in_r5 <= match_w4;
       r5_follows_history <= w4_ahead_in_r5;
     end
+  end
+
+  // The hash register as the next beat of this connection sees it. The tracker settles
+  // which text is open and where the hash comes from late in T3, so the 32-bit selects
+  // wait for W4, and the next beat takes their result straight from these flops.
+  always_comb begin
+    case (w4_hash.open_text)
+      2'd0: w4_open = w4_hash.carried_value;
+      2'd1: w4_open = w4_hash.first_value;
+      2'd2: w4_open = w4_hash.second_value;
+      default: w4_open = CRC_INIT;
+    endcase
+  end
+
+  always_comb begin
+    case (w4_hash.source)
+      SOURCE_CARRIED: begin
+        w4_final_raw = w4_hash.carried_value;
+        w4_final_pad = w4_hash.carried_pad;
+      end
+      SOURCE_FIRST: begin
+        w4_final_raw = w4_hash.first_value;
+        w4_final_pad = w4_hash.first_pad;
+      end
+      SOURCE_SECOND: begin
+        w4_final_raw = w4_hash.second_value;
+        w4_final_pad = w4_hash.second_pad;
+      end
+      SOURCE_OPEN: begin
+        w4_final_raw = w4_open;
+        w4_final_pad = '0;
+      end
+      default: begin
+        w4_final_raw = w4_hash.in_value;
+        w4_final_pad = w4_hash.in_pad;
+      end
+    endcase
   end
 
   // counter events of the beat
@@ -436,14 +446,13 @@ module qle_lane_back
     endcase
   endfunction
 
-  assign w4_hash_fixed = pick_hash(w4_hash.source, w4_in, w4_carried, w4_first, w4_second,
-                                   w4_hash.open_value);
+  assign w4_hash_fixed = pick_hash(w4_hash.source, w4_in, w4_carried, w4_first, w4_second, w4_open);
 
   // fingerprints of the pushes
   always_comb begin
     for (int p = 0; p < PUSHES; p++) begin
       w4_push_fingerprint[p] = ~pick_hash(w4_hash.push_source[p], w4_in, w4_carried, w4_first, w4_second,
-                                          w4_hash.open_value);
+                                          w4_open);
     end
   end
 

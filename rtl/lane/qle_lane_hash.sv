@@ -5,7 +5,9 @@
 // state moved on by the beat's byte count. That move is one AND-XOR plane whose
 // matrix is decoded from the byte count ahead of the incoming state, so the loop
 // sees a fixed depth. A text that ends e bytes before the end of the beat comes out
-// multiplied by e zero bytes, which the correction in W4 takes off again.
+// multiplied by e zero bytes, which the correction in W4 takes off again. The masks
+// come late from the tracker, so the frame shift is applied to the contributions and
+// start values, which depend on the data and byte count alone.
 module qle_lane_hash
   import qle_lane_crc_pkg::*;
 #(
@@ -27,6 +29,8 @@ module qle_lane_hash
   crc_matrix_t       advance;
   logic [127:0]      framed;
   logic [15:0][31:0] contribution;
+  logic [15:0][31:0] placed;
+  logic [16:0][31:0] placed_start;
   logic [31:0]       resumed;
   logic [16:0][31:0] frame_start;
 
@@ -49,29 +53,40 @@ module qle_lane_hash
     end
   end
 
+  // contribution of beat byte i, which sits at frame byte i + frame_shift
+  assign placed = contribution >> {frame_shift, 5'b00000};
+
+  // start value of a text that begins at beat byte b
+  always_comb begin
+    for (int b = 0; b <= 16; b++) begin
+      placed_start[b] = frame_start[16];
+      for (int shift = 0; shift <= 16; shift++) begin
+        if (5'(shift) == frame_shift && b + shift < 16) begin
+          placed_start[b] = frame_start[b + shift];
+        end
+      end
+    end
+  end
+
   assign advance = ADVANCE[beat_end];
   assign resumed = crc_apply(advance, state_in);
 
   // masked sums
   always_comb begin
     for (int t = 0; t < TEXTS; t++) begin
-      logic [15:0] framed_mask;
-      logic [5:0]  framed_begin;
-      framed_mask = mask[t] << frame_shift;
-      framed_begin = 6'(begin_at[t]) + 6'(frame_shift);
       for (int o = 0; o < 32; o++) begin
         logic [15:0] taken;
-        for (int j = 0; j < 16; j++) begin
-          taken[j] = framed_mask[j] & contribution[j][o];
+        for (int i = 0; i < 16; i++) begin
+          taken[i] = mask[t][i] & placed[i][o];
         end
         value[t][o] = ^taken;
       end
       if (resume[t]) begin
         value[t] = value[t] ^ resumed;
-      end else if (framed_begin >= 6'd16) begin
-        value[t] = value[t] ^ frame_start[16];
+      end else if (begin_at[t] >= 5'd16) begin
+        value[t] = value[t] ^ placed_start[16];
       end else begin
-        value[t] = value[t] ^ frame_start[framed_begin[3:0]];
+        value[t] = value[t] ^ placed_start[begin_at[t][3:0]];
       end
     end
   end

@@ -37,14 +37,14 @@ module qle_lane_track
   output logic                           lost_out,
   output logic [RING_POINTER_BITS-1:0]   tail_out,
 
-  // texts of the beat, padded to the beat end
+  // texts of the beat, padded to the beat end; the open text is picked in W4 (3: empty)
   output logic [31:0]                    carried_value,
   output logic [3:0]                     carried_pad,
   output logic [31:0]                    first_value,
   output logic [3:0]                     first_pad,
   output logic [31:0]                    second_value,
   output logic [3:0]                     second_pad,
-  output logic [31:0]                    open_value,
+  output logic [1:0]                     open_text,
   output hash_source_t                   hash_source,
 
   // ring pushes in slot order from the incoming tail
@@ -66,6 +66,8 @@ module qle_lane_track
   // the beat have bytes in it: two texts that end take six bytes each, so a third
   // can only begin after the last byte.
   localparam int TEXTS = 3;
+  // value of a text with no bytes in the beat
+  localparam logic [31:0] NO_TEXT = crc_frame_start(16);
 
   // per-message view of the beat
   logic [MESSAGES-1:0]        present;
@@ -84,13 +86,16 @@ module qle_lane_track
   logic [MESSAGES-1:0]        body_starts_nul;
   logic [MESSAGES-1:0]        name_in_pass;
   logic [MESSAGES-1:0]        name_empty;
+  logic [MESSAGES-1:0][3:0]   first_pad_at;
+  logic [MESSAGES-1:0][3:0]   second_pad_at;
   logic [15:0]                nul;
   logic [4:0]                 beat_end;
 
   // texts handed to the hasher
-  logic [TEXTS-1:0][15:0]     text_mask;
-  logic [TEXTS-1:0][4:0]      text_begin;
-  logic [TEXTS-1:0]           text_resume;
+  logic [MESSAGES-1:0][15:0]  candidate_mask;
+  logic [MESSAGES-1:0][4:0]   candidate_begin;
+  logic [MESSAGES-1:0]        candidate_resume;
+  logic [MESSAGES-1:0][31:0]  candidate_value;
   logic [TEXTS-1:0][31:0]     text_value;
   logic [SLOTS-1:0]           has_text;
   logic [SLOTS-1:0][1:0]      text_rank;
@@ -169,6 +174,15 @@ module qle_lane_track
     end
   end
 
+  // Padding of a text that ends at the first or second NUL, formed before the walk
+  // settles which one it is
+  always_comb begin
+    for (int m = 0; m < MESSAGES; m++) begin
+      first_pad_at[m] = 4'(beat_end - 5'(first_at[m]));
+      second_pad_at[m] = 4'(beat_end - 5'(second_at[m]));
+    end
+  end
+
   // message codes
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -242,39 +256,47 @@ module qle_lane_track
 
   assign carried_between = track_in.front == FRONT_PARSE_NAME0 || track_in.front == FRONT_BIND_PORTAL;
 
+  // Each message that starts here is hashed as if its text were ranked, and the ranks
+  // then pick two of the values, so the late rank select sits behind the XOR trees.
   always_comb begin
-    text_mask[0] = carried_between ? between[0] : before_first[0];
-    text_begin[0] = carried_between ? 5'(first_at[0]) + 5'd1 : body_at[0];
-    text_resume[0] = !carried_between && body_at[0] == 5'd0 && track_in.front != FRONT_BIND_NAME0;
-    for (int t = 1; t < TEXTS; t++) begin
-      text_mask[t] = '0;
-      text_begin[t] = 5'd16;
-      text_resume[t] = 1'b0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (present[i + 1] && has_text[i] && text_rank[i] == 2'(t)) begin
-          if (front_start[i] == FRONT_QUERY_TEXT) begin
-            text_mask[t] = before_first[i + 1];
-            text_begin[t] = body_at[i + 1];
-          end else begin
-            text_mask[t] = between[i + 1];
-            text_begin[t] = 5'(first_at[i + 1]) + 5'd1;
-          end
-        end
+    candidate_mask[0] = carried_between ? between[0] : before_first[0];
+    candidate_begin[0] = carried_between ? 5'(first_at[0]) + 5'd1 : body_at[0];
+    candidate_resume[0] = !carried_between && body_at[0] == 5'd0 && track_in.front != FRONT_BIND_NAME0;
+    for (int i = 0; i < SLOTS; i++) begin
+      candidate_resume[i + 1] = 1'b0;
+      if (front_start[i] == FRONT_QUERY_TEXT) begin
+        candidate_mask[i + 1] = before_first[i + 1];
+        candidate_begin[i + 1] = body_at[i + 1];
+      end else begin
+        candidate_mask[i + 1] = between[i + 1];
+        candidate_begin[i + 1] = 5'(first_at[i + 1]) + 5'd1;
       end
     end
   end
 
   qle_lane_hash #(
-    .TEXTS (TEXTS)
+    .TEXTS (MESSAGES)
   ) u_hash (
     .data        (data),
     .beat_end    (beat_end),
     .state_in    (hash_in),
-    .mask        (text_mask),
-    .begin_at    (text_begin),
-    .resume      (text_resume),
-    .value       (text_value)
+    .mask        (candidate_mask),
+    .begin_at    (candidate_begin),
+    .resume      (candidate_resume),
+    .value       (candidate_value)
   );
+
+  always_comb begin
+    text_value[0] = candidate_value[0];
+    for (int t = 1; t < TEXTS; t++) begin
+      text_value[t] = NO_TEXT;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (present[i + 1] && has_text[i] && text_rank[i] == 2'(t)) begin
+          text_value[t] = candidate_value[i + 1];
+        end
+      end
+    end
+  end
 
   assign carried_value = text_value[0];
   assign first_value = text_value[1];
@@ -300,10 +322,15 @@ module qle_lane_track
     logic         text_here;
     logic         text_ends;
     logic [3:0]   text_end_at;
+    logic [3:0]   text_pad;
     logic [1:0]   text_index;
     entry_kind_t  kind;
     logic         blocked;
     logic         full;
+    logic         room_closed;
+    logic         refusing;
+    logic [3:0]   occupancy;
+    logic [2:0]   accepted;
 
     front = track_in.front;
     back = track_in.back;
@@ -324,7 +351,7 @@ module qle_lane_track
     carried_pad = '0;
     first_pad = '0;
     second_pad = '0;
-    open_value = text_value[0];
+    open_text = 2'd0;
     push_valid = '0;
     push_kind = '{default: KIND_NONE};
     push_source = '{default: SOURCE_RESERVED};
@@ -356,6 +383,13 @@ module qle_lane_track
       counted_fault = 1'b0;
     end
 
+    // Once one push of the beat is refused, every later one is too, so a push only
+    // checks the state before the beat and the number of pushes ahead of it.
+    room_closed = execute_refused || refused != answered;
+    refusing = 1'b0;
+    occupancy = tail - head;
+    accepted = '0;
+
     for (int m = 0; m < MESSAGES; m++) begin
       kind = KIND_NONE;
       blocked = 1'b0;
@@ -363,6 +397,7 @@ module qle_lane_track
       text_here = 1'b0;
       text_ends = 1'b0;
       text_end_at = '0;
+      text_pad = '0;
       text_index = (m == 0) ? 2'd0 : text_rank[(m + SLOTS - 1) % SLOTS];
 
       // state at the first byte of this message in the pass
@@ -398,6 +433,7 @@ module qle_lane_track
             text_here = 1'b1;
             text_ends = has_first[m];
             text_end_at = first_at[m];
+            text_pad = first_pad_at[m];
             if (has_first[m]) begin
               front = FRONT_QUERY_REST;
             end
@@ -409,6 +445,7 @@ module qle_lane_track
                 text_here = 1'b1;
                 text_ends = has_second[m];
                 text_end_at = second_at[m];
+                text_pad = second_pad_at[m];
                 front = has_second[m] ? FRONT_PARSE_REST : FRONT_PARSE_TEXT;
               end else begin
                 front = has_first[m] ? FRONT_PARSE_REST : FRONT_PARSE_NAME;
@@ -424,6 +461,7 @@ module qle_lane_track
             text_here = 1'b1;
             text_ends = has_first[m];
             text_end_at = first_at[m];
+            text_pad = first_pad_at[m];
             if (has_first[m]) begin
               front = FRONT_PARSE_REST;
             end
@@ -441,6 +479,7 @@ module qle_lane_track
                 text_here = 1'b1;
                 text_ends = has_second[m];
                 text_end_at = second_at[m];
+                text_pad = second_pad_at[m];
                 front = has_second[m] ? FRONT_BIND_REST : FRONT_BIND_NAME;
               end
             end
@@ -456,6 +495,7 @@ module qle_lane_track
                 text_here = 1'b1;
                 text_ends = has_first[m];
                 text_end_at = first_at[m];
+                text_pad = first_pad_at[m];
                 front = has_first[m] ? FRONT_BIND_REST : FRONT_BIND_NAME;
               end
             end
@@ -464,6 +504,7 @@ module qle_lane_track
             text_here = 1'b1;
             text_ends = has_first[m];
             text_end_at = first_at[m];
+            text_pad = first_pad_at[m];
             if (has_first[m]) begin
               front = FRONT_BIND_REST;
             end
@@ -476,20 +517,20 @@ module qle_lane_track
       // the text becomes the hash
       if (text_here) begin
         if (!text_ends) begin
-          open_value = (text_index == 2'd3) ? CRC_INIT : text_value[(text_index == 2'd2) ? 2 : int'(text_index[0])];
+          open_text = text_index;
           source = SOURCE_OPEN;
         end else if (m == 0 && text_end_at == '0) begin
           // The carried text ended with the last byte of the beat before, so the
           // incoming hash is already complete.
           source = SOURCE_IN;
         end else if (text_index == 2'd0) begin
-          carried_pad = 4'(beat_end - 5'(text_end_at));
+          carried_pad = text_pad;
           source = SOURCE_CARRIED;
         end else if (text_index == 2'd1) begin
-          first_pad = 4'(beat_end - 5'(text_end_at));
+          first_pad = text_pad;
           source = SOURCE_FIRST;
         end else begin
-          second_pad = 4'(beat_end - 5'(text_end_at));
+          second_pad = text_pad;
           source = SOURCE_SECOND;
         end
       end
@@ -517,8 +558,8 @@ module qle_lane_track
 
         // push or refuse
         if (kind != KIND_NONE && pushes < PUSHES) begin
-          blocked = execute_refused || refused != answered;
-          full = (tail - head) >= 4'd8;
+          blocked = room_closed || refusing;
+          full = 5'(occupancy) + 5'(pushes) >= 5'd8;
           if (!blocked && !full) begin
             push_valid[pushes] = 1'b1;
             push_kind[pushes] = kind;
@@ -527,8 +568,9 @@ module qle_lane_track
             end else begin
               push_source[pushes] = source;
             end
-            tail = tail + 4'd1;
+            accepted = accepted + 3'd1;
           end else begin
+            refusing = 1'b1;
             refuse_valid[pushes] = 1'b1;
             if (kind == KIND_EXECUTE) begin
               execute_refused = 1'b1;
@@ -562,7 +604,7 @@ module qle_lane_track
     spare_out.refused = refused;
     spare_out.execute_refused = execute_refused;
     lost_out = valid ? stopped : lost_in;
-    tail_out = tail;
+    tail_out = tail + 4'(accepted);
     hash_source = source;
     fault = counted_fault;
   end
