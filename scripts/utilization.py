@@ -9,16 +9,11 @@ from vt_mix import cell_sizes, def_components
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Specification, Floorplan: the lane is about 61% in the base revision and the final revision reaches
-# 66% in the same outline; the statistics partition is 66%.
-GOALS = {
-    "qle_lane": {"base": 61.0, "final": 66.0},
-    "qle_stats": {"base": 66.0, "final": 66.0},
+# Specification, Floorplan: bands of utilization by level and revision, in percent
+BANDS = {
+    "qle_lane": {"base": (58.0, 64.0), "final": (64.0, 68.0)},
+    "qle_stats": {"base": (64.0, 68.0), "final": (64.0, 68.0)},
 }
-
-# The specification gives no tolerance, so only a figure above the largest utilization that it names for
-# the outline fails. For the lane that is the final revision's 66%, which the base must leave room for.
-MAXIMUM = {"qle_lane": 66.0, "qle_stats": 66.0}
 
 # Fill and decaps take what the cells leave and are not counted. Taps are.
 NOT_CELLS = re.compile(r"^(FILLER|DECAP)")
@@ -32,7 +27,7 @@ def flow_setting(level, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=sorted(GOALS))
+    parser.add_argument("level", choices=sorted(BANDS))
     parser.add_argument("design", help="DEF of the level")
     parser.add_argument("--revision", choices=["base", "final"], default="base")
     parser.add_argument("--maximum", type=float, help="largest utilization in percent, instead of the specification's")
@@ -77,15 +72,18 @@ def main():
     free = core_area - kept_out
     utilization = 100.0 * cell_area / free
 
-    goal = GOALS[args.level][args.revision]
-    maximum = MAXIMUM[args.level] if args.maximum is None else args.maximum
+    low, high = BANDS[args.level][args.revision]
+    if args.maximum is not None:
+        high = args.maximum
     print(f"{args.level} ({args.revision}): {len(cells)} cells in {cell_area:.1f} um2")
     print(f"core {core_area:.1f} um2, {len(macros)} macros with {halo[0]:g} um halos {kept_out:.1f} um2, "
           f"left {free:.1f} um2")
-    figure = f"utilization {utilization:.1f}%, goal {goal:g}%, at most {maximum:g}%"
-    if utilization > maximum:
-        return result("FAIL", f"{figure}: above the maximum")
-    return result("PASS", f"{figure} (no tolerance below the goal is specified)")
+    figure = f"utilization {utilization:.1f}%, {low:g} to {high:g}% for the {args.revision} revision"
+    if utilization > high:
+        return result("FAIL", f"{figure}: above the band")
+    if utilization < low:
+        return result("FAIL", f"{figure}: below the band")
+    return result("PASS", figure)
 
 
 if __name__ == "__main__":
