@@ -670,7 +670,7 @@ partition pins land on the top's tracks.
 =========  ===============  =================  ==================  ==============  =====================
 Level      Plan (um)        Die as built (um)  Macros (um2)        Cell area um2   Utilization
 =========  ===============  =================  ==================  ==============  =====================
-qle_lane   about 200 x 100  249.05 x 108.00    12, 6,741           6,500 planned   61% base, 66% final
+qle_lane   about 200 x 100  204.12 x 131.76    12, 6,741           6,500 planned   61% base, 66% final
 qle_stats  about 55 x 420   54.27 x 419.04     16, 4,494           10,200 planned  66%
 qle_top    about 300 x 450  303.12 x 451.44    partitions          2,600 planned   see below
 =========  ===============  =================  ==================  ==============  =====================
@@ -682,8 +682,8 @@ placements below rest on the kit's typical-only SRAM views and are estimates.
 Lane
 ~~~~
 
-Data flows west to east, from the ingress pins to the completion and record pins. The core is 244.73 x
-103.68 um. The four context regfiles (8.36 x 33.6 um) sit in the west half, one pair flush with the north
+Data flows west to east, from the ingress pins to the completion and record pins. The core is 199.8 x
+127.44 um. The four context regfiles (8.36 x 33.6 um) sit in the west half, one pair flush with the north
 edge (connections 0 to 127) and one with the south edge (128 to 255). In each pair the western regfile is
 mirrored, with its pins facing east, and the eastern one upright, with its pins facing west, so the two
 face each other across 40 um of framer logic, 20 um and 68 um from the core's west edge.
@@ -691,18 +691,20 @@ face each other across 40 um of framer logic, 20 um and 68 um from the core's we
 The eight ring SRAMs (16.72 x 42.0 um) stand in two rows of four on the north and south edges of the east
 half, near W4 and R5. In each row two facing pairs, a mirrored and an upright SRAM, share an 8 um pin
 channel, and the pairs stand back to back, so a row is 4 x 16.72 + 2 x 8 = 82.9 um long and ends 10 um
-short of the east pin edge. The band between the rows is 103.68 - 2 x 42.0 = 19.7 um tall and carries the
+short of the east pin edge. The band between the rows is 127.44 - 2 x 42.0 = 43.4 um tall and carries the
 pipeline's wiring from west to east. Macros are flush with the core edge and never rotated.
 
 The outline was set at RTL freeze. The first placement of the base revision had 49,566 cells in 7,241 um2,
-62% of the first core (199.8 um wide). Restructuring the lane for the clock (more logic computed ahead of
+62% of the first core (103.68 um tall). Restructuring the lane for the clock (more logic computed ahead of
 the late selects in T3, W4 and R5) and the repair that placement adds brought the base to about 62,900
 synthesized cells and 9,840 um2 placed, 84% of that core. The final revision's normalizer, synthesized
 from its patch in ``eco/``, adds 2 to 4% of cell area, and the tree, hold repair and routing add about 5%
-more. We widened the core by 44.93 um (104 times 0.432 um, which keeps the core edges on the row, site
-and track grids), so the free area grows from 11,662 to 16,320 um2 and the final revision lands near
-66% after routing with the base near 63%. The extra width is all between the context regfiles and the
-ring SRAM rows, where the tracker, hash and pop logic sit.
+more. The core was made 23.76 um taller (11 rows), so the free area grows from 11,662 to 16,409 um2 and
+the final revision lands near 65% after routing with the base near 62%. Widening the core by 44.93 um
+for the same area was tried first. It lengthened the wires from the framer to the back half, and
+placement missed setup by 44 ps (by 20 ps with a denser placement target), where the taller core met
+it with 10 ps to spare, because the extra height goes to the band between the ring SRAM rows and the
+west to east distances stay as they were.
 
 We hold each partition's final layout to a band of utilization: the statistics partition and the lane's
 final revision between 64 and 68%, and the lane's base revision between 58 and 64%.

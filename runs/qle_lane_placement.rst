@@ -26,6 +26,30 @@ Lane RTL              WNS (ps)  Endpoints  Stage reached
 trial, 07:42          -343      1,800     placement
 08:30 (C3 split)      -266      1,880     routed, sign-off (setup -260 ps at SS)
 09:20                 -282      -         routed
+b0c548f               -100.1    800       placement (back half restructured)
+1a46554               +6.1      0         placement (pop, hash and tracker cones)
 ====================  ========  ========  ===========================================
 
-The routed figures are in the lane's routing record. The miss is listed in ``signoff/pending``.
+Commit b0c548f moved the back half's selects into earlier stages (match flags in T3, counts summed in
+W4, ring pushes rotated before the write, the R5 split into R5, B6 and O7) and took the clock-gate
+enables from flops. Its worst paths ran from R5 into the context history word (-100 ps) and from T3
+into the W4 hash and final hash registers. Commit 1a46554 fixed those:
+
+- pop: each of the nine start places of a backend beat gave its outcome as a chain of four 16-way place
+  lookups. Each event is now a one-hot place matrix, and the matrices are multiplied as a tree two
+  products deep, so the head loop only compares the head with the nine places. Synthesized cells fell
+  from 68.6k to 60.7k.
+- hash: the late text masks went through a 16-way shift before the exclusive-or trees. The shift now
+  moves the contributions and start values, which depend only on the data and the byte count.
+- tracker and back half: the two 32-bit selects whose controls settle late in T3 are made in W4, and
+  the next beat of the same connection takes the W4 result by bypass, so the loop values are the same
+  cycle for cycle. A push is decided from the state before the beat and its position among the beat's
+  pushes.
+
+The run sequence on the way was -81.6, -83.9, -57.8, -12.8, -4.9 and +6.1 ps. The paths left under
++15 ps are the ``slow_req_ack`` input into the record FIFO (+6.1 ps, 301 endpoints, the 413 ps input
+budget into about 424 flops), R5 into the history word (+11.4 ps) and T3 into the W4 hash (+12.4 ps).
+Each rewritten module was compared with its earlier version on random inputs (3 million vectors for
+pop, 1 million for the tracker and 300,000 for the hash) with no mismatch; those benches were not kept.
+The bench, the Murphi models and the equivalence of the synthesized netlist pass on 1a46554, which is
+the RTL freeze.
