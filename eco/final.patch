@@ -35,7 +35,7 @@ index 5476d25..17aa7f0 100644
      "rtl/lane/qle_lane_regs.sv",
      "rtl/lane/qle_lane_ring.sv",
 diff --git a/rtl/lane/qle_lane_back.sv b/rtl/lane/qle_lane_back.sv
-index 8d29e7b..b747dbd 100644
+index edbcb5e..031e1cf 100644
 --- a/rtl/lane/qle_lane_back.sv
 +++ b/rtl/lane/qle_lane_back.sv
 @@ -272,14 +272,18 @@ module qle_lane_back
@@ -134,10 +134,10 @@ index 57f5967..722f98d 100644
      bundle.pass_end <= pass_end;
      bundle.body_in <= framed.body_in;
 diff --git a/rtl/lane/qle_lane_hash.sv b/rtl/lane/qle_lane_hash.sv
-index 0a50bff..10f5292 100644
+index 1150efb..c0b075f 100644
 --- a/rtl/lane/qle_lane_hash.sv
 +++ b/rtl/lane/qle_lane_hash.sv
-@@ -1,18 +1,21 @@
+@@ -1,20 +1,23 @@
  // CRC-32C of the statement texts of one beat, in a 16-byte frame whose last byte is
 -// the last byte of the beat. Each byte's contribution to the state at the frame end
 -// is formed once, and each text is the XOR of its bytes' contributions and of its
@@ -145,7 +145,9 @@ index 0a50bff..10f5292 100644
 -// state moved on by the beat's byte count. That move is one AND-XOR plane whose
 -// matrix is decoded from the byte count ahead of the incoming state, so the loop
 -// sees a fixed depth. A text that ends e bytes before the end of the beat comes out
--// multiplied by e zero bytes, which the correction in W4 takes off again.
+-// multiplied by e zero bytes, which the correction in W4 takes off again. The masks
+-// come late from the tracker, so the frame shift is applied to the contributions and
+-// start values, which depend on the data and byte count alone.
 +// the last kept byte of the beat. The kept bytes are closed up towards the frame end,
 +// each moving by the bytes dropped after it. Each byte's contribution to the state at
 +// the frame end is formed once, and each text is the XOR of its bytes' contributions
@@ -153,7 +155,9 @@ index 0a50bff..10f5292 100644
 +// incoming state moved on by the count of kept bytes. That move is one AND-XOR plane
 +// whose matrix is decoded from the count ahead of the incoming state, so the loop
 +// sees a fixed depth. A text that ends e kept bytes before the end of the beat comes
-+// out multiplied by e zero bytes, which the correction in W4 takes off again.
++// out multiplied by e zero bytes, which the correction in W4 takes off again. The
++// masks come late from the tracker, so the contributions are moved back to the beat
++// bytes they came from, and the masks are applied in beat order.
  module qle_lane_hash
    import qle_lane_crc_pkg::*;
  #(
@@ -167,15 +171,17 @@ index 0a50bff..10f5292 100644
    input  logic [31:0]             state_in,
    input  logic [TEXTS-1:0][15:0]  mask,
    input  logic [TEXTS-1:0][4:0]   begin_at,
-@@ -23,16 +26,52 @@ module qle_lane_hash
+@@ -25,18 +28,43 @@ module qle_lane_hash
    localparam crc_data_matrix_t FRAME = crc_frame_matrix();
    localparam crc_matrix_table_t ADVANCE = crc_advance_table();
  
 -  logic [4:0]        frame_shift;
    crc_matrix_t       advance;
    logic [127:0]      framed;
-+  logic [TEXTS-1:0][15:0] framed_mask;
++  logic [3:0][15:0]  leaving;
    logic [15:0][31:0] contribution;
+   logic [15:0][31:0] placed;
+   logic [16:0][31:0] placed_start;
    logic [31:0]       resumed;
    logic [16:0][31:0] frame_start;
  
@@ -184,48 +190,80 @@ index 0a50bff..10f5292 100644
 -  assign framed = data << {frame_shift, 3'b000};
 +  // Close-up in four steps of 1, 2, 4 and 8 bytes, the smallest first, so that no two
 +  // kept bytes ever meet in one place. A dropped byte enters as zeros that never move,
-+  // so each place is an OR of what stays and what arrives.
++  // so each place is an OR of what stays and what arrives. The bytes that leave each
++  // place at each step are kept for the way back.
 +  always_comb begin
-+    logic [15:0][7:0]            value_at;
-+    logic [15:0][TEXTS-1:0]      mask_at;
-+    logic [15:0][3:0]            move_at;
-+    logic [15:0][7:0]            value_next;
-+    logic [15:0][TEXTS-1:0]      mask_next;
-+    logic [15:0][3:0]            move_next;
++    logic [15:0][7:0] value_at;
++    logic [15:0][3:0] move_at;
++    logic [15:0][7:0] value_next;
++    logic [15:0][3:0] move_next;
 +    for (int j = 0; j < 16; j++) begin
 +      value_at[j] = kept[j] ? data[8*j +: 8] : 8'h00;
 +      move_at[j] = kept[j] ? shift[j] : 4'd0;
-+      for (int t = 0; t < TEXTS; t++) begin
-+        mask_at[j][t] = kept[j] & mask[t][j];
-+      end
 +    end
 +    for (int step = 0; step < 4; step++) begin
 +      for (int j = 0; j < 16; j++) begin
++        leaving[step][j] = move_at[j][step];
 +        value_next[j] = move_at[j][step] ? 8'h00 : value_at[j];
-+        mask_next[j] = move_at[j][step] ? '0 : mask_at[j];
 +        move_next[j] = move_at[j][step] ? 4'd0 : move_at[j];
 +        if (j >= (1 << step) && move_at[j - (1 << step)][step]) begin
 +          value_next[j] = value_next[j] | value_at[j - (1 << step)];
-+          mask_next[j] = mask_next[j] | mask_at[j - (1 << step)];
 +          move_next[j] = move_next[j] | move_at[j - (1 << step)];
 +        end
 +      end
 +      value_at = value_next;
-+      mask_at = mask_next;
 +      move_at = move_next;
 +    end
-+    for (int j = 0; j < 16; j++) begin
-+      framed[8*j +: 8] = value_at[j];
-+      for (int t = 0; t < TEXTS; t++) begin
-+        framed_mask[t][j] = mask_at[j][t];
-+      end
-+    end
++    framed = value_at;
 +  end
  
    // per-byte contributions
    always_comb begin
-@@ -49,20 +88,22 @@ module qle_lane_hash
+@@ -53,22 +81,43 @@ module qle_lane_hash
      end
+   end
+ 
+-  // contribution of beat byte i, which sits at frame byte i + frame_shift
+-  assign placed = contribution >> {frame_shift, 5'b00000};
++  // Contributions go back to their beat bytes by the close-up steps in reverse. A place
++  // that no kept byte came from ends up with another byte's value, so it is cleared.
++  always_comb begin
++    logic [15:0][31:0] word_at;
++    logic [15:0][31:0] word_back;
++    word_at = contribution;
++    for (int step = 3; step >= 0; step--) begin
++      for (int j = 0; j < 16; j++) begin
++        word_back[j] = word_at[j];
++        if (j + (1 << step) < 16 && leaving[step][j]) begin
++          word_back[j] = word_at[j + (1 << step)];
++        end
++      end
++      word_at = word_back;
++    end
++    for (int i = 0; i < 16; i++) begin
++      placed[i] = kept[i] ? word_at[i] : 32'd0;
++    end
++  end
+ 
+-  // start value of a text that begins at beat byte b
++  // Start value of a text that begins at beat byte b: the frame place of the first kept
++  // byte from b on
+   always_comb begin
+-    for (int b = 0; b <= 16; b++) begin
++    for (int b = 0; b < 16; b++) begin
++      logic [4:0] place;
++      place = 5'(b) + 5'(shift[b]) + 5'(!kept[b]);
+       placed_start[b] = frame_start[16];
+-      for (int shift = 0; shift <= 16; shift++) begin
+-        if (5'(shift) == frame_shift && b + shift < 16) begin
+-          placed_start[b] = frame_start[b + shift];
++      for (int p = 0; p < 16; p++) begin
++        if (place == 5'(p)) begin
++          placed_start[b] = frame_start[p];
+         end
+       end
+     end
++    placed_start[16] = frame_start[16];
    end
  
 -  assign advance = ADVANCE[beat_end];
@@ -233,25 +271,6 @@ index 0a50bff..10f5292 100644
    assign resumed = crc_apply(advance, state_in);
  
    // masked sums
-   always_comb begin
-     for (int t = 0; t < TEXTS; t++) begin
--      logic [15:0] framed_mask;
-       logic [5:0]  framed_begin;
--      framed_mask = mask[t] << frame_shift;
--      framed_begin = 6'(begin_at[t]) + 6'(frame_shift);
-+      if (begin_at[t] >= 5'd16) begin
-+        framed_begin = 6'd16;
-+      end else begin
-+        framed_begin = 6'(begin_at[t]) + 6'(shift[begin_at[t][3:0]]) + 6'(!kept[begin_at[t][3:0]]);
-+      end
-       for (int o = 0; o < 32; o++) begin
-         logic [15:0] taken;
-         for (int j = 0; j < 16; j++) begin
--          taken[j] = framed_mask[j] & contribution[j][o];
-+          taken[j] = framed_mask[t][j] & contribution[j][o];
-         end
-         value[t][o] = ^taken;
-       end
 diff --git a/rtl/lane/qle_lane_literal.sv b/rtl/lane/qle_lane_literal.sv
 new file mode 100644
 index 0000000..7fd9894
@@ -606,7 +625,7 @@ index cc672dc..d833d8d 100644
      logic [3:0]            pass_begin;
      logic [4:0]            pass_end;
 diff --git a/rtl/lane/qle_lane_track.sv b/rtl/lane/qle_lane_track.sv
-index 38054ec..8bc60c9 100644
+index ffe058c..71ab439 100644
 --- a/rtl/lane/qle_lane_track.sv
 +++ b/rtl/lane/qle_lane_track.sv
 @@ -13,8 +13,10 @@ module qle_lane_track
@@ -621,15 +640,15 @@ index 38054ec..8bc60c9 100644
    input  logic [4:0]                     pass_end,
    input  logic                           body_in,
    input  logic [4:0]                     body_in_data,
-@@ -85,7 +87,6 @@ module qle_lane_track
-   logic [MESSAGES-1:0]        name_in_pass;
-   logic [MESSAGES-1:0]        name_empty;
+@@ -89,7 +91,6 @@ module qle_lane_track
+   logic [MESSAGES-1:0][3:0]   first_pad_at;
+   logic [MESSAGES-1:0][3:0]   second_pad_at;
    logic [15:0]                nul;
 -  logic [4:0]                 beat_end;
  
    // texts handed to the hasher
-   logic [TEXTS-1:0][15:0]     text_mask;
-@@ -111,7 +112,10 @@ module qle_lane_track
+   logic [MESSAGES-1:0][15:0]  candidate_mask;
+@@ -116,7 +117,10 @@ module qle_lane_track
      end
    end
  
@@ -641,8 +660,19 @@ index 38054ec..8bc60c9 100644
  
    // message extents
    always_comb begin
-@@ -268,7 +272,9 @@ module qle_lane_track
-     .TEXTS (TEXTS)
+@@ -178,8 +182,8 @@ module qle_lane_track
+   // settles which one it is
+   always_comb begin
+     for (int m = 0; m < MESSAGES; m++) begin
+-      first_pad_at[m] = 4'(beat_end - 5'(first_at[m]));
+-      second_pad_at[m] = 4'(beat_end - 5'(second_at[m]));
++      first_pad_at[m] = pad_from(shift, first_at[m]);
++      second_pad_at[m] = pad_from(shift, second_at[m]);
+     end
+   end
+ 
+@@ -278,7 +282,9 @@ module qle_lane_track
+     .TEXTS (MESSAGES)
    ) u_hash (
      .data        (data),
 -    .beat_end    (beat_end),
@@ -650,22 +680,5 @@ index 38054ec..8bc60c9 100644
 +    .shift       (shift),
 +    .kept_count  (kept_count),
      .state_in    (hash_in),
-     .mask        (text_mask),
-     .begin_at    (text_begin),
-@@ -483,13 +489,13 @@ module qle_lane_track
-           // incoming hash is already complete.
-           source = SOURCE_IN;
-         end else if (text_index == 2'd0) begin
--          carried_pad = 4'(beat_end - 5'(text_end_at));
-+          carried_pad = pad_from(shift, text_end_at);
-           source = SOURCE_CARRIED;
-         end else if (text_index == 2'd1) begin
--          first_pad = 4'(beat_end - 5'(text_end_at));
-+          first_pad = pad_from(shift, text_end_at);
-           source = SOURCE_FIRST;
-         end else begin
--          second_pad = 4'(beat_end - 5'(text_end_at));
-+          second_pad = pad_from(shift, text_end_at);
-           source = SOURCE_SECOND;
-         end
-       end
+     .mask        (candidate_mask),
+     .begin_at    (candidate_begin),
