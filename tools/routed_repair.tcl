@@ -5,5 +5,6 @@
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin 0 \
     -extract_args [list -ext_model_file $rules]
+source $::env(REPO_DIR)/flow/vt_recovery.tcl
 report_worst_slack -max
 report_worst_slack -min
