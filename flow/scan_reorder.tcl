@@ -5,7 +5,9 @@
 # in which the chain first reaches that leaf. A step within a leaf has about 13 ps of hold at the fast
 # corner and needs no buffer. A synchronizer's second stage stays right behind its first stage.
 # Buffers and inverter pairs that placement repair put into the old steps are removed, and hold is
-# repaired afterwards.
+# repaired afterwards. The chain's last flop stays last, because placement repair can put a
+# functional inverter at the head of the path to the scan output, and moving that cell to a new
+# chain end would change what its functional loads see.
 set block [ord::get_db_block]
 
 # Scan input reached from a net through buffers and inverters alone, with the cells passed
@@ -69,10 +71,17 @@ foreach bterm [$block getBTerms] {
         error "scan chain of [$bterm getName] reaches no scan output"
     }
 
+    # The last flop, and a synchronizer's first stage ahead of it, keep their places
+    set kept 1
+    if {[llength $flops] > 1 && [string match *first_stage* [[lindex $flops end-1] getName]]} {
+        set kept 2
+    }
+    set tail [lrange $flops end-[expr {$kept - 1}] end]
+
     # Groups by leaf net, in order of first visit
     set groups {}
     set previous ""
-    foreach flop $flops {
+    foreach flop [lrange $flops 0 end-$kept] {
         set key [[[$flop findITerm CLK] getNet] getName]
         if {$previous ne "" && [string match *first_stage* [$previous getName]]} {
             set key $previous_key
@@ -81,7 +90,7 @@ foreach bterm [$block getBTerms] {
         set previous $flop
         set previous_key $key
     }
-    set order [concat {*}[dict values $groups]]
+    set order [concat {*}[dict values $groups] $tail]
 
     # Restitch
     set feed $head_net
@@ -94,8 +103,6 @@ foreach bterm [$block getBTerms] {
         }
         set feed [[$flop findITerm QN] getNet]
     }
-    $exit disconnect
-    $exit connect $feed
     incr total [llength $order]
 }
 
