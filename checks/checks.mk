@@ -3,17 +3,21 @@ include $(REPO_DIR)/tools/sim.mk
 include $(REPO_DIR)/tools/equiv/equiv.mk
 
 CHECKS_DIR := $(BUILD_DIR)/checks
-PLACED_NETLISTS := $(CHECKS_DIR)/netlists
+FINAL_NETLISTS := $(CHECKS_DIR)/netlists
 FAULTS := $(REPO_DIR)/tests/cases/faults
 
-.PHONY: equiv equiv-placed reset-check scan-check project-checks check-faults
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level)) $(foreach level,$(PARTITIONS),equiv-placed-$(level))
+.PHONY: equiv equiv-final reset-check scan-check project-checks check-faults
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level)) $(foreach level,$(PARTITIONS),equiv-final-$(level))
 .PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan)
 
-project-checks: equiv equiv-placed reset-check scan-check
+project-checks: equiv equiv-final reset-check scan-check
 
-# level_db LEVEL: the placed database, scan chains stitched
-level_db = $(if $(filter qle_top,$(1)),$(TOP_RESULTS)/3_6_place_repair_timing.odb,$(call placed_db,$(1)))
+# level_db LEVEL, level_def LEVEL: the final database and its DEF
+level_db = $(if $(filter qle_top,$(1)),$(TOP_RESULTS)/6_final.odb,$(call final_db,$(1)))
+level_def = $(if $(filter qle_top,$(1)),$(TOP_DIR)/final.def,$(BUILD_DIR)/$(1)/final.def)
+
+# Scan check on the folders of this make run
+scan_check = env BUILD_DIR=$(BUILD_DIR) TOP_DIR=$(TOP_DIR) CHECKS_DIR=$(CHECKS_DIR) $(REPO_DIR)/checks/scan.sh
 
 define check_rules
 
@@ -21,34 +25,34 @@ define check_rules
 equiv-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
 	$$(call prove_equal,$(1),$$<,$$(wildcard $(BUILD_DIR)/$(1)/synth/stages),$(CHECKS_DIR)/equiv/$(1).synth)
 
-# Netlist written from the placed database, after the DEF that the scan check traces
-$(PLACED_NETLISTS)/$(1).placed.v: $(call level_db,$(1)) $(REPO_DIR)/checks/write_netlist.tcl $(BUILD_DIR)/$(1)/placed.def
-	mkdir -p $(PLACED_NETLISTS)
-	cd $(PLACED_NETLISTS) && PLACED_DB=$$< PLACED_NETLIST=$$@ \
-		$$(call run_layout_script,$(REPO_DIR)/checks/write_netlist.tcl) > $(PLACED_NETLISTS)/$(1).log 2>&1
+# Netlist written from the final database, after the DEF that the scan check traces
+$(FINAL_NETLISTS)/$(1).final.v: $(call level_db,$(1)) $(REPO_DIR)/checks/write_netlist.tcl $(call level_def,$(1))
+	mkdir -p $(FINAL_NETLISTS)
+	cd $(FINAL_NETLISTS) && FINAL_DB=$$< FINAL_NETLIST=$$@ \
+		$$(call run_layout_script,$(REPO_DIR)/checks/write_netlist.tcl) > $(FINAL_NETLISTS)/$(1).log 2>&1
 
-# Scan shift through every chain of the placed netlist
-scan-$(1): $(PLACED_NETLISTS)/$(1).placed.v $(BUILD_DIR)/$(1)/placed.def
-	$(REPO_DIR)/checks/scan.sh $(1)
+# Scan shift through every chain of the final netlist
+scan-$(1): $(FINAL_NETLISTS)/$(1).final.v $(call level_def,$(1))
+	$(scan_check) $(1)
 
 endef
 
-define placed_equiv_rules
+define final_equiv_rules
 
-# Equivalence of the placed netlist with the RTL
-equiv-placed-$(1): $(PLACED_NETLISTS)/$(1).placed.v
-	$$(call prove_equal,$(1),$$<,$$(wildcard $(BUILD_DIR)/$(1)/synth/stages),$(CHECKS_DIR)/equiv/$(1).placed)
+# Equivalence of the final netlist with the RTL
+equiv-final-$(1): $(FINAL_NETLISTS)/$(1).final.v
+	$$(call prove_equal,$(1),$$<,$$(wildcard $(BUILD_DIR)/$(1)/synth/stages),$(CHECKS_DIR)/equiv/$(1).final)
 
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call placed_equiv_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call final_equiv_rules,$(level))))
 
 # The top's chains run through the partitions.
-scan-qle_top: $(foreach level,$(PARTITIONS),$(PLACED_NETLISTS)/$(level).placed.v $(BUILD_DIR)/$(level)/placed.def)
+scan-qle_top: $(foreach level,$(PARTITIONS),$(FINAL_NETLISTS)/$(level).final.v $(call level_def,$(level)))
 
 equiv: $(addprefix equiv-,$(LEVELS))
-equiv-placed: $(addprefix equiv-placed-,$(PARTITIONS))
+equiv-final: $(addprefix equiv-final-,$(PARTITIONS))
 scan-check: $(addprefix scan-,$(LEVELS))
 
 # Four-state reset of the top, RTL and synthesized netlists
@@ -73,5 +77,5 @@ fault-reset:
 	$(REPO_DIR)/checks/expect_fail.sh "unknown control output" \
 		$(REPO_DIR)/checks/reset.sh rtl $(FAULTS)/reset_axi_removed.patch
 
-fault-scan: $(PLACED_NETLISTS)/qle_lane.placed.v $(BUILD_DIR)/qle_lane/placed.def
-	$(REPO_DIR)/checks/expect_fail.sh "scan shift FAIL" $(REPO_DIR)/checks/scan.sh qle_lane $(FAULTS)/scan_swap.txt
+fault-scan: $(FINAL_NETLISTS)/qle_lane.final.v $(call level_def,qle_lane)
+	$(REPO_DIR)/checks/expect_fail.sh "scan shift FAIL" $(scan_check) qle_lane $(FAULTS)/scan_swap.txt

@@ -1,12 +1,16 @@
 #!/bin/sh
 # checks/scan.sh LEVEL [FAULT_FILE]
-# Needs build/checks/netlists/NAME.placed.v of the level and, at the top, of each partition.
+# Needs CHECKS_DIR/netlists/NAME.final.v of the level and, at the top, of each partition.
 set -u
 level=$1
 fault=${2:-}
 cd "$(dirname "$0")/.." || exit 1
+build=$(realpath -m "${BUILD_DIR:-build}")
+top_dir=$(realpath -m "${TOP_DIR:-$build/qle_top}")
+checks=$(realpath -m "${CHECKS_DIR:-$build/checks}")
+netlists=$checks/netlists
 simulate=${SIMULATE:-tools/simulate.sh}
-out=build/checks/scan/$level${fault:+.fault}
+out=$checks/scan/$level${fault:+.fault}
 result() {
   echo "CHECK $1 scan $level${2:+: $2}"
   [ "$1" = PASS ]
@@ -20,32 +24,35 @@ case $level in
   *) parts="" ;;
 esac
 
-# Chains as placed, and the stitching's own count
+# Chains as routed, against the flow's last count of them
 block_options=""
 for name in $parts $level; do
-  def=build/$name/placed.def
-  flow_dir=orfs
-  [ "$name" = qle_top ] && flow_dir=layout
-  log=build/$name/$flow_dir/logs/asap7/$name/base/3_3_place_gp.log
-  netlist=build/checks/netlists/$name.placed.v
-  for file in "$def" "$log" "$netlist"; do
+  if [ "$name" = qle_top ]; then
+    def=$top_dir/final.def
+    logs=$top_dir/layout/logs/asap7/qle_top/base
+  else
+    def=$build/$name/final.def
+    logs=$build/$name/orfs/logs/asap7/$name/base
+  fi
+  netlist=$netlists/$name.final.v
+  for file in "$def" "$logs/3_3_place_gp.log" "$logs/4_1_cts.log" "$netlist"; do
     [ -f "$file" ] || result FAIL "missing $file"
   done
   [ "$netlist" -nt "$def" ] || result FAIL "$netlist is older than $def"
   python3 checks/scan_chains.py "$def" $block_options > "$out/$name.chains.txt" \
     || { cat "$out/$name.chains.txt"; result FAIL "chains of $name"; }
-  reported=$(sed -n 's/^Scan stitch: [0-9]* chains over \([0-9]*\) flops$/\1/p' "$log" | tail -1)
-  traced=$(sed -n 's/^flops [0-9]* in chains \([0-9]*\)$/\1/p' "$out/$name.chains.txt")
-  [ -n "$reported" ] || result FAIL "no flop count in $log"
-  [ "$reported" = "$traced" ] || result FAIL "$name: $traced flops in chains, the stitching reported $reported"
-  echo "$name: $reported flops in chains, as the stitching reported"
 
-  # chain lengths, where the stitching reports them
-  sed -n 's/^Scan chain \([0-9]*\): \([0-9]*\) flops$/chain \1 \2/p' "$log" > "$out/$name.reported.txt"
-  if [ -s "$out/$name.reported.txt" ]; then
-    cut -d' ' -f1-3 "$out/$name.chains.txt" | grep "^chain" | diff "$out/$name.reported.txt" - > /dev/null \
-      || [ -n "$parts" -a "$name" = "$level" ] || result FAIL "$name: chain lengths differ from the stitching's"
-  fi
+  # The reorder after the tree moves flops within their chain and reports only the total, so only the
+  # total is compared. A level without the reorder keeps the count of the stitching.
+  reported=$(cat "$logs/3_3_place_gp.log" "$logs/4_1_cts.log" | sed -n \
+    -e 's/^Scan stitch: [0-9]* chains over \([0-9]*\) flops$/stitching \1/p' \
+    -e 's/^Scan reorder: [0-9]* of \([0-9]*\) scan inputs moved.*/reorder \1/p' | tail -1)
+  [ -n "$reported" ] || result FAIL "no flop count in $logs"
+  step=${reported% *}
+  count=${reported#* }
+  traced=$(sed -n 's/^flops [0-9]* in chains \([0-9]*\)$/\1/p' "$out/$name.chains.txt")
+  [ "$count" = "$traced" ] || result FAIL "$name: $traced flops in chains, the $step reported $count"
+  echo "$name: $count flops in chains, as the $step reported"
   block_options="$block_options --block $name=$out/$name.chains.txt"
 done
 
@@ -56,17 +63,17 @@ python3 checks/cell_models.py "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/veri
   echo sim/fakeram_256x64.sv
   echo sim/fakeregfile_128x64.sv
   for name in $parts; do
-    echo "build/checks/netlists/$name.placed.v"
+    echo "$netlists/$name.final.v"
   done
   if [ -n "$fault" ]; then
     echo "$out/$level.fault.v"
   else
-    echo "build/checks/netlists/$level.placed.v"
+    echo "$netlists/$level.final.v"
   fi
   echo checks/scan_tb.sv
 } > "$out/files.f"
 if [ -n "$fault" ]; then
-  python3 checks/scan_fault.py "build/checks/netlists/$level.placed.v" "$out/$level.fault.v" "$fault" || result FAIL "fault file"
+  python3 checks/scan_fault.py "$netlists/$level.final.v" "$out/$level.fault.v" "$fault" || result FAIL "fault file"
 fi
 
 # Shift

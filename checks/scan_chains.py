@@ -64,9 +64,10 @@ def is_flop(instance):
 
 
 def stage_of(instance):
-    """Buffers pass a chain on, and so do inverters that repair has put in; the latter flip it."""
+    """Buffers pass a chain on, and so do inverters that repair has put in; the latter flip it. Hold repair
+    after the tree puts hold buffers (HB) into the scan steps."""
     master = masters.get(instance, "")
-    if master.startswith("BUF"):
+    if master.startswith(("BUF", "HB")):
         return 0
     if master.startswith(("INV", "CKINV")):
         return 1

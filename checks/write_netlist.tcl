@@ -1,2 +1,2 @@
-read_db $::env(PLACED_DB)
-write_verilog $::env(PLACED_NETLIST)
+read_db $::env(FINAL_DB)
+write_verilog $::env(FINAL_NETLIST)
