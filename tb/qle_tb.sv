@@ -222,6 +222,7 @@ module qle_tb;
   longint unsigned lane_accepted_base [4];
   logic [3:0] lane_origin_pending;
   longint unsigned tag_cycle [int];
+  longint unsigned lane_refused_at [4][$];
   int next_tag;
   int whole_beats [$];
 
@@ -257,6 +258,7 @@ module qle_tb;
       end
 
       if (ing_valid[l]) lane_valid_cycles[l]++;
+      if (ing_valid[l] && ing_ready[l] !== 1'b1) lane_refused_at[l].push_back(cycle);
       if (ing_valid[l] && ing_ready[l]) begin
         lane_accepted[l]++;
         if (lane_current[l].tag != 0) tag_cycle[int'(lane_current[l].tag)] = cycle;
@@ -548,6 +550,21 @@ module qle_tb;
     data = read_data;
     response = read_response;
     done = read_done;
+  endtask
+
+  // A read that goes on while the caller starts other accesses
+  task automatic start_read(input logic [15:0] address);
+    align_axi();
+    read_address = address;
+    reads_requested++;
+  endtask
+
+  task automatic finish_read(input logic [15:0] address, output logic [31:0] data);
+    wait (reads_served == reads_requested);
+    data = read_data;
+    if (!read_done) mismatch($sformatf("read of %h did not complete", address));
+    else if (read_response !== RESP_OKAY)
+      mismatch($sformatf("read of %h answered %0d, expected 0", address, read_response));
   endtask
 
   // A write that goes on while the caller starts other accesses
@@ -1260,7 +1277,11 @@ module qle_tb;
     play_case("workload", 2);
     report_rate();
 
+    // the lane counters keep counting from the case's values
     forget_traffic();
+    for (int l = 0; l < 4; l++) begin
+      for (int w = LANE_MESSAGES; w <= LANE_DROPPED_COMPLETIONS; w++) expected_lane[l][w] = case_counters[l][w];
+    end
     void'(open_connection(0, 8'd250));
     void'(open_connection(3, 8'd251));
     wait_lanes_idle(20);
@@ -1269,6 +1290,46 @@ module qle_tb;
     if (delay > worst) worst = delay;
     $display("FIGURE update_latency_cycles %0d", worst + 8);
     if (worst + 8 > 18) mismatch($sformatf("update latency %0d cycles is over 18", worst + 8));
+    forced_idle();
+  endtask
+
+  // Forced idle cycle
+  // Every lane gets the body of one long CopyData message at a beat a cycle.
+  // After 16,384 cycles without an idle cycle in the ring stage the lane must
+  // lower ing_ready for exactly one cycle. The count runs in the ring stage,
+  // which the ingress register and skid buffer keep a few cycles behind the
+  // port, so the refused beat may come up to one lane pipeline (8 cycles)
+  // after the 16,384th beat.
+  localparam int BUSY_LIMIT = 16384;
+  localparam int BUSY_SLACK = 8;
+
+  task automatic forced_idle();
+    int tags [4];
+    for (int l = 0; l < 4; l++) void'(open_connection(l, 8'(252)));
+    wait_lanes_idle(20);
+    for (int l = 0; l < 4; l++) begin
+      byte_queue_t copy;
+      byte_queue_t body;
+      for (int i = 0; i < 16 * (BUSY_LIMIT + 64) - 5; i++) body.push_back(8'(i + l));
+      put_message(copy, "d", body);
+      tags[l] = queue_stream(l, 8'(252), DIR_FRONTEND, copy);
+      count_lane(l, LANE_MESSAGES);
+      lane_refused_at[l].delete();
+    end
+    wait_lanes_idle(20);
+    for (int l = 0; l < 4; l++) begin
+      longint unsigned accepted_before;
+      if (lane_refused_at[l].size() != 1) begin
+        mismatch($sformatf("lane %0d lowered ing_ready in %0d cycles of %0d busy ones, expected 1", l,
+                           lane_refused_at[l].size(), BUSY_LIMIT + 64));
+        continue;
+      end
+      accepted_before = lane_refused_at[l][0] + (BUSY_LIMIT + 64) - tag_cycle[tags[l]];
+      if (accepted_before < BUSY_LIMIT || accepted_before > BUSY_LIMIT + BUSY_SLACK)
+        mismatch($sformatf("lane %0d lowered ing_ready after %0d beats, expected %0d to %0d", l, accepted_before,
+                           BUSY_LIMIT, BUSY_LIMIT + BUSY_SLACK));
+    end
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
   task automatic report_rate();
@@ -1329,6 +1390,108 @@ module qle_tb;
     end else if (seen !== old) begin
       mismatch($sformatf("read of %h accepted before its write returned %h, expected %h", address, seen, old));
     end
+  endtask
+
+  // Second accesses presented while the first ones are outstanding
+  // A bank clear keeps a write and a read of that bank waiting for about 130
+  // cycles. A write and a read offered meanwhile must be taken only after the
+  // first ones are answered.
+  task automatic overlapping_accesses();
+    logic [31:0] data;
+    logic [31:0] second_data;
+    longint unsigned write_answered;
+    longint unsigned read_answered;
+    longint unsigned write_taken;
+    longint unsigned read_taken;
+    int waited;
+    start_write(bank_address(4, BANK_CONTROL), 32'h1);
+    wait_address_handshake();
+    @(posedge axi_clk);
+    start_read(counter_address(4, 0, 0));
+    wait_address_handshake();
+    @(posedge axi_clk);
+    #1ps;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = TOP_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h0DD5_0001;
+    s_axi_wstrb = 4'b1111;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = TOP_ID;
+    write_answered = 0;
+    read_answered = 0;
+    write_taken = 0;
+    read_taken = 0;
+    second_data = '0;
+    waited = 0;
+    while ((write_taken == 0 || read_taken == 0 || second_data == 0) && waited < 600) begin
+      @(posedge axi_clk);
+      waited++;
+      if (s_axi_bvalid === 1'b1 && s_axi_bready && write_answered == 0) write_answered = cycle;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready && read_answered == 0) read_answered = cycle;
+      else if (s_axi_rvalid === 1'b1 && s_axi_rready && read_taken != 0) second_data = s_axi_rdata;
+      if (s_axi_awvalid && s_axi_awready === 1'b1) write_taken = cycle;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) read_taken = cycle;
+      #1ps;
+      if (write_taken != 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+      if (read_taken != 0) s_axi_arvalid = 1'b0;
+    end
+    #1ps;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    finish_write(bank_address(4, BANK_CONTROL));
+    finish_read(counter_address(4, 0, 0), data);
+    if (write_taken == 0 || write_answered == 0 || write_taken <= write_answered)
+      mismatch($sformatf("second write taken at cycle %0d, the first answered at %0d", write_taken, write_answered));
+    if (read_taken == 0 || read_answered == 0 || read_taken <= read_answered)
+      mismatch($sformatf("second read taken at cycle %0d, the first answered at %0d", read_taken, read_answered));
+    if (second_data !== ID_VALUE) mismatch($sformatf("second read of ID returned %h", second_data));
+    if (data !== 32'h0) mismatch($sformatf("counter read behind a clear returned %h", data));
+    wait_cycles(20);
+    check_reg("SCRATCH written while another write was outstanding", TOP_SCRATCH, 32'h0DD5_0001);
+  endtask
+
+  // Register bits and ranges on every lane and bank
+  task automatic register_ranges();
+    logic [29:0] stamps [2] = '{30'h2AAA_A900, 30'h1555_5600};
+    int shifts [3] = '{0, 4, 8};
+    for (int l = 0; l < 4; l++) begin
+      write_reg(lane_address(l, LANE_TS_SHIFT), 32'hFFFF_FFFF);
+      check_reg("TS_SHIFT of all ones", lane_address(l, LANE_TS_SHIFT), 32'hF);
+      foreach (shifts[i]) begin
+        logic [31:0] seen;
+        logic [29:0] stamp;
+        longint unsigned spread;
+        stamp = stamps[(l + i) % 2];
+        write_reg(lane_address(l, LANE_TS_SHIFT), 32'(shifts[i]));
+        write_reg(lane_address(l, LANE_TIMESTAMP), {2'b11, stamp});
+        read_reg(lane_address(l, LANE_TIMESTAMP), seen);
+        spread = ((last_read_accept - last_write_accept + 8) >> shifts[i]) + 1;
+        if (seen[31:30] != 0 || seen[29:0] < stamp || longint'(seen[29:0]) > longint'(stamp) + spread)
+          mismatch($sformatf("lane %0d TIMESTAMP at ts_shift %0d reads %h, %h written %0d cycles before", l,
+                             shifts[i], seen, stamp, last_read_accept - last_write_accept));
+      end
+      write_reg(lane_address(l, LANE_TS_SHIFT), 32'd11);
+    end
+
+    // writable counters up to the last bin of row 31, and clears
+    for (int b = 0; b < 8; b++) begin
+      int offsets [6] = '{16 * 16, 16 * 31 + 8, 16 * 31 + 15, BANK_OVERFLOW, BANK_OVERFLOW + 15, BANK_ERRORS};
+      foreach (offsets[i]) write_reg(bank_address(b, offsets[i]), 32'hC0DE_0000 + 32'(16 * b + i));
+      foreach (offsets[i])
+        check_reg($sformatf("bank %0d offset %h", b, offsets[i]), bank_address(b, offsets[i]),
+                  32'hC0DE_0000 + 32'(16 * b + i));
+      write_reg(bank_address(b, BANK_CONTROL), 32'h1);
+      for (int i = 0; i < 6; i += 2)
+        check_reg($sformatf("bank %0d offset %h after a clear", b, offsets[i]), bank_address(b, offsets[i]), 32'h0);
+    end
+    write_reg(bank_address(5, BANK_FINGERPRINT + 31), 32'h1, RESP_SLVERR);
+    check_reg("last FINGERPRINT", bank_address(5, BANK_FINGERPRINT + 31), 32'h0);
+    check_reg("first OVERFLOW", bank_address(5, BANK_OVERFLOW), 32'h0);
   endtask
 
   // Run: axi
@@ -1423,6 +1586,8 @@ module qle_tb;
       if (i % 3 == 2) write_reg(address, 32'h0);
     end
     axi_stall_percent = 0;
+    register_ranges();
+    overlapping_accesses();
     for (int l = 0; l < 4; l++) begin
       write_reg(lane_address(l, LANE_TIMESTAMP), 32'h0);
       check_lane_counters(l);
@@ -1432,6 +1597,7 @@ module qle_tb;
   // Traffic on every lane, long enough to be cut by a reset
   function automatic void queue_background(int first_conn, int rounds);
     for (int l = 0; l < 4; l++) begin
+      queue_counter_bump(l, 8'(first_conn + 8));
       for (int c = 0; c < 4; c++) void'(open_connection(l, 8'(first_conn + c)));
       for (int r = 0; r < rounds; r++) begin
         for (int c = 0; c < 4; c++) void'(send_query(l, 8'(first_conn + c), $sformatf("SELECT %0d", r % 5)));
@@ -1754,6 +1920,73 @@ module qle_tb;
     check_traffic_works(50);
   endtask
 
+  // Faults on every beat
+  // A first beat on the backend is a fault, so every such beat adds one to
+  // LOST. Enough of them take the counter past bit 11.
+  task automatic lost_run_up();
+    core_reset(8);
+    forget_traffic();
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 2100 + 37 * l; i++) begin
+        beat_t beat;
+        beat = '0;
+        beat.first = 1'b1;
+        beat.dir = DIR_BACKEND;
+        beat.conn = 8'(i);
+        beat.bytes = 5'(1 + i % 16);
+        beat.data = {8{16'(i)}};
+        lane_queue[l].push_back(beat);
+        lane_queued_at[l].push_back($realtime);
+      end
+      count_lane(l, LANE_LOST, 2100 + 37 * l);
+    end
+    wait_lanes_idle(20);
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
+    clear_counter_everywhere(LANE_LOST);
+  endtask
+
+  // Traffic that moves every lane counter a reset must clear, but the dropped
+  // ones: an error and a skipped Execute, a refused push and a lost connection.
+  function automatic void queue_counter_bump(int lane, logic [7:0] conn);
+    byte_queue_t batch;
+    byte_queue_t answer;
+    byte_queue_t queries;
+    byte_queue_t fault;
+    statement_t statement;
+    void'(open_connection(lane, conn));
+    put_parse(batch, "", "SELECT bump");
+    put_bind(batch, "");
+    put_execute(batch);
+    put_bind(batch, "");
+    put_execute(batch);
+    put_sync(batch);
+    statement.lane = lane;
+    statement.conn = conn;
+    statement.fingerprint = crc32c(string_bytes("SELECT bump"));
+    statement.start_tag = queue_stream(lane, conn, DIR_FRONTEND, batch);
+    statement.end_tag = 0;
+    statement.error = 1'b0;
+    statement.kind = 1'b1;
+    statement.retired = 1'b0;
+    statements.push_back(statement);
+    pending_statements[lane][conn].push_back(statements.size() - 1);
+    count_lane(lane, LANE_MESSAGES, 6);
+    count_lane(lane, LANE_PUSHES, 3);
+    put_error_response(answer, "x");
+    put_ready_for_query(answer, "E");
+    retire_with_tag(lane, conn, queue_stream(lane, conn, DIR_BACKEND, answer, whole_beats, 1'b0, 2), 1'b1);
+    count_lane(lane, LANE_MESSAGES, 2);
+    count_lane(lane, LANE_SKIPPED);
+    for (int i = 0; i < 9; i++) put_query(queries, "SELECT 0");
+    void'(queue_stream(lane, conn, DIR_FRONTEND, queries, whole_beats, 1'b0, 4));
+    count_lane(lane, LANE_MESSAGES, 9);
+    count_lane(lane, LANE_PUSHES, 8);
+    count_lane(lane, LANE_REFUSED);
+    fault.push_back(8'h5A);
+    void'(queue_stream(lane, conn + 8'd1, DIR_BACKEND, fault, whole_beats, 1'b1));
+    count_lane(lane, LANE_LOST);
+  endfunction
+
   // Run: banks
   task automatic run_banks();
     string texts [$];
@@ -1784,49 +2017,281 @@ module qle_tb;
     strict_rows = 1'b1;
     same_counter_patterns();
 
-    // a table filled and spilled into the overflow row, one new fingerprint at a time
-    texts.delete();
-    for (int i = 0; i < 35; i++) texts.push_back(bank_text(6, i, "SELECT fill "));
-    foreach (texts[i]) begin
-      void'(send_query(i % 4, 8'(16 * (i % 4)), texts[i]));
-      send_ready(i % 4, 8'(16 * (i % 4)), 2);
-      wait_lanes_idle(24);
-    end
-    for (int round = 0; round < 2; round++) begin
-      for (int l = 0; l < 4; l++) begin
-        for (int c = 0; c < 16; c++) void'(send_query(l, 8'(16 * l + c), texts[(7 * c + round + l) % 35]));
-        for (int c = 0; c < 16; c++) send_ready(l, 8'(16 * l + c), 0, c % 5 == 0);
-      end
-    end
-    check_everything(2);
-
-    // saturation of a counter, an overflow counter and ERRORS
-    find_row(6, crc32c(string_bytes(texts[0])), row);
-    write_reg(counter_address(6, row, 0), 32'hFFFF_FFFE);
-    write_reg(bank_address(6, BANK_OVERFLOW), 32'hFFFF_FFFF);
-    write_reg(bank_address(6, BANK_ERRORS), 32'hFFFF_FFFE);
-    for (int i = 0; i < 3; i++) begin
-      void'(send_query(0, 8'(1), texts[0]));
-      send_ready(0, 8'(1), 1, 1'b1);
-      void'(send_query(1, 8'(17), texts[34]));
-      send_ready(1, 8'(17), 1);
-    end
-    wait_lanes_idle(40);
-    resolve_statements();
-    check_reg("saturated counter", counter_address(6, row, 0), 32'hFFFF_FFFF);
-    check_reg("saturated overflow counter", bank_address(6, BANK_OVERFLOW), 32'hFFFF_FFFF);
-    check_reg("saturated ERRORS", bank_address(6, BANK_ERRORS), 32'hFFFF_FFFF);
-    write_reg(counter_address(6, row, 0), 32'h0);
-    write_reg(bank_address(6, BANK_OVERFLOW), 32'h0);
-    write_reg(bank_address(6, BANK_ERRORS), 32'h0);
-    expected_counts[{crc32c(string_bytes(texts[0])), 4'd0}] = 0;
-    expected_overflow[6][0] = 0;
-    expected_errors[6] = 0;
-    for (int l = 0; l < 4; l++) check_lane_counters(l);
-
     // a clear under traffic: bank 1 is cleared while bank 2 keeps counting
     clear_under_traffic();
     check_everything(1);
+
+    // every table filled, every overflow bin, saturation and forwarding in every bank
+    core_reset(8);
+    forget_traffic();
+    full_tables();
+    check_everything(0);
+
+    // completions dropped at their slots while bank 6 clears, then held in
+    // full slot buffers while bank 5 clears
+    blocked_bank_drops(6);
+    held_slot_buffers(5);
+    check_everything(0);
+    strict_rows = 1'b1;
+    clear_counter_everywhere(LANE_DROPPED_COMPLETIONS);
+  endtask
+
+  // Forget what a bank counted, before a clear by CONTROL
+  function automatic void forget_bank(int bank);
+    foreach (expected_rows[bank][r]) begin
+      for (int k = 0; k < 16; k++) expected_counts.delete({expected_rows[bank][r], 4'(k)});
+    end
+    expected_rows[bank].delete();
+    expected_errors[bank] = 0;
+    for (int k = 0; k < 16; k++) expected_overflow[bank][k] = 0;
+  endfunction
+
+  // Every lane ends one Query a beat for bank 5 while the bank clears, with
+  // two fingerprints and the error flag mixed. The slot buffers fill to three
+  // and four entries, none is dropped at one completion a beat, and every
+  // completion comes after the clear. Which fingerprint reaches the bank
+  // first is free, so its rows are compared by fingerprint.
+  task automatic held_slot_buffers(int bank);
+    string texts [2];
+    texts[0] = table_texts[bank][3];
+    texts[1] = table_texts[bank][4];
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 32; c++) void'(send_query(l, 8'(160 + c), texts[(c + l) % 2]));
+    end
+    wait_lanes_idle(20);
+    resolve_statements();
+    forget_bank(bank);
+    start_write(bank_address(bank, BANK_CONTROL), 32'h1);
+    wait_address_handshake();
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 32; c++) send_ready(l, 8'(160 + c), 0, c % 3 == l % 3);
+    end
+    finish_write(bank_address(bank, BANK_CONTROL));
+    wait_lanes_idle(60);
+    strict_rows = 1'b0;
+  endtask
+
+  // Tables of all eight banks
+  // Lane l fills banks 2l and 2l+1 alone, one completion a beat, so the rows
+  // fill in send order. Row r then counts r mod 5 more times, so rows that
+  // share a regfile word or differ in one address bit hold different counts.
+  string table_texts [8][$];
+
+  task automatic full_tables();
+    logic [29:0] origin;
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 64; i++) void'(open_connection(l, 8'(128 + i)));
+    end
+    bank_texts(table_texts, 34, "row ");
+    strict_rows = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      for (int i = 0; i < 64; i++) void'(send_query(l, 8'(128 + i), table_texts[2 * l + i % 2][i / 2]));
+      for (int i = 0; i < 64; i++) send_ready(l, 8'(128 + i));
+    end
+    wait_lanes_idle(40);
+    resolve_statements();
+    for (int round = 1; round < 5; round++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 64; i++) begin
+          if ((i / 2) % 5 < round) continue;
+          void'(send_query(l, 8'(128 + i), table_texts[2 * l + i % 2][i / 2]));
+        end
+        for (int i = 0; i < 64; i++) begin
+          if ((i / 2) % 5 < round) continue;
+          send_ready(l, 8'(128 + i), 0, round == 1 && (i / 2) % 7 == 3);
+        end
+      end
+    end
+    wait_lanes_idle(40);
+    resolve_statements();
+
+    // overflow rows, one completion of every bin in every bank
+    // Lane 3 pushes 16 rings of eight Queries, one for each bank, then moves
+    // TIMESTAMP on so that ring k retires with a latency in bin k. Later
+    // traffic on lane 3 spans less than one unit, so its bins stay exact.
+    for (int k = 0; k < 16; k++) void'(open_connection(3, 8'(200 + k)));
+    origin = 30'd1000;
+    set_lane_register(3, LANE_TIMESTAMP, 32'(origin));
+    for (int k = 0; k < 16; k++) begin
+      for (int b = 0; b < 8; b++) void'(send_query(3, 8'(200 + k), table_texts[b][32 + k % 2]));
+    end
+    wait_lanes_idle(4);
+    for (int k = 0; k < 16; k++) begin
+      int first;
+      first = int'(pending_statements[3][200 + k][0]);
+      set_lane_register(3, LANE_TIMESTAMP, 32'(origin + ((k == 0) ? 30'd1 : (30'd1 << k))));
+      for (int b = 0; b < 8; b++) send_ready(3, 8'(200 + k));
+      wait_lanes_idle(4);
+      for (int b = 0; b < 8; b++) begin
+        statements[first + b].retired = 1'b1;
+        note_completion(statements[first + b].fingerprint, 4'(k), 1'b0);
+      end
+    end
+
+    // saturation of a counter, an overflow counter and ERRORS
+    for (int b = 0; b < 8; b++) begin
+      logic [31:0] row_print;
+      row_print = crc32c(string_bytes(table_texts[b][5]));
+      write_reg(counter_address(b, 5, 0), 32'hFFFF_FFFE);
+      expected_counts[{row_print, 4'd0}] = 32'hFFFF_FFFE;
+      write_reg(bank_address(b, BANK_OVERFLOW + b), 32'hFFFF_FFFF);
+      expected_overflow[b][b] = 32'hFFFF_FFFF;
+      write_reg(bank_address(b, BANK_ERRORS), 32'hFFFF_FFFE);
+      expected_errors[b] = 32'hFFFF_FFFE;
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 2; i++) begin
+        void'(send_query(b % 4, 8'(128 + 2 * b + i), table_texts[b][5]));
+        send_ready(b % 4, 8'(128 + 2 * b + i), 0, i == 1);
+      end
+    end
+    wait_lanes_idle(40);
+    resolve_statements();
+    saturate_overflow_bins();
+
+    // X, Y, X on every bank with counters far from zero
+    forwarding_all_banks();
+  endtask
+
+  // One overflow completion for bank b in bin b, which was set to its limit
+  task automatic saturate_overflow_bins();
+    for (int k = 0; k < 8; k++) void'(open_connection(3, 8'(216 + k)));
+    set_lane_register(3, LANE_TIMESTAMP, 32'd4000);
+    for (int b = 0; b < 8; b++) void'(send_query(3, 8'(216 + b), table_texts[b][33], 0));
+    wait_lanes_idle(4);
+    for (int b = 0; b < 8; b++) begin
+      int index;
+      index = int'(pending_statements[3][216 + b][0]);
+      set_lane_register(3, LANE_TIMESTAMP, 32'(4000 + ((b == 0) ? 1 : (1 << b))));
+      send_ready(3, 8'(216 + b), 0, 1'b1);
+      wait_lanes_idle(4);
+      statements[index].retired = 1'b1;
+      note_completion(statements[index].fingerprint, 4'(b), 1'b1);
+    end
+  endtask
+
+  // Completions of one counter on consecutive cycles and two cycles apart, in
+  // every bank, with the counters preset to values with many bits set. Lane 2
+  // counts cycles here.
+  task automatic forwarding_all_banks();
+    logic [31:0] presets [3] = '{32'h7FFF_FFF0, 32'h2AAA_AAA0, 32'h5555_5550};
+    longint unsigned base;
+    for (int c = 0; c < 3; c++) void'(open_connection(2, 8'(240 + c)));
+    set_lane_register(2, LANE_TS_SHIFT, 32'd0);
+    for (int b = 0; b < 8; b++) begin
+      string x_text;
+      string y_text;
+      logic [31:0] x_print;
+      logic [31:0] y_print;
+      x_text = table_texts[b][0];
+      y_text = table_texts[b][1];
+      x_print = crc32c(string_bytes(x_text));
+      y_print = crc32c(string_bytes(y_text));
+      write_reg(counter_address(b, 0, 4), presets[b % 3] ^ 32'(b << 8));
+      expected_counts[{x_print, 4'd4}] = presets[b % 3] ^ 32'(b << 8);
+      write_reg(counter_address(b, 0, 5), presets[(b + 1) % 3]);
+      expected_counts[{x_print, 4'd5}] = presets[(b + 1) % 3];
+      write_reg(counter_address(b, 1, 4), presets[(b + 2) % 3]);
+      expected_counts[{y_print, 4'd4}] = presets[(b + 2) % 3];
+      for (int variant = 0; variant < 3; variant++) begin
+        align_clk();
+        base = cycle + 60;
+        case (variant)
+          0: begin
+            void'(queue_due_statement(2, 8'd241, x_text, base - 39));
+            void'(queue_due_statement(2, 8'd240, x_text, base - 20));
+          end
+          1: begin
+            void'(queue_due_statement(2, 8'd240, x_text, base - 20));
+            void'(queue_due_statement(2, 8'd241, y_text, base - 19));
+          end
+          default: begin
+            void'(queue_due_statement(2, 8'd240, x_text, base - 20));
+            void'(queue_due_statement(2, 8'd241, y_text, base - 19));
+          end
+        endcase
+        void'(queue_due_statement(2, 8'd242, x_text, base - 18));
+        void'(queue_due_ready(2, 8'd240, base));
+        if (variant == 2) begin
+          void'(queue_due_ready(2, 8'd242, base + 2));
+          void'(queue_due_ready(2, 8'd241, base + 4));
+        end else begin
+          void'(queue_due_ready(2, 8'd241, base + 1));
+          void'(queue_due_ready(2, 8'd242, base + 2));
+        end
+        wait_lanes_idle(40);
+      end
+    end
+    resolve_statements();
+    set_lane_register(2, LANE_TS_SHIFT, 32'd11);
+  endtask
+
+  // Bank 6 is cleared by CONTROL while every lane sends it two completions a
+  // beat, so slot buffers fill and drop. What the lanes count as dropped and
+  // what the bank counts must add up to every completion.
+  task automatic blocked_bank_drops(int bank);
+    logic [31:0] fingerprint;
+    int unsigned dropped;
+    int unsigned sent;
+    string text;
+    text = table_texts[bank][2];
+    fingerprint = crc32c(string_bytes(text));
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        byte_queue_t queries;
+        put_query(queries, text);
+        put_query(queries, text);
+        if (c == 8) put_query(queries, text);
+        void'(queue_stream(l, 8'(128 + c), DIR_FRONTEND, queries));
+        count_lane(l, LANE_MESSAGES, (c == 8) ? 3 : 2);
+        count_lane(l, LANE_PUSHES, (c == 8) ? 3 : 2);
+      end
+    end
+    wait_lanes_idle(20);
+
+    // Forget bank 6, then send its completions right behind the clear. A lone
+    // completion halfway moves the pairs on by one slot, so every slot drops.
+    resolve_statements();
+    forget_bank(bank);
+    start_write(bank_address(bank, BANK_CONTROL), 32'h1);
+    wait_address_handshake();
+    sent = 0;
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 16; c++) begin
+        byte_queue_t readies;
+        if (c == 8) begin
+          byte_queue_t lone;
+          put_ready_for_query(lone, "I");
+          void'(queue_stream(l, 8'(128 + c), DIR_BACKEND, lone));
+          count_lane(l, LANE_MESSAGES);
+          count_lane(l, LANE_COMPLETIONS);
+          sent++;
+        end
+        put_ready_for_query(readies, "I");
+        put_ready_for_query(readies, "I");
+        void'(queue_stream(l, 8'(128 + c), DIR_BACKEND, readies));
+        count_lane(l, LANE_MESSAGES, 2);
+        count_lane(l, LANE_COMPLETIONS, 2);
+        sent += 2;
+      end
+    end
+    finish_write(bank_address(bank, BANK_CONTROL));
+    wait_lanes_idle(60);
+
+    dropped = 0;
+    for (int l = 0; l < 4; l++) begin
+      logic [31:0] seen;
+      read_reg(lane_address(l, LANE_DROPPED_COMPLETIONS), seen);
+      count_lane(l, LANE_DROPPED_COMPLETIONS, int'(seen));
+      dropped += seen;
+    end
+    $display("blocked bank %0d: %0d of %0d completions dropped", bank, dropped, sent);
+    if (dropped == 0) mismatch($sformatf("no completion was dropped while bank %0d was blocked", bank));
+    if (dropped > sent) mismatch($sformatf("%0d completions dropped, only %0d sent", dropped, sent));
+    else if (dropped < sent) begin
+      expected_rows[bank].push_back(fingerprint);
+      expected_counts[{fingerprint, 4'd0}] = sent - dropped;
+    end
   endtask
 
   // Reads of one counter while its bank is busy never go down, and take their
@@ -2117,6 +2582,7 @@ module qle_tb;
     check_records_lossy(1'b0);
     records_seen = taken;
     check_everything(1);
+    clear_counter_everywhere(LANE_DROPPED_RECORDS);
   endtask
 
   // A statement whose time stamps the test sets through TIMESTAMP; the
@@ -2136,6 +2602,160 @@ module qle_tb;
     note_completion(fingerprint, latency_bin(latency), 1'b0);
     if (lane_threshold[lane] != 0 && latency >= 30'(lane_threshold[lane]))
       expected_records[lane].push_back(make_record(fingerprint, latency, start, conn, 1'b0, 1'b0, 2'(lane)));
+  endtask
+
+  // Beats of one stream accepted at first_due, first_due + spacing and so on
+  function automatic int queue_due_beats(int lane, logic [7:0] conn, logic dir, byte_queue_t stream,
+                                         longint unsigned first_due, int spacing);
+    beat_t beats[$];
+    int tag;
+    cut_beats(beats, stream, conn, dir, 1'b0, whole_beats);
+    tag = new_tag();
+    foreach (beats[i]) begin
+      beats[i].due = 32'(first_due + longint'(i) * spacing);
+      beats[i].strict = 1'b1;
+      if (i == beats.size() - 1) beats[i].tag = 16'(tag);
+      lane_queue[lane].push_back(beats[i]);
+      lane_queued_at[lane].push_back($realtime);
+    end
+    return tag;
+  endfunction
+
+  // A TIMESTAMP write accepted by the slave at edge accept; returns that edge.
+  // An edge of 0 starts it at once.
+  task automatic timestamp_write_at(int lane, logic [29:0] value, longint unsigned accept,
+                                    inout int lead, output longint unsigned accepted);
+    if (accept != 0) while (cycle + longint'(lead) < accept) @(posedge clk);
+    align_axi();
+    last_write_accept = 0;
+    begin
+      longint unsigned started;
+      started = cycle;
+      start_write(lane_address(lane, LANE_TIMESTAMP), 32'(value));
+      wait (last_write_accept != 0);
+      accepted = last_write_accept;
+      if (lead == 0) lead = int'(accepted - started);
+    end
+    if (accept != 0 && accepted != accept)
+      mismatch($sformatf("testbench: TIMESTAMP write meant for cycle %0d accepted at %0d", accept, accepted));
+  endtask
+
+  // Sweep of old entries on lane 2
+  // A statement stays pending while TIMESTAMP moves on by a quarter range four
+  // times. A register write reaches the beats accepted from 8 cycles after the
+  // link takes it, 2 cycles after the slave does, so the new time holds from
+  // acceptance slot accept + 10. From there the lane gets exactly 512 idle
+  // cycles before the next write or the ReadyForQuery, which is the bound on a
+  // whole sweep from any position. Every other window is half busy with the
+  // body of a CopyData message on another connection, so it spans 1024 cycles.
+  localparam int SWEEP_IDLE_CYCLES = 512;
+  localparam int LINK_TO_BEATS = 10;
+
+  task automatic sweep_windows();
+    logic [29:0] start;
+    logic [31:0] fingerprint;
+    longint unsigned effect;
+    longint unsigned accepted;
+    int index;
+    int lead;
+    int idle_cycles;
+    if (!$value$plusargs("sweep_idle=%d", idle_cycles)) idle_cycles = SWEEP_IDLE_CYCLES;
+    set_lane_register(2, LANE_SLOW_THRESHOLD, 32'd1);
+    void'(open_connection(2, 8'd67));
+    start = 30'd5000;
+    set_lane_register(2, LANE_TIMESTAMP, 32'(start));
+    fingerprint = crc32c(string_bytes("SELECT sweep"));
+    index = send_query(2, 8'(66), "SELECT sweep");
+    wait_lanes_idle(4);
+
+    lead = 0;
+    timestamp_write_at(2, start + (30'd1 << 28), 0, lead, accepted);
+    for (int quarter = 1; quarter <= 4; quarter++) begin
+      longint unsigned window_end;
+      effect = accepted + LINK_TO_BEATS;
+      if (quarter % 2 == 0) begin
+        byte_queue_t copy;
+        byte_queue_t body;
+        for (int i = 0; i < 16 * idle_cycles - 5; i++) body.push_back(8'(i));
+        put_message(copy, "d", body);
+        void'(queue_due_beats(2, 8'd67, DIR_FRONTEND, copy, effect + 1, 2));
+        count_lane(2, LANE_MESSAGES);
+        window_end = effect + 2 * idle_cycles;
+      end else begin
+        window_end = effect + idle_cycles;
+      end
+      finish_write(lane_address(2, LANE_TIMESTAMP));
+      if (quarter < 4)
+        timestamp_write_at(2, start + (30'd1 << 28) * (quarter + 1), window_end - LINK_TO_BEATS, lead, accepted);
+      else
+        void'(queue_due_ready(2, 8'(66), window_end));
+    end
+    wait_lanes_idle(4);
+    statements[index].retired = 1'b1;
+    note_completion(fingerprint, 4'd15, 1'b0);
+    expected_records[2].push_back(make_record(fingerprint, 30'd1 << 29, start + (30'd1 << 29), 8'(66),
+                                              1'b0, 1'b0, 2'd2));
+  endtask
+
+  // Sweep boundary on every lane
+  // TIMESTAMP moves on to HALF past T. Eight entries, one in each ring slot,
+  // start one unit before T, so they are one unit past half the range and
+  // must be moved to start exactly at T. Fifteen more connections hold eight
+  // entries each that start 4^g units after T, so they are short of half the
+  // range and must keep their start. In a second round seven connections
+  // start 4^g units before T for g from 8 to 14 and must be moved. T has
+  // every even bit 0 in the first round and bits 16 to 28 alternating from 1
+  // in the second, so most starts differ from T in one bit pair only.
+  localparam logic [29:0] HALF = 30'h2000_0000;
+
+  function automatic logic [29:0] boundary_start(logic [29:0] origin, int c);
+    if (c == 0) return origin - 30'd1;
+    if (c < 16) return origin + (30'd1 << (2 * (c - 1)));
+    return origin - (30'd1 << (2 * (c - 8)));
+  endfunction
+
+  // Connections in order, so that time only moves on while the entries are
+  // pushed and none of them is half a range old before the last write
+  task automatic sweep_boundary(logic [29:0] origin, int conns [$]);
+    int indexes [$];
+    longint unsigned effect;
+    for (int l = 0; l < 4; l++) begin
+      set_lane_register(l, LANE_TS_SHIFT, 32'd11);
+      set_lane_register(l, LANE_SLOW_THRESHOLD, 32'd1);
+      foreach (conns[n]) void'(open_connection(l, 8'(68 + conns[n])));
+    end
+    foreach (conns[n]) begin
+      for (int l = 0; l < 4; l++) write_reg(lane_address(l, LANE_TIMESTAMP), 32'(boundary_start(origin, conns[n])));
+      wait_cycles(16);
+      for (int l = 0; l < 4; l++) begin
+        for (int i = 0; i < 8; i++)
+          indexes.push_back(send_query(l, 8'(68 + conns[n]), $sformatf("SELECT %0d", conns[n])));
+      end
+      wait_lanes_idle(4);
+    end
+    for (int l = 0; l < 4; l++) begin
+      write_reg(lane_address(l, LANE_TIMESTAMP), 32'(origin + HALF));
+      effect = last_write_accept + LINK_TO_BEATS;
+      foreach (conns[n]) begin
+        for (int i = 0; i < 8; i++)
+          void'(queue_due_ready(l, 8'(68 + conns[n]), effect + SWEEP_IDLE_CYCLES + 32 * n + 4 * i));
+      end
+    end
+    wait_lanes_idle(4);
+    foreach (indexes[i]) statements[indexes[i]].retired = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      foreach (conns[n]) begin
+        logic [31:0] fingerprint;
+        logic [29:0] start;
+        fingerprint = crc32c(string_bytes($sformatf("SELECT %0d", conns[n])));
+        start = (conns[n] == 0 || conns[n] >= 16) ? origin : boundary_start(origin, conns[n]);
+        for (int i = 0; i < 8; i++) begin
+          note_completion(fingerprint, 4'd15, 1'b0);
+          expected_records[l].push_back(make_record(fingerprint, origin + HALF - start, start, 8'(68 + conns[n]),
+                                                    1'b0, 1'b0, 2'(l)));
+        end
+      end
+    end
   endtask
 
   // Run: timestamps
@@ -2168,29 +2788,10 @@ module qle_tb;
     end
     check_everything(1);
 
-    // lane 2: a statement pending past a whole range, moved on a quarter at a
-    // time. The sweep must move its start up to half a range behind, so it
-    // ends in bin 15 with a latency of exactly 2^29.
-    set_lane_register(2, LANE_SLOW_THRESHOLD, 32'd1);
-    start = 30'd5000;
-    set_lane_register(2, LANE_TIMESTAMP, 32'(start));
-    begin
-      int index;
-      logic [31:0] fingerprint;
-      fingerprint = crc32c(string_bytes("SELECT sweep"));
-      index = send_query(2, 8'(66), "SELECT sweep");
-      wait_lanes_idle(4);
-      for (int quarter = 1; quarter <= 4; quarter++) begin
-        set_lane_register(2, LANE_TIMESTAMP, 32'(start + (30'd1 << 28) * quarter));
-        wait_cycles(700);
-      end
-      send_ready(2, 8'(66));
-      wait_lanes_idle(4);
-      statements[index].retired = 1'b1;
-      note_completion(fingerprint, 4'd15, 1'b0);
-      expected_records[2].push_back(make_record(fingerprint, 30'd1 << 29, start + (30'd1 << 29), 8'(66),
-                                                1'b0, 1'b0, 2'd2));
-    end
+    sweep_windows();
+    sweep_boundary(30'h0000_AAAA, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15});
+    check_everything(1);
+    sweep_boundary(30'h1555_AAAA, '{22, 21, 20, 19, 18, 17, 16});
     check_everything(1);
   endtask
 
@@ -2279,6 +2880,7 @@ module qle_tb;
       foreach (words[i]) begin
         logic [31:0] seen;
         read_reg(lane_address(l, words[i]), seen);
+        case_counters[l][words[i]] = seen;
         if (seen !== case_lanes[32 * l + words[i]])
           mismatch($sformatf("case %s: lane %0d word %h is %0d, expected %0d", name, l, words[i], seen,
                              case_lanes[32 * l + words[i]]));
@@ -2341,8 +2943,62 @@ module qle_tb;
                          case_stats[base + BANK_ERRORS]));
   endtask
 
-  task automatic play_cases(string names[$], int full_rows = 32);
+  task automatic play_cases(string names[$], int full_rows = 1);
     foreach (names[i]) play_case(names[i], full_rows);
+  endtask
+
+  // Counter clears by address
+  // Each lane writes the counters of its mask after a case, and every other
+  // counter must keep the value the case left in it.
+  logic [31:0] case_counters [4][32];
+
+  task automatic clear_counters_by_address(logic [8:0] masks [4]);
+    int lost_beats [4];
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 8; c >= 0; c--) begin
+        if (!masks[l][c]) continue;
+        if (case_counters[l][LANE_BEATS + c] == 0)
+          mismatch($sformatf("testbench: lane %0d counter %0d is 0 before its clear", l, c));
+        write_reg(lane_address(l, LANE_BEATS + c), 32'(c));
+      end
+    end
+
+    // Beats of a lost connection count only in BEATS, and must count after
+    // the clear, before the next register access
+    for (int l = 0; l < 4; l++) begin
+      byte_queue_t junk;
+      lost_beats[l] = masks[l][0] ? 3 : 0;
+      for (int i = 0; i < 16 * lost_beats[l]; i++) junk.push_back(8'h51);
+      if (lost_beats[l] != 0) void'(queue_stream(l, 8'd255, DIR_FRONTEND, junk));
+    end
+    wait_lanes_idle(12);
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 9; c++) begin
+        logic [31:0] wanted;
+        wanted = masks[l][c] ? 32'd0 : case_counters[l][LANE_BEATS + c];
+        if (c == 0) wanted += 32'(lost_beats[l]);
+        check_reg($sformatf("lane %0d counter %0d after clearing mask %b", l, c, masks[l]),
+                  lane_address(l, LANE_BEATS + c), wanted);
+        if (c == 0) lane_accepted_base[l] = lane_accepted[l] - wanted;
+        else expected_lane[l][LANE_BEATS + c] = wanted;
+      end
+    end
+
+    // every counter but the dropped ones counts on from there
+    for (int l = 0; l < 4; l++) queue_counter_bump(l, 8'd250);
+    wait_lanes_idle(20);
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
+  endtask
+
+  // One counter cleared on every lane, where the run has made it count
+  task automatic clear_counter_everywhere(int word);
+    for (int l = 0; l < 4; l++) begin
+      if (!expected_lane[l].exists(word) || expected_lane[l][word] == 0)
+        mismatch($sformatf("testbench: lane %0d counter word %h is 0 before its clear", l, word));
+      write_reg(lane_address(l, word), 32'hFFFF_FFFF);
+      expected_lane[l][word] = 0;
+    end
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
   // Run selection
@@ -2381,14 +3037,18 @@ module qle_tb;
     wait (run_number == 2);
     start_resets(8, 4);
     play_cases('{"protocol_extended_errors", "protocol_named_statements", "protocol_simple_multi",
-                 "protocol_literals_final", "protocol_open_query", "protocol_pops_two_apart"});
+                 "protocol_literals_final", "protocol_open_query", "protocol_pops_two_apart",
+                 "protocol_ready_places", "protocol_dense"});
+    clear_counters_by_address('{9'b000110101, 9'b000011010, 9'b000110101, 9'b000011010});
     finish_run();
   end
 
   initial begin : framing_run
     wait (run_number == 3);
     start_resets(8, 4);
-    play_cases('{"framing_four_starts", "framing_startup", "framing_write_read", "framing_reopen_push"});
+    play_cases('{"framing_four_starts", "framing_startup", "framing_write_read", "framing_reopen_push",
+                 "framing_packed_texts", "framing_random_packed"});
+    lost_run_up();
     finish_run();
   end
 
@@ -2396,6 +3056,7 @@ module qle_tb;
     wait (run_number == 4);
     start_resets(8, 4);
     play_cases('{"ring_full_ten", "ring_full_fourth", "ring_full_trailing", "ring_full_lag"});
+    clear_counters_by_address('{9'b000001010, 9'b000100101, 9'b000001010, 9'b000100101});
     finish_run();
   end
 

@@ -304,4 +304,22 @@ package qle_tb_pkg;
     return "";
   endfunction
 
+  // The first count statement texts of every bank, in one pass
+  function automatic void bank_texts(ref string texts [8][$], input int count, input string stem);
+    /*verilator no_inline_task*/
+    int filled;
+    for (int b = 0; b < 8; b++) texts[b].delete();
+    filled = 0;
+    for (int n = 0; n < 100000 && filled < 8; n++) begin
+      string text;
+      int bank;
+      text = $sformatf("%s%0d", stem, n);
+      bank = int'(crc32c(string_bytes(text)) % 8);
+      if (texts[bank].size() < count) begin
+        texts[bank].push_back(text);
+        if (texts[bank].size() == count) filled++;
+      end
+    end
+  endfunction
+
 endpackage
