@@ -67,10 +67,11 @@ module qle_lane_ring
   logic [SWEEP_SETS-1:0]       set_busy;
   logic [SWEEP_SETS-1:0]       set_full;
   logic [SWEEP_SETS-1:0]       set_reading;
-  logic [CONN_BITS-1:0]        set_conn [SWEEP_SETS];
-  logic [RING_SLOTS-1:0]       set_store [SWEEP_SETS];
-  logic [RING_SLOTS-1:0]       set_cancel [SWEEP_SETS];
-  swept_t                      set_entry [SWEEP_SETS][RING_SLOTS];
+  // Packed, so that each set's registers on its own gated clock are never read as one memory
+  logic [SWEEP_SETS-1:0][CONN_BITS-1:0]            set_conn;
+  logic [SWEEP_SETS-1:0][RING_SLOTS-1:0]           set_store;
+  logic [SWEEP_SETS-1:0][RING_SLOTS-1:0]           set_cancel;
+  swept_t [SWEEP_SETS-1:0][RING_SLOTS-1:0]         set_entry;
   logic [SWEEP_SETS-1:0]       set_clk;
   logic                        sweep_write;
   logic                        sweep_read;
