@@ -5,7 +5,10 @@ export PLATFORM = asap7
 LEVEL_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 FLOW_DIR := $(abspath $(LEVEL_DIR)/..)
 export REPO_DIR := $(abspath $(LEVEL_DIR)/../..)
-VIEW_DIR = $(REPO_DIR)/build/qle_top/views
+
+# The top's build folder comes from the project's make, which copies the partitions' views into it.
+TOP_BUILD_DIR ?= $(REPO_DIR)/build/qle_top
+VIEW_DIR = $(TOP_BUILD_DIR)/views
 
 # Netlist and constraints
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
@@ -23,10 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/qle_lane_fast.lib $(VIE
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
 
 # Floorplan
-# The die is the partitions' outlines plus the port strip, the channels, the top column and the north
-# strip; the core margin of 1.08 um keeps the core edges on the row grid.
-export DIE_AREA = 0 0 303.12 451.44
-export CORE_AREA = 1.08 1.08 302.04 450.36
+# The die is the partitions' outlines (lane 204.12 x 131.76 um, statistics 54.27 x 419.04 um) plus the
+# port strip, the channels, the top column and the north strip, with a core margin of 1.08 um.
+# outline.py derives both areas from the partitions' abstracts, and the top stops before its floorplan
+# where they differ from these.
+export DIE_AREA = 0 0 303.12 546.48
+export CORE_AREA = 1.08 1.08 302.04 545.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
@@ -53,3 +58,6 @@ export HOLD_SLACK_MARGIN = 10
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree, routing and finishing, kept apart so that a change there restarts the flow at the tree
+include $(LEVEL_DIR)/route.mk

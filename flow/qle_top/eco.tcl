@@ -1,0 +1,147 @@
+# Routed ECO: partition clock branches moved for the last setup misses
+source $::env(REPO_DIR)/flow/qle_top/clock_cells.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+define_corners slow fast
+foreach {corner flavour} {slow SS fast FF} {
+    foreach vt {LVT SLVT} {
+        foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${flavour}_nldm_2*.lib*]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_liberty -corner $corner $::env(VIEW_DIR)/qle_lane_$corner.lib
+    read_liberty -corner $corner $::env(VIEW_DIR)/qle_stats_$corner.lib
+}
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(REPO_DIR)/constraints/qle_top.func.sdc
+source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
+set block [ord::get_db_block]
+
+# Slacks: corner, partition, into setup, out of setup, into hold, out of hold, chain buffer delay
+set slack [dict create]
+set handle [open $::env(ECO_SLACK)]
+foreach line [split [read $handle] "\n"] {
+    if {[llength $line] == 7} {
+        lassign $line corner name into_setup out_setup into_hold out_hold step
+        dict set slack $name $corner [list $into_setup $out_setup $into_hold $out_hold $step]
+    }
+}
+close $handle
+
+# Buffers to add (positive) or take out (negative) on each partition's branch
+# Where the paths into or out of a partition miss setup at the slow corner, its clock moves by the whole
+# chain buffers that leave the best setup slack both ways. A move also shifts hold at the fast corner,
+# and the routed repair below buffers the top's side of a path that then falls under the hold margin,
+# which costs setup at the slow corner in the ratio of the two corners' buffer delays. The move is priced
+# with that cost.
+proc moved_slack {slack count hold_margin} {
+    lassign [dict get $slack slow] into_setup out_setup - - slow_step
+    lassign [dict get $slack fast] - - into_hold out_hold fast_step
+    set ratio [expr {$slow_step / $fast_step}]
+    set into [expr {$into_setup + $count * $slow_step
+        - $ratio * max(0.0, $hold_margin - ($into_hold - $count * $fast_step))}]
+    set out [expr {$out_setup - $count * $slow_step
+        - $ratio * max(0.0, $hold_margin - ($out_hold + $count * $fast_step))}]
+    expr {min($into, $out)}
+}
+
+set margin 2.0
+set hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
+set changes [dict create]
+dict for {name corners} $slack {
+    lassign [dict get $corners slow] into_setup out_setup
+    lassign [dict get $corners fast] - - into_hold out_hold
+    set count 0
+    if {min($into_setup, $out_setup) < $margin} {
+        set best [moved_slack $corners 0 $hold_margin]
+        set shortest [expr {-[chain_length [$block findInst clk_tap_$name]]}]
+        foreach trial {1 -1 2 -2 3 -3 4 -4} {
+            if {$trial < $shortest} continue
+            set moved [moved_slack $corners $trial $hold_margin]
+            if {$moved > $best + 1.0} {
+                set best $moved
+                set count $trial
+            }
+        }
+    }
+    puts [format "ECO %-8s setup in %7.2f out %7.2f, hold in %7.2f out %7.2f: %+d chain buffers" \
+        $name $into_setup $out_setup $into_hold $out_hold $count]
+    if {$count != 0} {
+        dict set changes $name $count
+    }
+}
+
+# branch_nets TAP: the nets from the trunk through the tap's delay chain
+proc branch_nets {tap} {
+    set nets {}
+    set net [[$tap findITerm A] getNet]
+    while {1} {
+        lappend nets $net
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clock_delay_* [$driver getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $nets
+}
+
+if {[dict size $changes]} {
+    # The flow's routing layers and the platform's global-route adjustment
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+
+    # Only the new cells may move, and the fill goes until the routing is done.
+    set fillers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            lappend fillers [[$inst getMaster] getName]
+        }
+    }
+    set fillers [lsort -unique $fillers]
+    remove_fillers
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    dict for {name count} $changes {
+        set tap [$block findInst clk_tap_$name]
+        for {set index 0} {$index < abs($count)} {incr index} {
+            if {$count > 0} {
+                add_delay $tap
+            } elseif {![remove_delay $tap]} {
+                break
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # The changed branches lose their wires, trunk stretch included, and are routed again.
+    dict for {name count} $changes {
+        foreach net [branch_nets [$block findInst clk_tap_$name]] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
+
+    # Timing repair on the extracted wires, as after the flow's detailed route
+    set_dont_use $::env(DONT_USE_CELLS)
+    source $::env(ECO_REPAIR_TCL)
+
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+}
+
+write_db $::env(ECO_OUTPUT)
