@@ -4,11 +4,12 @@
 include flow/flow.mk
 include flow/qle_top/top.mk
 include checks/checks.mk
+include checks/signoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: all ci ci-flow model model-check bench function layout early checks own-checks signoff
+.PHONY: all ci ci-flow model model-check bench function mutants layout early routed checks own-checks signoff
 
 all: layout
 
@@ -31,21 +32,24 @@ function: $(addprefix function-,$(LEVELS))
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
 
-# Flow through placement: the partitions side by side, then the top on their views
+# Flow through detailed routing: the partitions side by side, then the top on their views
 layout:
-	$(MAKE) -j2 place-qle_lane place-qle_stats
-	$(MAKE) abstract-qle_lane abstract-qle_stats
-	$(MAKE) top-place
+	$(MAKE) -j2 final-qle_lane final-qle_stats
+	$(MAKE) top-final
 
 # Constraints and taps of each placed level
 early: $(addprefix early-,$(LEVELS))
+
+early-qle_top: $(TOP_DIR)/placed.def
+
+top-check: $(TOP_DIR)/placed.def
 
 # Floorplan, scan and threshold targets of each placed level
 checks: check-qle_lane check-qle_stats top-check
 
 # The project's own checks, each under its key in signoff/pending
 OWN_CHECKS := check-qle_lane check-qle_stats top-check \
-              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-placed-qle_lane equiv-placed-qle_stats \
+              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-final-qle_lane equiv-final-qle_stats \
               reset-rtl reset-netlist scan-qle_lane scan-qle_stats scan-qle_top
 
 own-checks:
@@ -53,8 +57,27 @@ own-checks:
 		scripts/run_check.sh $$key $(MAKE) --no-print-directory $$key || failed=1; \
 	done; exit $$failed
 
-# The flow, early sign-off and own checks are run by hand for now: they have not yet been seen to
-# pass in one sequence from a clean checkout.
-ci-flow: layout early own-checks
+# Mutants and coverage of the bench at each level
+SIGNOFF_THREADS ?= 8
 
-ci: model-check function
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.mutants
+
+# Routing and slack of each routed level as sign-off judges them. A miss that signoff/pending lists
+# leaves the run open, and any other fails it.
+routed: $(addprefix routed-,$(LEVELS))
+
+routed-%:
+	$(SIGNOFF) run signoff/$*.toml --only routing,slack -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.routed
+
+ci-flow: layout early routed own-checks own-signoff
+
+ci: model-check function mutants ci-flow
+
+# Sign-off of every level, one run at a time, then the project's own checks
+signoff: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/final.def) $(TOP_DIR)/final.def
+	failed=0; for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
+	done; $(MAKE) --no-print-directory own-signoff || failed=1; exit $$failed

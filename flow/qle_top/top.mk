@@ -185,5 +185,7 @@ top-ir:
 
 top-check:
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py qle_top $(TOP_DIR)/placed.def
+	sed -n '/^\[power\]/,$$p' $(REPO_DIR)/signoff/qle_top.toml | diff -q - $(TOP_DIR)/power_sources.toml \
+		|| (echo "FAIL the feed points in signoff/qle_top.toml differ from the floorplan's bumps"; exit 1)
 
 top-layout: top-place top-timing top-picture top-route-trial top-check
