@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/qle_top/top.mk
 include checks/checks.mk
 include checks/signoff.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff

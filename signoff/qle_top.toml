@@ -75,6 +75,13 @@ output_ns = [0.0, 0.285]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
+# The registers are 32 bits wide and word-addressed, so the byte offset of an AXI4-Lite address is
+# never read.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite registers are 32-bit and word-addressed; address bits 1:0 select a byte and are unused"
+
 # Bumps as the grid's feed points, written by flow/qle_top/bumps.tcl at the floorplan
 # (build/qle_top/power_sources.toml) and copied here; redo after a change of the top's outline.
 [power]

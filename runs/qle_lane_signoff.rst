@@ -1,0 +1,54 @@
+Lane, whole sign-off runs
+=========================
+
+Two whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
+four threads each, both modes.
+
+The first, on the routed layout of ac9df04 (after threshold recovery), failed ``equiv`` (45 of 8,811
+registers' next states differ from the synthesized netlist, in two counters and the register readout)
+and ``gatesim`` (the workload and banks runs read wrong counter values on the final netlist). The
+project's own equivalence check of the final netlist found the same. The scan reorder after the clock
+tree had moved the input of the first cell on the way to three ``scan_out`` ports to the new chain
+end, and placement repair had made that cell a functional inverter, so its functional loads saw
+another register. Commit 0367fc5 keeps each chain's last flop last, and the exit path is not touched.
+
+The second, on the routed layout of 0367fc5 (run started with the tree of 51884e7, ``--record``),
+took 39 minutes::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row qle_lane:slack: remove the row
+   PASS  routing      6 of 6 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  rtl          0 of 1 items passed
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   OPEN  mutants      16 of 30 (53%), control 10 of 20 (50%)
+
+=====================  ==================================  ==============
+Figure                 Value                               Limit
+=====================  ==================================  ==============
+setup slack            +3.0 ps (SS)                        0
+hold slack             +9.7 ps (FF)                        0
+static IR drop         0.66% (VDD), 0.62% (VSS)            0.8%
+clock skew             27.5 ps, port skew 13.0 ps          35.5 ps (port)
+clock slew             35.6 ps (TT)                        60 ps
+power                  110.6 mW (90.4 mW in the SRAMs)     estimate
+utilization            63.1% (own check)                   58 to 64%
+SLVT share             26.9% (own check)                   28%
+=====================  ==================================  ==============
+
+The bench files changed while the mutant step of this run was still ahead, so its mutant figure is of
+a mixed bench. The bench of 45ebce7 catches 22 of 30 and 11 of 20 control in a mutants run of its own.
+
+The rtl check could not run: the sweep's two register sets, written on their own gated clocks, were
+unpacked arrays, which the RTL reader took for one memory. Commit 6bf24d1 declares them packed. The
+resynthesis that followed drew 64,296 cells against 62,924, and the routed lane of 6bf24d1 misses
+setup by 22.5 ps at the slow corner (W4 hash and count registers from the bundle, and the record FIFO
+from ``slow_req_ack``) with 64.2% utilization. That layout has not had a whole run; its flat timing,
+equivalence and scan checks were run (``make own-checks own-signoff``), and only flat timing and
+utilization fail.

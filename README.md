@@ -8,66 +8,96 @@ to the statistics partition (`qle_stats`), which keeps a 16-bin histogram for 25
 banks. Slow statements leave a record on a 128-bit stream, and software reads everything through an
 AXI4-Lite slave. The design is on ASAP7 at 1.41 GHz (709 ps), with 64 SRAM macros.
 
-![Top level at placement](runs/qle_top_placed.png)
+![Top level, routed](runs/qle_top_routed.png)
 
 The specification is in `doc/spec.rst`, the ports and registers in `doc/interface.rst`, the
 integration notes in `doc/integration.rst` and the design review in `doc/design_review.rst`.
 
 ## Status
 
-Not signed off. The RTL of all three levels, the specification, the reference model with its
-Murphi models, the testbench and the flow through placement (partitions also through routing) are in.
-The figures below come from commit 52d2092 and the runs named in each row.
+Not signed off. Every level is synthesized, placed, clock-tree built, routed and finished to GDS, and
+each level has had a whole `signoff run` in both modes (`func` and `shift`). The figures below come
+from commit 74c94e6 and the runs named in each row, except where a row names another commit.
+
+RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
+declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
+gated clocks, for one memory and could not run its rtl check.
+
+Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived from the partitions):
+
+| Level | Die (um) | Die area (um2) | Core (um) |
+| --- | --- | --- | --- |
+| `qle_lane` | 204.12 x 131.76 | 26,895 | 199.80 x 127.44 |
+| `qle_stats` | 54.27 x 419.04 | 22,741 | 49.95 x 414.72 |
+| `qle_top` | 303.12 x 546.48 | 165,649 | 300.96 x 544.32 |
+
+The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
+copy and synthesizes the lane (+7.0% cells, +4.7% cell area at 709 ps), and `make eco-check` runs its
+unit testbench. The lane outline was set from that growth, so the final revision should land near
+65% after routing.
 
 Closed:
-- every level synthesized at full size (`SLOTS` = 4) and placed on its designed floorplan; the top is
-  placed with the four lanes and the statistics partition as hardened blocks;
-- all twelve bench runs pass on the RTL (`signoff run --only lock,design,bench`), with the throughput
-  and latency goals met; coverage passes;
-- early sign-off (lock, placement, sdc, constrained, exceptions) passes on every placed level;
-- the statistics partition routed with no router violation and met setup and hold after routing.
+- every level routed with no router violation, GDS written and merged at the top (four lanes and the
+  statistics partition as hardened blocks, M7 over the partitions, M8 and M9 mesh fed from bumps);
+- whole sign-off runs: statistics partition (routed layout of c98f9a8) passed every layout, timing and
+  logic check; lane (routed layout of 0367fc5) passed slack, equivalence, LVS, DRC, IR, clocks,
+  electrical and gate simulation; top (74c94e6) passed placement, grid, routing, electrical, clocks,
+  constraints, power, IR, bench, coverage and gate simulation;
+- mutants at the statistics level: 28 of 30 (93%) and 18 of 20 control (90%);
+- the project's own checks: equivalence of the synthesized and final netlists of the partitions and of
+  the synthesized top, scan shift through every chain of every final level and the assembled top,
+  four-state reset, skew and insertion delay across levels, SLVT share of every final layout;
+- the scan reorder after the clock tree had rewired three functional inverters in the lane; the final
+  netlist's equivalence check and gate simulation caught it and 0367fc5 fixed it.
 
-Open (each in `signoff/pending`):
-- the lane misses setup by about 260 to 280 ps at the slow corner, from logic depth in its T3, R5
-  and context-history cones, against the goal of -35 ps at placement;
-- mutants: 60% of 30 caught at the top against 85%;
-- the `timestamps` run fails from a random start state (the sweep does not reach a statement
-  pending past a whole range in time), so gate simulation from random states will fail;
-- the lane's completion slot buffers can drop a completion (counted) when a slot gets no
-  acknowledge for several cycles, where the specification expects none to be dropped;
-- the placed lane netlist is reported unequal to its RTL by the equivalence checker, although it
-  proves equal to its synthesized netlist, which proves equal to the RTL;
-- the top has no clock tree, routing or GDS yet; the final revision's literal normalization is not
-  written; no whole sign-off run has passed at any level.
+Open (each in `signoff/pending`, with its figure):
+- the lane misses setup by 22.5 ps at the slow corner on the layout resynthesized after 6bf24d1 (the
+  layout of 0367fc5, one synthesis earlier, met at +3.0 ps); the top misses by 25.4 ps on a scan path
+  between partitions and by 3.6 ps of hold on one ingress pin; a routed ECO stage for both is next;
+- mutants: lane 22 of 30 (73%) and 11 of 20 control, top 24 of 30 (80%), against 85% and 70%;
+- at the top: eight partition scan_in pins joined at layout differ from the synthesized netlist
+  (equiv, rtl), 160 paths from the lanes' constant reserved record bits read as asynchronous
+  (crossings), LVS reads the lane as not drawn as in its library, and no partition has passed a whole
+  run on its present GDS (levels);
+- the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
+  for several cycles, where the specification expects none to be dropped; a fix needs about 12
+  entries a slot (about 4% of the lane) and was not made before the freeze;
+- the statistics partition's whole run predates the scan reorder fix (0367fc5), which changed its
+  chain order; its routing and slack were rerun since, its other checks were not;
+- the lane's base utilization is 64.2% on its present layout, above the 58 to 64% band (63.1% on the
+  layout of 0367fc5).
 
 ## Targets and measured results
 
 | Target | Goal | Measured | Run |
 | --- | --- | --- | --- |
-| lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL |
-| ingress to counter, `update_latency_cycles` | at most 18 | 16 | bench `workload`, RTL |
-| core clock | 709 ps | lane -279 ps (routed), statistics +22.9 ps (routed), top +16.8 ps (placed) | flow runs, `runs/` |
-| hold | 0 ps | lane +2.8 ps, statistics +10.6 ps (routed, fast) | flow runs |
-| SLVT share | at most 28% | lane 23.1%, statistics 5.4%, top 24.7% (placed) | placement |
-| utilization | lane about 61% (66% final), statistics 66% | lane 62.1%, statistics 64.5% (placed) | placement |
-| cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 47,909 / 41,317 / 9,860 | `runs/first_synthesis.rst` and later syntheses |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.68%, statistics 0.78%, top 1.57% (estimate) | sign-off of the partitions; top estimate |
+| lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
+| ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
+| core clock, setup | 709 ps, slack 0 | lane +3.0 ps (0367fc5), -22.5 ps (6bf24d1); statistics +28.4 ps; top -25.4 ps | whole sign-off runs; lane flow on 6bf24d1 |
+| hold | 0 ps | lane +9.7 ps, statistics +8.2 ps, top -3.6 ps | whole sign-off runs |
+| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 26.3% (final layouts) | `make own-signoff` |
+| utilization | lane base about 61% (66% final), statistics 66% | lane 63.1% (0367fc5), 64.2% (6bf24d1); statistics 66.5% | `make own-signoff` |
+| static IR drop | 0.8% partition, 2.2% top | lane 0.66%, statistics 0.50%, top see `runs/` | whole sign-off runs |
+| clock skew across levels | | 57 ps slow, 63 ps fast over 52,000 flops | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | top 60% / control passed | `signoff --only mutants` |
-| coverage | 90% lines and branches | passed | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 control | statistics 93% / 90%, top 80% / 90%, lane 73% / 55% | `signoff --only mutants,coverage` with the bench of 45ebce7 |
+| coverage | 90% lines and branches | 99.0% / 98.4% (lane), 100% / 100% (statistics) | whole sign-off runs |
+| cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,843 | `build/flow/cells.txt` |
 
-IR, power and timing figures rest on typical-only SRAM views and are estimates.
+Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (`.ci/run`) | the test command: reference model self-test, and lock, design and bench at every level |
-| `make ci-flow` | the flow through placement at every level, early sign-off of each placed level, the project's own checks; not yet in CI, because it has not been seen to pass in one sequence from a clean checkout |
+| `make ci` (`.ci/run`) | the test command: model self-test, lock, design and bench, mutants and coverage at every level, then `make ci-flow` |
+| `make ci-flow` | the flow through detailed routing at every level, early sign-off of each placed level, routing and slack of each routed level, the project's own checks and own sign-off checks |
+| `make signoff` | a whole sign-off run of every level, one at a time, then the own sign-off checks |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
-| `make layout` | synthesis and placement of the partitions, their views, then the top |
+| `make layout` | the partitions to GDS side by side, their views, then the top to GDS |
 | `make project-checks` | equivalence, four-state reset and scan shift checks |
+| `make eco-final`, `make eco-check` | the final revision's patch on a copy: synthesis and growth, and its unit testbench |
 
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
