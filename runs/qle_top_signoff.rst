@@ -49,4 +49,9 @@ Causes as far as they are known:
 - ``lvs``: the top's merged GDS and the lane's GDS named in the configuration are the same file as the
   top's copy; why the lane reads as not drawn as in its library is not known yet.
 
-The ``mutants`` and ``drc`` steps had not finished when this record was written.
+``mutants`` then passed: of the 30 mutants 24 were caught, 2 hung the bench (caught by its watchdog),
+2 were proved equivalent and 4 survived (among them a sweep cancel compare in the lane ring and the
+statistics link's busy term); of the 20 control mutants 17 were caught, 2 hung, 1 was equivalent and 1
+survived. Its only failing item was its pending row, which is now removed, as is the gate simulation
+row. The ``drc`` step, which runs the kit's deck window by window over the merged GDS, had not finished
+after 80 minutes when this record was written, so DRC of the top is not judged yet.
