@@ -65,6 +65,8 @@ Open (each in `signoff/pending`, with its figure):
   entries a slot (about 4% of the lane) and was not made before the freeze;
 - the statistics partition's whole run predates the scan reorder fix (0367fc5), which changed its
   chain order; its routing and slack were rerun since, its other checks were not;
+- DRC of the top's merged GDS had not finished in its whole run (80 minutes and more), so it is not
+  judged; the partitions' DRC passed in their own runs;
 - the lane's base utilization is 64.2% on its present layout, above the 58 to 64% band (63.1% on the
   layout of 0367fc5).
 
