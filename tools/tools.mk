@@ -8,7 +8,7 @@ EQUIVALENCE := eqcheck
 synthesize = $(SYNTHESIS) $(REPO_DIR)/tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
 # Layout steps run under OpenROAD-flow-scripts, with the place-and-route tool as its OpenROAD.
-FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(PLACE_ROUTE)
+FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(REPO_DIR)/tools/place_route.sh
 
 # Partitions repair timing again on the extracted wires after detailed routing, with the tool's own
 # routed repair.
