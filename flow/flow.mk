@@ -10,9 +10,17 @@ BUILD_DIR := $(REPO_DIR)/build
 # Routed pictures, microns a pixel
 PICTURE_RESOLUTION ?= 0.4
 
-# Threads for each run; two runs side by side stay within eight.
+# Threads for each run. A layout repeats exactly only at the thread count it was made with, so each
+# level keeps the count of its recorded layout; FLOW_THREADS on the command line overrides all three.
 SYNTH_THREADS ?= 4
-FLOW_THREADS ?= 4
+FLOW_THREADS_qle_lane := 8
+FLOW_THREADS_qle_stats := 6
+FLOW_THREADS_qle_top := 8
+ifdef FLOW_THREADS
+FLOW_THREADS_qle_lane := $(FLOW_THREADS)
+FLOW_THREADS_qle_stats := $(FLOW_THREADS)
+FLOW_THREADS_qle_top := $(FLOW_THREADS)
+endif
 
 # Platform cells that the flow must never pick: those that crowd the routing, DFFHQx4 (no scan twin),
 # the asynchronous-reset flop (none either) and the clock gates, of which the RTL instantiates its own.
@@ -45,7 +53,7 @@ abstract_lefs_qle_top = $(BUILD_DIR)/qle_lane/abstract/qle_lane.lef $(BUILD_DIR)
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(FLOW_THREADS_$(1)) \
 	SYNTH_NETLIST_FILES=$(BUILD_DIR)/$(1)/synth/$(1).v \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(PARTITION_TOOL_VARIABLES) \

@@ -35,6 +35,12 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 
+# Effort of placement, repair, clock tree and routing
+# At the normal effort the lane's routed repair stopped 18 ps short at the slow corner, on paths of
+# 25 to 30 gates through the tracker and hasher stage; the high effort rebuilds that logic again after
+# placement and met with less cell area.
+export LAYOUT_EFFORT = high
+
 # Placement
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
