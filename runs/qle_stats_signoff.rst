@@ -1,5 +1,49 @@
-Statistics partition, whole sign-off run
-========================================
+Statistics partition, whole sign-off runs
+=========================================
+
+Second run: signed off
+----------------------
+
+The second whole ``signoff run`` of ``qle_stats`` (both modes, ``--record``, six threads) ran at
+commit 1196f72 on the routed layout that the flow of 0367fc5 makes at six threads, which the flow of
+3c49d98 repeats. It read the bench of 45ebce7 and took 31 minutes. Every check passed:
+``SIGNOFF PASS qle_stats: 27 passed``. The figures in ``runs/signoff.csv`` are this run's.
+
+Excerpt of the report::
+
+   PASS  lvs          7 of 7 items passed, 176 s
+   PASS  equiv        6 of 6 items passed, 230 s
+   PASS  crossings    2 of 2 items passed, 358 s
+   PASS  electrical   13 of 13 items passed, 528 s
+   PASS  slack        36 of 36 items passed, 534 s
+   PASS  rtl          6 of 6 items passed, 544 s
+   PASS  routing      6 of 6 items passed, 942 s
+   PASS  coverage     3 of 3 items passed, 945 s
+   PASS  bench        15 of 15 items passed, 1278 s
+   PASS  clocks       10 of 10 items passed, 1317 s
+   PASS  power        3 of 3 items passed, 1487 s
+   PASS  drc          3 of 3 items passed, 1595 s
+   PASS  ir           2 of 2 items passed, 1597 s
+   PASS  gatesim      24 of 24 items passed, 1632 s
+   PASS  mutants      2 of 2 items passed, 1809 s
+   SIGNOFF PASS qle_stats: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=====================  ================================================  =================
+Figure                 Value                                             Limit
+=====================  ================================================  =================
+setup slack            +29.3 ps (func, SS), reg_req_val into the link    0
+hold slack             +8.2 ps (func and shift, FF)                      0
+static IR drop         0.50% (VDD), 0.50% (VSS)                          0.8%
+clock port skew        9.5 ps (SS), 11.1 ps (FF)                         35.5 ps
+clock slew             46.5 ps (TT)                                      60 ps
+power                  160.2 mW, workload run (TT)                       estimate
+mutants                28 of 30 (93%), control 18 of 20 (90%)            85%, 70%
+cells (synthesized)    41,317                                            1.5 x plan
+cell area              9,053 um2 in a 20,715 um2 core
+=====================  ================================================  =================
+
+First run
+---------
 
 The first whole ``signoff run`` of ``qle_stats`` (both modes, with ``--record``) ran on the routed
 layout of commit c98f9a8 (the statistics RTL, constraints and flow are those of 682f064). It took 45
