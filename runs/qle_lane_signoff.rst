@@ -1,8 +1,8 @@
 Lane, whole sign-off runs
 =========================
 
-Two whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
-four threads each, both modes.
+Three whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
+in both modes.
 
 The first, on the routed layout of ac9df04 (after threshold recovery), failed ``equiv`` (45 of 8,811
 registers' next states differ from the synthesized netlist, in two counters and the register readout)
@@ -52,3 +52,44 @@ setup by 22.5 ps at the slow corner (W4 hash and count registers from the bundle
 from ``slow_req_ack``) with 64.2% utilization. That layout has not had a whole run; its flat timing,
 equivalence and scan checks were run (``make own-checks own-signoff``), and only flat timing and
 utilization fail.
+
+The third, on the routed layout of 3c49d98 (8 threads, high layout effort, ``--record``, bench of
+45ebce7), took 30 minutes. Every layout, timing and logic check passed, the rtl check too. Two
+items failed only because their pending rows had nothing left to fail, and those rows are gone::
+
+   PASS  crossings    2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row qle_lane:slack: remove the row
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row qle_lane:record: remove the row
+   SIGNOFF FAIL qle_lane (not signed off): 25 passed; failed: slack, record; open: mutants
+
+=====================  ===================================================  ==============
+Figure                 Value                                                Limit
+=====================  ===================================================  ==============
+setup slack            +11.5 ps (func, SS), ``slow_req_ack`` into the       0
+                       record buffer
+hold slack             +11.8 ps (func, FF)                                  0
+static IR drop         0.65% (VDD), 0.61% (VSS)                             0.8%
+clock port skew        18.9 ps (SS), 11.4 ps (FF)                           35.5 ps
+clock slew             34.3 ps (TT)                                         60 ps
+power                  110.1 mW, workload run (TT)                          estimate
+mutants                23 of 30 (77%), control 14 of 20 (70%)               85%, 70%
+utilization            62.7% (own check)                                    58 to 64%
+SLVT share             26.9% (own check)                                    28%
+cell area              10,140 um2 (10,283 before, layout of 6bf24d1)
+=====================  ===================================================  ==============
+
+The layout of 6bf24d1 at normal effort had stopped at -17.8 ps in the routed repair, with 28.4%
+SLVT, and threshold recovery to 27% took it to -22.4 ps. At high effort the placement repair rebuilds
+the tracker and hasher cones again on the placed netlist, and the routed repair ended at +14.6 ps
+with 30.1% SLVT before recovery, which then kept +11.9 ps. The bench took 51 s in this run with two
+other jobs on the machine, over the 40 s that the bench is allowed.

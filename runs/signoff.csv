@@ -2,18 +2,18 @@ name,figure,value
 qle_lane,bench_cycles,50509
 qle_lane,bench_lane_bytes_per_ns,22.57
 qle_lane,bench_update_latency_cycles,17
-qle_lane,cell_area_um2,10215.7
+qle_lane,cell_area_um2,10139.6
 qle_lane,core_area_um2,25462.5
 qle_lane,die_area_um2,26894.9
 qle_lane,excepted_endpoints,0
 qle_lane,exceptions,2
-qle_lane,hold_slack_ns,0.009715
+qle_lane,hold_slack_ns,0.011842
 qle_lane,period_ns,0.709
-qle_lane,power_mw,110.626
-qle_lane,setup_slack_ns,0.003013
-qle_lane,synth_cells,62924
+qle_lane,power_mw,110.052
+qle_lane,setup_slack_ns,0.011532
+qle_lane,synth_cells,64296
 qle_lane,timed_endpoints,37710
-qle_lane,wire_length_um,556092
+qle_lane,wire_length_um,554656
 qle_stats,bench_cycles,50509
 qle_stats,bench_lane_bytes_per_ns,22.57
 qle_stats,bench_update_latency_cycles,17
