@@ -16,8 +16,8 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 ## Status
 
 Not signed off. Every level is synthesized, placed, clock-tree built, routed and finished to GDS, and
-each level has had a whole `signoff run` in both modes (`func` and `shift`). The figures below come
-from commit 74c94e6 and the runs named in each row, except where a row names another commit.
+each level has had whole `signoff run`s in both modes (`func` and `shift`). The statistics partition
+is signed off (`SIGNOFF PASS`). The figures below name the commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
 declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
@@ -37,38 +37,35 @@ unit testbench. The lane outline was set from that growth, so the final revision
 65% after routing.
 
 Closed:
+- statistics partition: `SIGNOFF PASS qle_stats` (27 checks) in its whole run at 1196f72 on the
+  layout that the flow of 3c49d98 makes, recorded in `runs/signoff.csv`;
+- lane: the whole run on the layout of 3c49d98 (high layout effort) passed every layout, timing and
+  logic check (setup +11.5 ps, hold +11.8 ps, IR 0.65%, equiv, rtl, LVS, DRC, gate simulation, crossings)
+  and control mutants (14 of 20), and is recorded in `runs/signoff.csv`;
 - every level routed with no router violation, GDS written and merged at the top (four lanes and the
   statistics partition as hardened blocks, M7 over the partitions, M8 and M9 mesh fed from bumps);
-- whole sign-off runs: statistics partition (routed layout of c98f9a8) passed every layout, timing and
-  logic check; lane (routed layout of 0367fc5) passed slack, equivalence, LVS, DRC, IR, clocks,
-  electrical and gate simulation; top (74c94e6) passed placement, grid, routing, electrical, clocks,
-  constraints, power, IR, bench, coverage and gate simulation;
-- mutants at the statistics level (28 of 30 and 18 of 20 control) and at the top (24 caught and 2 hung
-  of 30 with 2 proved equivalent, 17 caught and 2 hung of 20 control), with the bench of 45ebce7;
+- top (whole run of 74c94e6): placement, grid, routing, electrical, clocks, constraints, power, IR,
+  bench, coverage, gate simulation and mutants (24 caught and 2 hung of 30, control 17 and 2 hung of 20);
 - the project's own checks: equivalence of the synthesized and final netlists of the partitions and of
   the synthesized top, scan shift through every chain of every final level and the assembled top,
-  four-state reset, skew and insertion delay across levels, SLVT share of every final layout;
+  four-state reset, skew and insertion delay across levels, SLVT share and utilization of every
+  final layout;
 - the scan reorder after the clock tree had rewired three functional inverters in the lane; the final
   netlist's equivalence check and gate simulation caught it and 0367fc5 fixed it.
 
 Open (each in `signoff/pending`, with its figure):
-- the lane misses setup by 22.5 ps at the slow corner on the layout resynthesized after 6bf24d1 (the
-  layout of 0367fc5, one synthesis earlier, met at +3.0 ps); the top misses by 25.4 ps on a scan path
-  between partitions and by 3.6 ps of hold on one ingress pin; a routed ECO stage for both is next;
-- mutants at the lane: 22 of 30 (73%) and 11 of 20 control in a run of its own, against 85% and 70%;
-- at the top: eight partition scan_in pins joined at layout differ from the synthesized netlist
-  (equiv, rtl), 160 paths from the lanes' constant reserved record bits read as asynchronous
-  (crossings), LVS reads the lane as not drawn as in its library, and no partition has passed a whole
-  run on its present GDS (levels);
+- lane mutants: 23 of 30 (77%) in the whole run of 3c49d98, against 85%;
+- top, on its layout of 74c94e6 with the lane of 6bf24d1, to be rebuilt on the present lane: setup
+  -25.4 ps on a scan hop between partitions and -3.6 ps of hold on one ingress pin (slack); eight
+  partition scan_in pins joined at layout differ from the synthesized netlist (equiv, rtl); 160 paths
+  from the lanes' constant reserved record bits read as asynchronous (crossings); LVS reads the lane
+  as not drawn as in its library; the partitions' runs must pass on their present GDS (levels); flat
+  timing across the levels (own check) still reads the old lane;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles, where the specification expects none to be dropped; a fix needs about 12
   entries a slot (about 4% of the lane) and was not made before the freeze;
-- the statistics partition's whole run predates the scan reorder fix (0367fc5), which changed its
-  chain order; its routing and slack were rerun since, its other checks were not;
 - DRC of the top's merged GDS had not finished in its whole run (80 minutes and more), so it is not
-  judged; the partitions' DRC passed in their own runs;
-- the lane's base utilization is 64.2% on its present layout, above the 58 to 64% band (63.1% on the
-  layout of 0367fc5).
+  judged; the partitions' DRC passed in their own runs.
 
 ## Targets and measured results
 
@@ -76,14 +73,14 @@ Open (each in `signoff/pending`, with its figure):
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | lane +3.0 ps (0367fc5), -22.5 ps (6bf24d1); statistics +28.4 ps; top -25.4 ps | whole sign-off runs; lane flow on 6bf24d1 |
-| hold | 0 ps | lane +9.7 ps, statistics +8.2 ps, top -3.6 ps | whole sign-off runs |
-| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 26.3% (final layouts) | `make own-signoff` |
-| utilization | lane base about 61% (66% final), statistics 66% | lane 63.1% (0367fc5), 64.2% (6bf24d1); statistics 66.5% | `make own-signoff` |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.66%, statistics 0.50%, top see `runs/` | whole sign-off runs |
+| core clock, setup | 709 ps, slack 0 | lane +11.5 ps (3c49d98); statistics +29.3 ps; top -25.4 ps (74c94e6) | whole sign-off runs |
+| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps, top -3.6 ps (74c94e6) | whole sign-off runs |
+| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 26.3% (final layouts) | `make own-signoff` |
+| utilization | lane base about 61% (66% final), statistics 66% | lane 62.7% (3c49d98); statistics 66.5% | `make own-signoff` |
+| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 0.40% | whole sign-off runs |
 | clock skew across levels | | 57 ps slow, 63 ps fast over 52,000 flops | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | statistics 93% / 90% and top pass (whole run of 74c94e6), lane 73% / 55% | `signoff` mutants with the bench of 45ebce7 |
+| mutants | 85% of 30, 70% of 20 control | statistics 93% / 90% (whole run, bench 45ebce7), top pass (74c94e6), lane 77% / 70% (3c49d98) | `signoff` mutants |
 | coverage | 90% lines and branches | 99.0% / 98.4% (lane), 100% / 100% (statistics) | whole sign-off runs |
 | cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,843 | `build/flow/cells.txt` |
 
