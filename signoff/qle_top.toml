@@ -82,6 +82,19 @@ what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "AXI4-Lite registers are 32-bit and word-addressed; address bits 1:0 select a byte and are unused"
 
+# Bits 127:108 of a lane's record are reserved and held at 0 inside the lane, whose own configuration
+# lists them as constant outputs. They stay pins for the final revision. A constant pin has no arc in
+# the lane's timing view, so the record merge reads it as an unclocked input.
+[[crossing]]
+scheme = "static"
+from = ["u_lane*.slow_req_data[108]", "u_lane*.slow_req_data[109]", "u_lane*.slow_req_data[110]", "u_lane*.slow_req_data[111]",
+        "u_lane*.slow_req_data[112]", "u_lane*.slow_req_data[113]", "u_lane*.slow_req_data[114]", "u_lane*.slow_req_data[115]",
+        "u_lane*.slow_req_data[116]", "u_lane*.slow_req_data[117]", "u_lane*.slow_req_data[118]", "u_lane*.slow_req_data[119]",
+        "u_lane*.slow_req_data[120]", "u_lane*.slow_req_data[121]", "u_lane*.slow_req_data[122]", "u_lane*.slow_req_data[123]",
+        "u_lane*.slow_req_data[124]", "u_lane*.slow_req_data[125]", "u_lane*.slow_req_data[126]", "u_lane*.slow_req_data[127]"]
+to = ["u_merge.u_output.head_data", "u_merge.u_output.second_data"]
+reason = "reserved record bits 127:108, held at 0 inside every lane in both revisions; a constant pin has no clock in the lane's timing view"
+
 # Bumps as the grid's feed points, written by flow/qle_top/bumps.tcl at the floorplan
 # (build/qle_top/power_sources.toml) and copied here; redo after a change of the top's outline.
 [power]

@@ -19,12 +19,17 @@ source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 set block [ord::get_db_block]
 
 # Slacks: corner, partition, into setup, out of setup, into hold, out of hold, chain buffer delay
+# and for each pair of partitions the setup and hold slack of the paths from one into the other
 set slack [dict create]
+set pairs [dict create]
 set handle [open $::env(ECO_SLACK)]
 foreach line [split [read $handle] "\n"] {
     if {[llength $line] == 7} {
         lassign $line corner name into_setup out_setup into_hold out_hold step
         dict set slack $name $corner [list $into_setup $out_setup $into_hold $out_hold $step]
+    } elseif {[llength $line] == 6 && [lindex $line 0] eq "pair"} {
+        lassign $line - corner source sink setup hold
+        dict set pairs [list $source $sink] $corner [list $setup $hold]
     }
 }
 close $handle
@@ -59,6 +64,16 @@ dict for {name corners} $slack {
         foreach trial {1 -1 2 -2 3 -3 4 -4} {
             if {$trial < $shortest} continue
             set moved [moved_slack $corners $trial $hold_margin]
+
+            # The hold repair can only buffer a path that has the setup to spare. A move that still misses
+            # setup would leave hold to the same repair, which then keeps setup and lets hold fail, so such
+            # a move may not take hold under the margin.
+            set moved_into_hold [expr {$into_hold - $trial * [lindex [dict get $corners fast] 4]}]
+            set moved_out_hold [expr {$out_hold + $trial * [lindex [dict get $corners fast] 4]}]
+            if {$moved < $margin && (($moved_into_hold < $hold_margin && $moved_into_hold < $into_hold) ||
+                    ($moved_out_hold < $hold_margin && $moved_out_hold < $out_hold))} {
+                continue
+            }
             if {$moved > $best + 1.0} {
                 set best $moved
                 set count $trial
@@ -69,6 +84,56 @@ dict for {name corners} $slack {
         $name $into_setup $out_setup $into_hold $out_hold $count]
     if {$count != 0} {
         dict set changes $name $count
+    }
+}
+
+# A path from one partition into another sees both moves, so a source moved later and a sink moved
+# earlier add up, and each move above was priced as if the other end stayed. Where the moves together
+# take such a path below the margin that it met before, the larger move that hurts it is cut back by a
+# buffer, until all such paths hold.
+proc moved_count {changes name} {
+    expr {[dict exists $changes $name] ? [dict get $changes $name] : 0}
+}
+set any_partition [lindex [dict keys $slack] 0]
+set slow_step [lindex [dict get $slack $any_partition slow] 4]
+set fast_step [lindex [dict get $slack $any_partition fast] 4]
+while {1} {
+    set cut ""
+    dict for {pair corners} $pairs {
+        lassign $pair source sink
+        set source_count [moved_count $changes $source]
+        set sink_count [moved_count $changes $sink]
+        set setup [expr {[dict exists $corners slow] ? [lindex [dict get $corners slow] 0] : 1e6}]
+        set hold [expr {[dict exists $corners fast] ? [lindex [dict get $corners fast] 1] : 1e6}]
+        set moved_setup [expr {$setup + ($sink_count - $source_count) * $slow_step}]
+        set moved_hold [expr {$hold + ($source_count - $sink_count) * $fast_step}]
+        set hurting {}
+        if {$moved_setup < min($margin, $setup)} {
+            if {$source_count > 0} { lappend hurting $source }
+            if {$sink_count < 0} { lappend hurting $sink }
+        }
+        if {$moved_hold < min($hold_margin, $hold)} {
+            if {$source_count < 0} { lappend hurting $source }
+            if {$sink_count > 0} { lappend hurting $sink }
+        }
+        foreach name $hurting {
+            if {$cut eq "" || abs([moved_count $changes $name]) > abs([moved_count $changes $cut])} {
+                set cut $name
+            }
+        }
+        if {$cut ne ""} {
+            puts [format "ECO %-8s cut back by one buffer: %s to %s would have setup %.2f, hold %.2f" \
+                $cut $source $sink $moved_setup $moved_hold]
+            break
+        }
+    }
+    if {$cut eq ""} break
+    set count [dict get $changes $cut]
+    set count [expr {$count > 0 ? $count - 1 : $count + 1}]
+    if {$count == 0} {
+        dict unset changes $cut
+    } else {
+        dict set changes $cut $count
     }
 }
 

@@ -37,13 +37,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 17.0}]
 
-set report [open $::env(ECO_SLACK) a]
+set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+        lappend partitions [$inst getName]
+    }
+}
+
+set report [open $::env(ECO_SLACK) a]
+foreach name $partitions {
     set pins [get_pins $name/*]
     puts $report [format "%s %s %.2f %.2f %.2f %.2f %.2f" $corner $name \
         [worst_slack max -to $pins] [worst_slack max -from [get_cells $name]] \
         [worst_slack min -to $pins] [worst_slack min -from [get_cells $name]] $step]
+}
+
+# Paths from one partition into another, which see the moves of both
+foreach source $partitions {
+    foreach sink $partitions {
+        if {$source eq $sink} continue
+        set pins [get_pins $sink/*]
+        set setup [worst_slack max -from [get_cells $source] -to $pins]
+        set hold [worst_slack min -from [get_cells $source] -to $pins]
+        if {$setup < 1e6 || $hold < 1e6} {
+            puts $report [format "pair %s %s %s %.2f %.2f" $corner $source $sink $setup $hold]
+        }
+    }
 }
 close $report

@@ -12,7 +12,7 @@ top_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/flow/qle_top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
 	TOP_BUILD_DIR=$(TOP_DIR) \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(FLOW_THREADS_qle_top) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	$(FLOW_TOOL_VARIABLES) \
@@ -31,8 +31,8 @@ TOP_FINAL := $(TOP_RESULTS)/6_final.odb
 
 # Scripts and settings that the flow runs on the top
 TOP_FLOW_FILES := $(addprefix $(REPO_DIR)/flow/qle_top/,config.mk outline.py floorplan.tcl partitions.tcl pins.tcl \
-	regions.tcl tapcell.tcl pdn.tcl bumps.tcl layer_rc.tcl) \
-	$(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl scan_swap.tcl scan_stitch.tcl write_def.tcl)
+	regions.tcl tapcell.tcl pdn.tcl bumps.tcl layer_rc.tcl scan_stitch.tcl) \
+	$(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl scan_swap.tcl write_def.tcl)
 TOP_CTS_FILES := $(addprefix $(REPO_DIR)/flow/qle_top/,route.mk cts_prepare.tcl cts_finish.tcl clock_cells.tcl \
 	global_route_prepare.tcl)
 
@@ -124,9 +124,22 @@ $(TOP_ROUTED): $(TOP_FILLED) $(TOP_ECO_FILES)
 
 top-eco: $(TOP_ROUTED)
 
-# Final database, DEF and GDS merged with the partitions' GDS, at the paths that sign-off reads
-$(TOP_FINAL): $(TOP_ROUTED)
-	$(call top_orfs,do-finish do-gds)
+# Final database and DEF, then the GDS merged with the cell libraries and the partitions' GDS by the
+# top's own merge, which keeps one copy of each cell that several of them hold
+KLAYOUT ?= klayout
+TOP_OBJECTS := $(TOP_WORK)/objects/asap7/qle_top/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/qle_top/base
+
+$(TOP_FINAL): $(TOP_ROUTED) $(REPO_DIR)/flow/qle_top/merge_gds.py
+	$(call top_orfs,do-finish do-klayout_tech do-klayout)
+	mkdir -p $(TOP_OBJECTS)
+	$(call top_orfs,print-GDS_FILES print-GDS_ALLOW_EMPTY) > $(TOP_OBJECTS)/gds_inputs.txt
+	cd $(TOP_RESULTS) && $(KLAYOUT) -zz -rd tech_file=$(TOP_OBJECTS)/klayout.lyt -rd in_def=$(TOP_RESULTS)/6_final.def \
+		-rd design_name=qle_top -rd in_files="$$(sed -n 's/^GDS_FILES: //p' $(TOP_OBJECTS)/gds_inputs.txt)" \
+		-rd allow_empty="$$(sed -n 's/^GDS_ALLOW_EMPTY: //p' $(TOP_OBJECTS)/gds_inputs.txt)" \
+		-rd work_dir=$(TOP_OBJECTS) -rd out_file=$(TOP_RESULTS)/6_final.gds -r $(REPO_DIR)/flow/qle_top/merge_gds.py \
+		> $(TOP_LOGS)/6_1_merge.log 2>&1 || (tail -5 $(TOP_LOGS)/6_1_merge.log; exit 1)
+	grep "^\[INFO\]" $(TOP_LOGS)/6_1_merge.log
 
 $(TOP_DIR)/final.def: $(TOP_FINAL)
 	cp $(TOP_RESULTS)/6_final.def $@
