@@ -515,6 +515,26 @@ def make_protocol_ready_places() -> Case:
                     back += ready("I") + command_complete("SELECT 1") + ready("I")
                 t = case.send(lane, t + 40, conn, 1, back)
                 conn += 4
+
+        # A Query ahead of a batch whose first Bind fails, with one to six Executes behind it. The
+        # Query's EmptyQueryResponse and ReadyForQuery and the ErrorResponse end in one beat, so the
+        # error retires the Execute just behind the Query as the third message of that beat. An
+        # ErrorResponse without fields is short enough to fit. Every Execute names a statement of its
+        # own, so one completed from the wrong ring entry shows in its fingerprint.
+        conn = 100 + lane
+        t = case.login(lane, t + 6, conn)
+        for batch in range(18):
+            executes = 1 + batch % 6
+            for turn in range((batch // 6 + lane) % 3):
+                t = exchange(case, lane, conn, t + 6, query(f"SELECT {turn}"),
+                             command_complete("SELECT 1") + ready("I"), 12)
+            front = query("")
+            for index in range(executes):
+                front += bind(f"S_{batch}_{index}", [b"2"]) + execute()
+            front += sync()
+            t = case.send(lane, t + 6, conn, 0, front)
+            back = empty_query() + ready("I") + message("E", b"\x00") + ready("E")
+            t = case.send(lane, t + 20, conn, 1, back, sizes=[4, 13, 16], step=4)
     return case
 
 
@@ -628,8 +648,24 @@ def make_framing_four_starts() -> Case:
         t = exchange(case, lane, conn, t + 6, front, back, 24, front_sizes=[16], back_sizes=[16, 8])
         front = b"".join(query(f"SELECT {index}") for index in range(4))
         back = b"".join(command_complete("SELECT 1") + ready("I") for _ in range(4))
-        exchange(case, lane, conn, t + 6, front, back, 60, front_sizes=[1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11],
-                 back_sizes=[13, 16, 2, 16])
+        t = exchange(case, lane, conn, t + 6, front, back, 60, front_sizes=[1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11],
+                     back_sizes=[13, 16, 2, 16])
+
+        # backend: one beat ends four EmptyQueryResponses, so it makes four completions at once; a
+        # Query between batches moves the slot pointer on by one, so the four start at every slot
+        for batch in range(4):
+            front = parse("", "") + bind("", []) + execute() * 4 + sync()
+            back = parse_complete() + bind_complete() + empty_query() * 4 + ready("I")
+            t = exchange(case, lane, conn, t + 6, front, back, 30 + lane, back_sizes=[14, 16, 6])
+            t = exchange(case, lane, conn, t + 6, query("SELECT 2"), command_complete("SELECT 1") + ready("I"), 20)
+
+        # Queries of length 0x100, whose last length byte is 00, with the text starting at bytes 5, 1
+        # and 3 of a beat: that byte must not end the text
+        text = "SELECT '" + "".join(chr(ord("a") + (lane + index) % 26) for index in range(242)) + "'"
+        assert len(query(text)) == 257
+        for first in (16, 4, 2):
+            t = exchange(case, lane, conn, t + 6, query(text), command_complete("SELECT 1") + ready("I"), 40,
+                         front_sizes=[first] + [16] * 16)
     return case
 
 

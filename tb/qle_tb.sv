@@ -66,6 +66,7 @@ module qle_tb;
   logic         scan_en;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
+  logic         scan_mode = 1'b0;
 
   qle_top dut (
     .clk           (clk),
@@ -130,6 +131,7 @@ module qle_tb;
     .axi_clk       (axi_clk),
     .rst_n         (rst_n),
     .axi_rst_n     (axi_rst_n),
+    .scan_mode     (scan_mode),
     .ing_valid     (ing_valid),
     .ing_ready     (ing_ready),
     .s_axi_awvalid (s_axi_awvalid),
@@ -153,7 +155,8 @@ module qle_tb;
   // Clock generation
   // axi_clk toggles on every rising edge of clk, so it is clk divided by two
   // with its rising edges on clk's. The cycle count moves before the edge, so
-  // a process woken by the edge reads the number of that edge.
+  // a process woken by the edge reads the number of that edge. In scan shift
+  // axi_clk follows clk, since both carry the shift clock.
   initial begin : clock_generator
     int high_ps;
     int low_ps;
@@ -171,9 +174,10 @@ module qle_tb;
       last_clk_edge = $realtime;
       if (((cycle + longint'(axi_phase)) % 2) == 1) last_axi_edge = $realtime;
       clk = 1'b1;
-      axi_clk = ((cycle + longint'(axi_phase)) % 2) == 1;
+      axi_clk = scan_mode || ((cycle + longint'(axi_phase)) % 2) == 1;
       #(high_ps * 1ps);
       clk = 1'b0;
+      if (scan_mode) axi_clk = 1'b0;
     end
   end
 
@@ -1918,6 +1922,88 @@ module qle_tb;
     end
     if (slverr_answers == 0) mismatch("no access cut by a core reset was answered with SLVERR");
     check_traffic_works(50);
+    scan_shift();
+  endtask
+
+  // Scan shift
+  // Each chain runs from scan_in[i] through the lanes and the statistics
+  // partition to scan_out[i]. The chain length and whether repair left it
+  // inverted are not given, so the chain is first flushed until its output
+  // holds one value, then a pattern must come out whole at a fixed delay.
+  task automatic scan_shift();
+    localparam int LIMIT = 40000;
+    localparam int SETTLED = 64;
+    logic [63:0] pattern [8];
+    logic [7:0] polarity;
+    int steady [8];
+    int first_out [8];
+    int shifted;
+    int shortest;
+    int longest;
+    wait_lanes_idle(20);
+    if (watchdog_cycles < cycle + 3 * LIMIT) watchdog_cycles = cycle + 3 * LIMIT;
+    record_stall_percent = 100;
+    repeat (2) @(posedge clk);
+    #1ps;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = '0;
+    for (int i = 0; i < 8; i++) begin
+      pattern[i] = {$urandom, $urandom} | 64'd1;
+      steady[i] = 0;
+      first_out[i] = -1;
+    end
+
+    // flush with zeros until every output has held one value
+    shifted = 0;
+    while (shifted < LIMIT) begin
+      logic [7:0] previous;
+      logic done;
+      previous = scan_out;
+      @(posedge clk);
+      #1ps;
+      shifted++;
+      done = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        steady[i] = (scan_out[i] === previous[i] && !$isunknown(scan_out[i])) ? steady[i] + 1 : 0;
+        if (steady[i] < SETTLED) done = 1'b0;
+      end
+      if (done) break;
+    end
+    polarity = scan_out;
+    if (shifted >= LIMIT) mismatch($sformatf("scan: outputs %b still changing after %0d shifts of zeros",
+                                             scan_out, LIMIT));
+
+    // the pattern, then zeros again
+    for (shifted = 0; shifted < LIMIT; shifted++) begin
+      logic done;
+      for (int i = 0; i < 8; i++) scan_in[i] = (shifted < 64) ? pattern[i][shifted] : 1'b0;
+      @(posedge clk);
+      #1ps;
+      done = 1'b1;
+      for (int i = 0; i < 8; i++) begin
+        if (first_out[i] < 0 && scan_out[i] !== polarity[i]) first_out[i] = shifted;
+        if (first_out[i] >= 0 && shifted - first_out[i] < 64) begin
+          if (scan_out[i] !== (pattern[i][shifted - first_out[i]] ^ polarity[i]))
+            mismatch($sformatf("scan: chain %0d bit %0d of the pattern is %b", i, shifted - first_out[i],
+                               scan_out[i]));
+        end
+        if (first_out[i] < 0 || shifted - first_out[i] < 64) done = 1'b0;
+      end
+      if (done) break;
+    end
+    shortest = LIMIT;
+    longest = 0;
+    for (int i = 0; i < 8; i++) begin
+      if (first_out[i] < 0) mismatch($sformatf("scan: chain %0d never passed the pattern on", i));
+      if (first_out[i] < shortest) shortest = first_out[i];
+      if (first_out[i] > longest) longest = first_out[i];
+    end
+    $display("scan: chains pass the pattern after %0d to %0d shifts, polarity %b", shortest + 1, longest + 1,
+             polarity);
+    scan_en = 1'b0;
+    scan_in = '0;
+    scan_mode = 1'b0;
   endtask
 
   // Faults on every beat
@@ -2034,6 +2120,7 @@ module qle_tb;
     check_everything(0);
     strict_rows = 1'b1;
     clear_counter_everywhere(LANE_DROPPED_COMPLETIONS);
+    contended_slots();
   endtask
 
   // Forget what a bank counted, before a clear by CONTROL
@@ -2292,6 +2379,94 @@ module qle_tb;
       expected_rows[bank].push_back(fingerprint);
       expected_counts[{fingerprint, 4'd0}] = sent - dropped;
     end
+  endtask
+
+  // Slots under contention
+  // Every lane ends four Executes a beat, on eight connections in turn, so each
+  // of its slots takes a completion every cycle, and the sixteen slots offer
+  // banks 0 to 3 four times what they take. Slot buffers fill, drop, and take
+  // new words in the cycles in which the top takes their oldest. Every Execute
+  // names a statement of its own, so each completion has its own fingerprint
+  // and must be counted exactly once, or be one that its lane counts as dropped.
+  task automatic contended_slots();
+    string names [8][$];
+    bit sent_fingerprints [logic [31:0]];
+    int unsigned counted;
+    int unsigned dropped;
+    core_reset(8);
+    forget_traffic();
+    strict_rows = 1'b0;
+    bank_texts(names, 32, "S ");
+    for (int l = 0; l < 4; l++) begin
+      for (int c = 0; c < 8; c++) begin
+        byte_queue_t batch;
+        void'(open_connection(l, 8'(64 + c)));
+        for (int k = 0; k < 4; k++) begin
+          int index;
+          index = (8 * l + c) * 4 + k;
+          put_bind(batch, names[index % 4][index / 4]);
+          put_execute(batch);
+          sent_fingerprints[crc32c(string_bytes(names[index % 4][index / 4]))] = 1'b1;
+        end
+        put_sync(batch);
+        void'(queue_stream(l, 8'(64 + c), DIR_FRONTEND, batch));
+        count_lane(l, LANE_MESSAGES, 9);
+        count_lane(l, LANE_PUSHES, 5);
+      end
+    end
+    wait_lanes_idle(20);
+
+    // The first four bytes of each first EmptyQueryResponse go ahead, so the
+    // beats that follow end four messages each, back to back.
+    for (int part = 0; part < 3; part++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int c = 0; c < 8; c++) begin
+          byte_queue_t answer;
+          byte_queue_t piece;
+          for (int k = 0; k < 4; k++) put_empty(answer, "I");
+          put_ready_for_query(answer, "I");
+          if (part == 0) piece = answer[0:3];
+          else if (part == 1) piece = answer[4:19];
+          else piece = answer[20:$];
+          void'(queue_stream(l, 8'(64 + c), DIR_BACKEND, piece));
+        end
+        if (part == 2) begin
+          count_lane(l, LANE_MESSAGES, 40);
+          count_lane(l, LANE_COMPLETIONS, 32);
+        end
+      end
+    end
+    wait_lanes_idle(60);
+
+    dropped = 0;
+    for (int l = 0; l < 4; l++) begin
+      logic [31:0] seen;
+      read_reg(lane_address(l, LANE_DROPPED_COMPLETIONS), seen);
+      count_lane(l, LANE_DROPPED_COMPLETIONS, int'(seen));
+      dropped += seen;
+    end
+    counted = 0;
+    for (int b = 0; b < 8; b++) begin
+      logic [31:0] valid;
+      read_reg(bank_address(b, BANK_VALID), valid);
+      for (int r = 0; r < 32; r++) begin
+        logic [31:0] fingerprint;
+        logic [31:0] seen;
+        if (!valid[r]) continue;
+        read_reg(bank_address(b, BANK_FINGERPRINT + r), fingerprint);
+        read_reg(counter_address(b, r, 0), seen);
+        if (!sent_fingerprints.exists(fingerprint))
+          mismatch($sformatf("contention: bank %0d row %0d holds %h, which no Execute had", b, r, fingerprint));
+        else if (seen != 1)
+          mismatch($sformatf("contention: completion %h counted %0d times", fingerprint, seen));
+        counted += seen;
+      end
+    end
+    $display("contention: %0d completions counted, %0d dropped", counted, dropped);
+    if (dropped == 0) mismatch("contention: no completion was dropped, so no slot buffer filled");
+    if (counted + dropped != 128)
+      mismatch($sformatf("contention: %0d counted and %0d dropped of 128", counted, dropped));
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
   // Reads of one counter while its bank is busy never go down, and take their
@@ -2976,15 +3151,18 @@ module qle_tb;
       for (int c = 0; c < 9; c++) begin
         logic [31:0] wanted;
         wanted = masks[l][c] ? 32'd0 : case_counters[l][LANE_BEATS + c];
-        if (c == 0) wanted += 32'(lost_beats[l]);
-        check_reg($sformatf("lane %0d counter %0d after clearing mask %b", l, c, masks[l]),
-                  lane_address(l, LANE_BEATS + c), wanted);
-        if (c == 0) lane_accepted_base[l] = lane_accepted[l] - wanted;
-        else expected_lane[l][LANE_BEATS + c] = wanted;
+        if (c == 0) begin
+          wanted += 32'(lost_beats[l]);
+          lane_accepted_base[l] = lane_accepted[l] - wanted;
+        end else begin
+          expected_lane[l][LANE_BEATS + c] = wanted;
+        end
       end
     end
 
-    // every counter but the dropped ones counts on from there
+    // Every counter but the dropped ones counts on from there. The lanes are
+    // read only after this traffic, so a cleared counter must count while the
+    // clearing write is still the last request on its link.
     for (int l = 0; l < 4; l++) queue_counter_bump(l, 8'd250);
     wait_lanes_idle(20);
     for (int l = 0; l < 4; l++) check_lane_counters(l);
@@ -3039,7 +3217,7 @@ module qle_tb;
     play_cases('{"protocol_extended_errors", "protocol_named_statements", "protocol_simple_multi",
                  "protocol_literals_final", "protocol_open_query", "protocol_pops_two_apart",
                  "protocol_ready_places", "protocol_dense"});
-    clear_counters_by_address('{9'b000110101, 9'b000011010, 9'b000110101, 9'b000011010});
+    clear_counters_by_address('{9'b000110101, 9'b000011010, 9'b000110101, 9'b000010000});
     finish_run();
   end
 

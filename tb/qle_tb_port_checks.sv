@@ -4,6 +4,7 @@ module qle_tb_port_checks (
   input logic         axi_clk,
   input logic         rst_n,
   input logic         axi_rst_n,
+  input logic         scan_mode,
   input logic [3:0]   ing_valid,
   input logic [3:0]   ing_ready,
   input logic         s_axi_awvalid,
@@ -66,56 +67,56 @@ module qle_tb_port_checks (
   wire axi_reset_near = !axi_rst_n || (|axi_low_history);
 
   // Known control outputs
-  known_ingress: assert property (@(posedge clk) disable iff (!ingress_judged)
+  known_ingress: assert property (@(posedge clk) disable iff (scan_mode || !ingress_judged)
     !$isunknown(ing_ready))
     else $error("ing_ready is unknown after reset");
 
-  known_record: assert property (@(posedge clk) disable iff (!core_judged)
+  known_record: assert property (@(posedge clk) disable iff (scan_mode || !core_judged)
     !$isunknown(rec_valid) && (!rec_valid || !$isunknown(rec_data)))
     else $error("rec_valid or rec_data is unknown after reset");
 
-  known_axi: assert property (@(posedge axi_clk) disable iff (!axi_judged)
+  known_axi: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged)
     !$isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
     else $error("an AXI ready or valid output is unknown after reset");
 
-  known_axi_response: assert property (@(posedge axi_clk) disable iff (!axi_judged)
+  known_axi_response: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged)
     (!s_axi_bvalid || !$isunknown(s_axi_bresp)) &&
     (!s_axi_rvalid || !$isunknown({s_axi_rresp, s_axi_rdata})))
     else $error("an AXI response is unknown while valid");
 
   // No transfer in reset
-  ingress_closed_in_reset: assert property (@(posedge clk) disable iff (!ingress_judged)
+  ingress_closed_in_reset: assert property (@(posedge clk) disable iff (scan_mode || !ingress_judged)
     ingress_in_reset |-> ing_ready == 4'b0000)
     else $error("ing_ready high %b while the core is in reset", ing_ready);
 
-  record_closed_in_reset: assert property (@(posedge clk) disable iff (!core_judged)
+  record_closed_in_reset: assert property (@(posedge clk) disable iff (scan_mode || !core_judged)
     core_in_reset |-> !rec_valid)
     else $error("rec_valid high while the core is in reset");
 
-  axi_closed_in_reset: assert property (@(posedge axi_clk) disable iff (!axi_judged)
+  axi_closed_in_reset: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged)
     axi_in_reset |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else $error("an AXI ready or valid output is high during an AXI reset");
 
   // Record stream holds
-  record_holds: assert property (@(posedge clk) disable iff (!core_judged || core_reset_near)
+  record_holds: assert property (@(posedge clk) disable iff (scan_mode || !core_judged || core_reset_near)
     rec_valid && !rec_ready |=> rec_valid && $stable(rec_data))
     else $error("rec_valid or rec_data changed before rec_ready took the record");
 
   // AXI responses hold
-  write_response_holds: assert property (@(posedge axi_clk) disable iff (!axi_judged || axi_reset_near)
+  write_response_holds: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged || axi_reset_near)
     s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
     else $error("bvalid or bresp changed before bready");
 
-  read_response_holds: assert property (@(posedge axi_clk) disable iff (!axi_judged || axi_reset_near)
+  read_response_holds: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged || axi_reset_near)
     s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable({s_axi_rresp, s_axi_rdata}))
     else $error("rvalid, rresp or rdata changed before rready");
 
-  read_error_data: assert property (@(posedge axi_clk) disable iff (!axi_judged)
+  read_error_data: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged)
     s_axi_rvalid && s_axi_rresp != 2'b00 |-> s_axi_rdata == 32'd0)
     else $error("rdata %h is not 0 with response %0d", s_axi_rdata, s_axi_rresp);
 
   // AXI acceptance rules
-  write_address_with_data: assert property (@(posedge axi_clk) disable iff (!axi_judged || axi_reset_near)
+  write_address_with_data: assert property (@(posedge axi_clk) disable iff (scan_mode || !axi_judged || axi_reset_near)
     s_axi_awready == s_axi_wready && (!s_axi_awready || (s_axi_awvalid && s_axi_wvalid)))
     else $error("awready and wready differ, or rose without both valids");
 
@@ -123,7 +124,7 @@ module qle_tb_port_checks (
     if (!axi_rst_n || axi_low_history[2:0] != 0) begin
       reads_outstanding <= 0;
       writes_outstanding <= 0;
-    end else if (axi_judged) begin
+    end else if (axi_judged && !scan_mode) begin
       if (s_axi_arvalid && s_axi_arready && reads_outstanding != 0)
         $error("a read was accepted while another was outstanding");
       if (s_axi_awvalid && s_axi_awready && writes_outstanding != 0)
