@@ -50,7 +50,7 @@ checks: check-qle_lane check-qle_stats top-check
 
 # The project's own checks, each under its key in signoff/pending
 OWN_CHECKS := check-qle_lane check-qle_stats top-check \
-              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-final-qle_lane equiv-final-qle_stats \
+              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-final-qle_lane equiv-final-qle_stats equiv-final-qle_top \
               reset-rtl reset-netlist scan-qle_lane scan-qle_stats scan-qle_top
 
 own-checks:

@@ -7,7 +7,7 @@ FINAL_NETLISTS := $(CHECKS_DIR)/netlists
 FAULTS := $(REPO_DIR)/tests/cases/faults
 
 .PHONY: equiv equiv-final reset-check scan-check project-checks check-faults
-.PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level)) $(foreach level,$(PARTITIONS),equiv-final-$(level))
+.PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level) equiv-final-$(level))
 .PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan)
 
 project-checks: equiv equiv-final reset-check scan-check
@@ -46,13 +46,13 @@ equiv-final-$(1): $(FINAL_NETLISTS)/$(1).final.v
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
-$(foreach level,$(PARTITIONS),$(eval $(call final_equiv_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call final_equiv_rules,$(level))))
 
 # The top's chains run through the partitions.
 scan-qle_top: $(foreach level,$(PARTITIONS),$(FINAL_NETLISTS)/$(level).final.v $(call level_def,$(level)))
 
 equiv: $(addprefix equiv-,$(LEVELS))
-equiv-final: $(addprefix equiv-final-,$(PARTITIONS))
+equiv-final: $(addprefix equiv-final-,$(LEVELS))
 scan-check: $(addprefix scan-,$(LEVELS))
 
 # Four-state reset of the top, RTL and synthesized netlists
