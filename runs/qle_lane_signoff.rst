@@ -1,7 +1,14 @@
 Lane, whole sign-off runs
 =========================
 
-Three whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
+The fourth run signed the lane off: ``SIGNOFF PASS qle_lane: 27 passed``, at commit 8a98e8c on the
+routed layout of 3c49d98 (unchanged since the third run), with the bench of 4860485. It took 27
+minutes on eight threads. Its mutants step caught 26 of 30 (87%, at least 85) and 16 of 20 control
+(80%, at least 70). Slack, IR drop, skew and power are those of the third run below, since the layout
+is the same. The bench's twelve runs took 50 s in this run, over the 40 s allowed (a note of the
+bench check, not a failed item).
+
+Four whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
 in both modes.
 
 The first, on the routed layout of ac9df04 (after threshold recovery), failed ``equiv`` (45 of 8,811
