@@ -5,10 +5,10 @@ OWN_SIGNOFF_THREADS ?= 2
 REV ?= base
 
 OWN_SIGNOFF_CHECKS := flat-timing-func flat-timing-shift clock-tree \
-                      $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS))
+                      $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS)) ir-qle_top
 
 .PHONY: own-signoff own-signoff-faults flat-timing-func flat-timing-shift clock-tree
-.PHONY: $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS))
+.PHONY: $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS)) ir-qle_top
 .PHONY: $(addprefix fault-,flat-timing flat-parasitics clock-tree utilization vt)
 
 own-signoff:
@@ -142,3 +142,18 @@ fault-vt: $(BUILD_DIR)/qle_stats/final.def
 	mkdir -p $(OWN_FAULTS)
 	sed "s/_ASAP7_75t_L /_ASAP7_75t_SL /" $< > $(OWN_FAULTS)/qle_stats.def
 	$(REPO_DIR)/checks/expect_fail.sh "is over 28%" $(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $(OWN_FAULTS)/qle_stats.def --level qle_stats
+
+# Static drop of the routed top with each partition's power spread over its area, at the power of the
+# partition's whole sign-off run in runs/signoff.csv. Sign-off's own drop analysis draws each
+# partition's current at one point, which this check stands in for.
+recorded_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" {print $$3 / 1000}' $(REPO_DIR)/runs/signoff.csv)
+OWN_IR_DIR := $(OWN_SIGNOFF_DIR)/ir
+
+ir-qle_top: $(TOP_RESULTS)/6_final.odb $(REPO_DIR)/flow/qle_top/ir_estimate.tcl
+	mkdir -p $(OWN_IR_DIR)
+	cd $(OWN_IR_DIR) && REPO_DIR=$(REPO_DIR) VIEW_DIR=$(TOP_VIEWS) PLACED_DB=$< \
+		BUMPS=$(TOP_DIR)/bumps.txt IR_DIR=$(OWN_IR_DIR) DROP_LIMIT=$(TOP_DROP_LIMIT) \
+		PARTITION_POWER="qle_lane $(call recorded_power,qle_lane) qle_stats $(call recorded_power,qle_stats)" \
+		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/ir_estimate.tcl) > $(OWN_IR_DIR)/ir.log 2>&1; \
+		status=$$?; grep -E "^Partition power|Percentage|^CHECK" $(OWN_IR_DIR)/ir.log; \
+		grep -q "^CHECK PASS" $(OWN_IR_DIR)/ir.log && exit $$status; exit 1

@@ -1,10 +1,10 @@
 # Static IR drop of the top's grid at the typical corner, fed at the bumps
-# The partitions' power is not known yet, so each is given an assumed figure: the SRAM power of the
-# specification plus 1 uW for each planned cell. The drop scales with it. The top's own cells take
-# their Liberty power at the default activity.
+# Each partition's power is given in PARTITION_POWER (watts by master): an assumed figure at the
+# floorplan, and later the power of its whole sign-off run. The top's own cells take their Liberty power
+# at the default activity, a few mW in all.
 #
 # The grid analysis draws a block's whole current at a single point of its supply pins, which would
-# put every lane's current on the one M7 strap at its west end. So in this session each partition is
+# put every lane's 110 mW through the few vias around one spot. So in this session each partition is
 # cut into tiles of 10.8 um square, each with the pieces of the partition's M6 supply pins that it
 # covers and its share of the power. Nothing is written back.
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -20,14 +20,20 @@ read_db $::env(PLACED_DB)
 read_sdc $::env(REPO_DIR)/constraints/qle_top.func.sdc
 source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 
+# Sheet resistance of each metal (ohm a square) and resistance of each cut (ohm), as the sign-off's drop
+# analysis takes them for this kit. The platform has none for M8 and M9, and the value that timing
+# takes there (layer_rc.tcl) is fifty times too low for the grid.
+foreach {layer ohms} {M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463 V5 11.8
+                      M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round(10.8 * $dbu)}]
 
-set partition_power [dict create \
-    qle_lane [expr {(8 * 2.5 + 4 * 2.0 + 50000 * 0.001) * 1e-3}] \
-    qle_stats [expr {(16 * 2.0 + 68000 * 0.001) * 1e-3}]]
+set partition_power [dict create {*}$::env(PARTITION_POWER)]
 
 # Tiles, written as a LEF of blocks whose only pins are their pieces of the partition's M6 supply pins
 set lef [open $::env(IR_DIR)/tiles.lef w]
@@ -88,6 +94,11 @@ close $lef
 read_lef $::env(IR_DIR)/tiles.lef
 
 foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+        }
+    }
     odb::dbInst_destroy $inst
 }
 foreach entry $tiles {
@@ -100,7 +111,7 @@ global_connect
 foreach entry $tiles {
     set_pdnsim_inst_power -inst [lindex $entry 0] -power [lindex $entry 3]
 }
-puts [format "Assumed power: %.1f mW a lane, %.1f mW statistics, in %d tiles" \
+puts [format "Partition power: %.1f mW a lane, %.1f mW statistics, in %d tiles" \
     [expr {[dict get $partition_power qle_lane] * 1e3}] [expr {[dict get $partition_power qle_stats] * 1e3}] [llength $tiles]]
 report_power
 
@@ -123,3 +134,25 @@ foreach net_name {VDD VSS} {
     close $handle
     analyze_power_grid -net $net_name -vsrc $source_file -voltage_file $::env(IR_DIR)/$net_name.voltage.csv
 }
+
+# Verdict against this level's share of the drop
+set worst 0.0
+foreach net_name {VDD VSS} {
+    set handle [open $::env(IR_DIR)/$net_name.voltage.csv]
+    gets $handle
+    while {[gets $handle line] >= 0} {
+        set volts [lindex [split $line ","] end]
+        set drop [expr {$net_name eq "VDD" ? $supply - $volts : $volts}]
+        if {$drop > $worst} {
+            set worst $drop
+            set worst_net $net_name
+        }
+    }
+    close $handle
+}
+set percent [expr {100.0 * $worst / $supply}]
+if {$percent > $::env(DROP_LIMIT)} {
+    puts [format "CHECK FAIL ir qle_top: %.2f%% on %s, over %s%%" $percent $worst_net $::env(DROP_LIMIT)]
+    exit 1
+}
+puts [format "CHECK PASS ir qle_top: %.2f%% on %s, at most %s%%" $percent $worst_net $::env(DROP_LIMIT)]

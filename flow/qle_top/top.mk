@@ -188,13 +188,18 @@ top-route-trial:
 		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/route_trial.tcl) > $(TOP_DIR)/route_trial.log 2>&1
 	grep -E "GRT-9011|^Total" $(TOP_DIR)/route_trial.log
 
-# Static IR drop of the top's grid with assumed partition power
+# Static IR drop of the top's grid with assumed partition power: the SRAM power of the specification
+# plus 1 uW for each planned cell
+TOP_DROP_LIMIT = $(shell awk '$$1 == "ir_drop_pct" {print $$3}' $(REPO_DIR)/signoff/qle_top.limits.toml)
+ASSUMED_PARTITION_POWER := qle_lane 0.078 qle_stats 0.100
+
 top-ir:
 	mkdir -p $(TOP_DIR)/ir
 	cd $(TOP_DIR) && REPO_DIR=$(REPO_DIR) VIEW_DIR=$(TOP_VIEWS) PLACED_DB=$(TOP_PLACED) \
-		BUMPS=$(TOP_DIR)/bumps.txt IR_DIR=$(TOP_DIR)/ir \
-		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/ir_estimate.tcl) > $(TOP_DIR)/ir/ir.log 2>&1
-	grep -E "Net  |Percentage" $(TOP_DIR)/ir/ir.log
+		BUMPS=$(TOP_DIR)/bumps.txt IR_DIR=$(TOP_DIR)/ir DROP_LIMIT=$(TOP_DROP_LIMIT) \
+		PARTITION_POWER="$(ASSUMED_PARTITION_POWER)" \
+		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/ir_estimate.tcl) > $(TOP_DIR)/ir/ir.log 2>&1; \
+		status=$$?; grep -E "Net  |Percentage|^CHECK" $(TOP_DIR)/ir/ir.log; exit $$status
 
 top-check:
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py qle_top $(TOP_DIR)/placed.def
