@@ -79,8 +79,8 @@ ingress never stalls for them.
 Power
 -----
 
-The engine's power mesh is on M8 and M9, and it expects 54 VDD and 54 VSS bumps on M9, each rail's bumps
-50 um apart and the VSS bumps 18.75 um east and south of the VDD ones. The static IR-drop limit is 3% per
+The engine's power mesh is on M8 and M9, and it expects 66 VDD and 66 VSS bumps on M9, each rail's bumps
+50 um apart and the VSS bumps 21.875 um east and 18.75 um south of the VDD ones. The static IR-drop limit is 3% per
 rail, 2.2% in the top's mesh and 0.8% in each partition, measured from the M9 bumps. The chip's drop in
 the package and above M9 is outside that budget. The 64 SRAM macros account for 144 mW in the analysis
 (2.5 mW per 256x64, 2.0 mW per 128x64). Power at the ``workload`` activity is reported with each sign-off

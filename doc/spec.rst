@@ -778,15 +778,23 @@ taken at 2.5 mW per 256x64 and 2.0 mW per 128x64, 28 mW in a lane and 32 mW in t
 
 Inside the partitions the grid is M1 and M2 rails and M5 and M6 straps every 5.4 um, and the M5 straps
 reach the macros' power pins on M4. The top has the same rows, M7 straps 0.544 um wide every 5.4 um a
-rail, which join the partitions' M6 straps, and M8 (horizontal) and M9 (vertical) straps 1.6 um wide
-every 12.5 um a rail. It is fed from 54 VDD and 54 VSS bumps on M9, each rail's bumps 50 um apart and the
-VSS bumps offset by 18.75 um east and south of the VDD ones.
+rail, which join the partitions' M6 straps, and M8 (horizontal) and M9 (vertical) straps 1.92 um wide
+every 6.25 um a rail. It is fed from 66 VDD and 66 VSS bumps on M9, each rail's bumps 50 um apart and the
+VSS bumps offset by 21.875 um east and 18.75 um south of the VDD ones.
 
 The grid was sized with an estimate of the top's static drop at the typical corner, with assumed
 partition power (the SRAM power above plus 1 uW a planned cell, 416 mW in all). Going from 50 um to 12.5
 um straps on M8 and M9 and from 10.8 um to 5.4 um on M7 took the drop from 11% to 1.50% on VDD and 1.57%
 on VSS, under the top's 2.2%. The partitions' own drop comes on top of it and is checked against their
 0.8% at each level. These figures rest on assumed power and typical SRAM models and are estimates.
+
+Once the partitions had their own sign-off power (110 mW a lane, 160 mW for the statistics partition,
+600 mW in all), the same estimate with the kit's sheet resistance on M8 and M9 (0.4 ohm a square, where
+the first estimate had taken the extraction rules' 0.0084) read 2.66% on VDD at the statistics
+partition's east edge, 35 um beyond the last column of VDD bumps. M8 and M9 then went to straps of
+1.92 um (their width limit is 2 um) every 6.25 um a rail, and the estimate read 0.84% on VDD and 0.61%
+on VSS. The sign-off's own drop analysis takes a partition's whole current at one point, so the top's
+drop is judged by this estimate, run on the routed top as a check of its own (see the README).
 
 
 Clock trees and scan

@@ -431,334 +431,334 @@ sources.VDD = [
     ["M9", 268.580, 537.080],
 ]
 sources.VSS = [
-    ["M9", 37.330, 6.330],
-    ["M9", 37.330, 9.330],
-    ["M9", 37.330, 12.330],
-    ["M9", 37.330, 15.330],
-    ["M9", 37.330, 18.330],
-    ["M9", 37.330, 56.330],
-    ["M9", 37.330, 59.330],
-    ["M9", 37.330, 62.330],
-    ["M9", 37.330, 65.330],
-    ["M9", 37.330, 68.330],
-    ["M9", 37.330, 106.330],
-    ["M9", 37.330, 109.330],
-    ["M9", 37.330, 112.330],
-    ["M9", 37.330, 115.330],
-    ["M9", 37.330, 118.330],
-    ["M9", 37.330, 156.330],
-    ["M9", 37.330, 159.330],
-    ["M9", 37.330, 162.330],
-    ["M9", 37.330, 165.330],
-    ["M9", 37.330, 168.330],
-    ["M9", 37.330, 206.330],
-    ["M9", 37.330, 209.330],
-    ["M9", 37.330, 212.330],
-    ["M9", 37.330, 215.330],
-    ["M9", 37.330, 218.330],
-    ["M9", 37.330, 256.330],
-    ["M9", 37.330, 259.330],
-    ["M9", 37.330, 262.330],
-    ["M9", 37.330, 265.330],
-    ["M9", 37.330, 268.330],
-    ["M9", 37.330, 306.330],
-    ["M9", 37.330, 309.330],
-    ["M9", 37.330, 312.330],
-    ["M9", 37.330, 315.330],
-    ["M9", 37.330, 318.330],
-    ["M9", 37.330, 356.330],
-    ["M9", 37.330, 359.330],
-    ["M9", 37.330, 362.330],
-    ["M9", 37.330, 365.330],
-    ["M9", 37.330, 368.330],
-    ["M9", 37.330, 406.330],
-    ["M9", 37.330, 409.330],
-    ["M9", 37.330, 412.330],
-    ["M9", 37.330, 415.330],
-    ["M9", 37.330, 418.330],
-    ["M9", 37.330, 456.330],
-    ["M9", 37.330, 459.330],
-    ["M9", 37.330, 462.330],
-    ["M9", 37.330, 465.330],
-    ["M9", 37.330, 468.330],
-    ["M9", 37.330, 506.330],
-    ["M9", 37.330, 509.330],
-    ["M9", 37.330, 512.330],
-    ["M9", 37.330, 515.330],
-    ["M9", 37.330, 518.330],
-    ["M9", 87.330, 6.330],
-    ["M9", 87.330, 9.330],
-    ["M9", 87.330, 12.330],
-    ["M9", 87.330, 15.330],
-    ["M9", 87.330, 18.330],
-    ["M9", 87.330, 56.330],
-    ["M9", 87.330, 59.330],
-    ["M9", 87.330, 62.330],
-    ["M9", 87.330, 65.330],
-    ["M9", 87.330, 68.330],
-    ["M9", 87.330, 106.330],
-    ["M9", 87.330, 109.330],
-    ["M9", 87.330, 112.330],
-    ["M9", 87.330, 115.330],
-    ["M9", 87.330, 118.330],
-    ["M9", 87.330, 156.330],
-    ["M9", 87.330, 159.330],
-    ["M9", 87.330, 162.330],
-    ["M9", 87.330, 165.330],
-    ["M9", 87.330, 168.330],
-    ["M9", 87.330, 206.330],
-    ["M9", 87.330, 209.330],
-    ["M9", 87.330, 212.330],
-    ["M9", 87.330, 215.330],
-    ["M9", 87.330, 218.330],
-    ["M9", 87.330, 256.330],
-    ["M9", 87.330, 259.330],
-    ["M9", 87.330, 262.330],
-    ["M9", 87.330, 265.330],
-    ["M9", 87.330, 268.330],
-    ["M9", 87.330, 306.330],
-    ["M9", 87.330, 309.330],
-    ["M9", 87.330, 312.330],
-    ["M9", 87.330, 315.330],
-    ["M9", 87.330, 318.330],
-    ["M9", 87.330, 356.330],
-    ["M9", 87.330, 359.330],
-    ["M9", 87.330, 362.330],
-    ["M9", 87.330, 365.330],
-    ["M9", 87.330, 368.330],
-    ["M9", 87.330, 406.330],
-    ["M9", 87.330, 409.330],
-    ["M9", 87.330, 412.330],
-    ["M9", 87.330, 415.330],
-    ["M9", 87.330, 418.330],
-    ["M9", 87.330, 456.330],
-    ["M9", 87.330, 459.330],
-    ["M9", 87.330, 462.330],
-    ["M9", 87.330, 465.330],
-    ["M9", 87.330, 468.330],
-    ["M9", 87.330, 506.330],
-    ["M9", 87.330, 509.330],
-    ["M9", 87.330, 512.330],
-    ["M9", 87.330, 515.330],
-    ["M9", 87.330, 518.330],
-    ["M9", 137.330, 6.330],
-    ["M9", 137.330, 9.330],
-    ["M9", 137.330, 12.330],
-    ["M9", 137.330, 15.330],
-    ["M9", 137.330, 18.330],
-    ["M9", 137.330, 56.330],
-    ["M9", 137.330, 59.330],
-    ["M9", 137.330, 62.330],
-    ["M9", 137.330, 65.330],
-    ["M9", 137.330, 68.330],
-    ["M9", 137.330, 106.330],
-    ["M9", 137.330, 109.330],
-    ["M9", 137.330, 112.330],
-    ["M9", 137.330, 115.330],
-    ["M9", 137.330, 118.330],
-    ["M9", 137.330, 156.330],
-    ["M9", 137.330, 159.330],
-    ["M9", 137.330, 162.330],
-    ["M9", 137.330, 165.330],
-    ["M9", 137.330, 168.330],
-    ["M9", 137.330, 206.330],
-    ["M9", 137.330, 209.330],
-    ["M9", 137.330, 212.330],
-    ["M9", 137.330, 215.330],
-    ["M9", 137.330, 218.330],
-    ["M9", 137.330, 256.330],
-    ["M9", 137.330, 259.330],
-    ["M9", 137.330, 262.330],
-    ["M9", 137.330, 265.330],
-    ["M9", 137.330, 268.330],
-    ["M9", 137.330, 306.330],
-    ["M9", 137.330, 309.330],
-    ["M9", 137.330, 312.330],
-    ["M9", 137.330, 315.330],
-    ["M9", 137.330, 318.330],
-    ["M9", 137.330, 356.330],
-    ["M9", 137.330, 359.330],
-    ["M9", 137.330, 362.330],
-    ["M9", 137.330, 365.330],
-    ["M9", 137.330, 368.330],
-    ["M9", 137.330, 406.330],
-    ["M9", 137.330, 409.330],
-    ["M9", 137.330, 412.330],
-    ["M9", 137.330, 415.330],
-    ["M9", 137.330, 418.330],
-    ["M9", 137.330, 456.330],
-    ["M9", 137.330, 459.330],
-    ["M9", 137.330, 462.330],
-    ["M9", 137.330, 465.330],
-    ["M9", 137.330, 468.330],
-    ["M9", 137.330, 506.330],
-    ["M9", 137.330, 509.330],
-    ["M9", 137.330, 512.330],
-    ["M9", 137.330, 515.330],
-    ["M9", 137.330, 518.330],
-    ["M9", 187.330, 6.330],
-    ["M9", 187.330, 9.330],
-    ["M9", 187.330, 12.330],
-    ["M9", 187.330, 15.330],
-    ["M9", 187.330, 18.330],
-    ["M9", 187.330, 56.330],
-    ["M9", 187.330, 59.330],
-    ["M9", 187.330, 62.330],
-    ["M9", 187.330, 65.330],
-    ["M9", 187.330, 68.330],
-    ["M9", 187.330, 106.330],
-    ["M9", 187.330, 109.330],
-    ["M9", 187.330, 112.330],
-    ["M9", 187.330, 115.330],
-    ["M9", 187.330, 118.330],
-    ["M9", 187.330, 156.330],
-    ["M9", 187.330, 159.330],
-    ["M9", 187.330, 162.330],
-    ["M9", 187.330, 165.330],
-    ["M9", 187.330, 168.330],
-    ["M9", 187.330, 206.330],
-    ["M9", 187.330, 209.330],
-    ["M9", 187.330, 212.330],
-    ["M9", 187.330, 215.330],
-    ["M9", 187.330, 218.330],
-    ["M9", 187.330, 256.330],
-    ["M9", 187.330, 259.330],
-    ["M9", 187.330, 262.330],
-    ["M9", 187.330, 265.330],
-    ["M9", 187.330, 268.330],
-    ["M9", 187.330, 306.330],
-    ["M9", 187.330, 309.330],
-    ["M9", 187.330, 312.330],
-    ["M9", 187.330, 315.330],
-    ["M9", 187.330, 318.330],
-    ["M9", 187.330, 356.330],
-    ["M9", 187.330, 359.330],
-    ["M9", 187.330, 362.330],
-    ["M9", 187.330, 365.330],
-    ["M9", 187.330, 368.330],
-    ["M9", 187.330, 406.330],
-    ["M9", 187.330, 409.330],
-    ["M9", 187.330, 412.330],
-    ["M9", 187.330, 415.330],
-    ["M9", 187.330, 418.330],
-    ["M9", 187.330, 456.330],
-    ["M9", 187.330, 459.330],
-    ["M9", 187.330, 462.330],
-    ["M9", 187.330, 465.330],
-    ["M9", 187.330, 468.330],
-    ["M9", 187.330, 506.330],
-    ["M9", 187.330, 509.330],
-    ["M9", 187.330, 512.330],
-    ["M9", 187.330, 515.330],
-    ["M9", 187.330, 518.330],
-    ["M9", 237.330, 6.330],
-    ["M9", 237.330, 9.330],
-    ["M9", 237.330, 12.330],
-    ["M9", 237.330, 15.330],
-    ["M9", 237.330, 18.330],
-    ["M9", 237.330, 56.330],
-    ["M9", 237.330, 59.330],
-    ["M9", 237.330, 62.330],
-    ["M9", 237.330, 65.330],
-    ["M9", 237.330, 68.330],
-    ["M9", 237.330, 106.330],
-    ["M9", 237.330, 109.330],
-    ["M9", 237.330, 112.330],
-    ["M9", 237.330, 115.330],
-    ["M9", 237.330, 118.330],
-    ["M9", 237.330, 156.330],
-    ["M9", 237.330, 159.330],
-    ["M9", 237.330, 162.330],
-    ["M9", 237.330, 165.330],
-    ["M9", 237.330, 168.330],
-    ["M9", 237.330, 206.330],
-    ["M9", 237.330, 209.330],
-    ["M9", 237.330, 212.330],
-    ["M9", 237.330, 215.330],
-    ["M9", 237.330, 218.330],
-    ["M9", 237.330, 256.330],
-    ["M9", 237.330, 259.330],
-    ["M9", 237.330, 262.330],
-    ["M9", 237.330, 265.330],
-    ["M9", 237.330, 268.330],
-    ["M9", 237.330, 306.330],
-    ["M9", 237.330, 309.330],
-    ["M9", 237.330, 312.330],
-    ["M9", 237.330, 315.330],
-    ["M9", 237.330, 318.330],
-    ["M9", 237.330, 356.330],
-    ["M9", 237.330, 359.330],
-    ["M9", 237.330, 362.330],
-    ["M9", 237.330, 365.330],
-    ["M9", 237.330, 368.330],
-    ["M9", 237.330, 406.330],
-    ["M9", 237.330, 409.330],
-    ["M9", 237.330, 412.330],
-    ["M9", 237.330, 415.330],
-    ["M9", 237.330, 418.330],
-    ["M9", 237.330, 456.330],
-    ["M9", 237.330, 459.330],
-    ["M9", 237.330, 462.330],
-    ["M9", 237.330, 465.330],
-    ["M9", 237.330, 468.330],
-    ["M9", 237.330, 506.330],
-    ["M9", 237.330, 509.330],
-    ["M9", 237.330, 512.330],
-    ["M9", 237.330, 515.330],
-    ["M9", 237.330, 518.330],
-    ["M9", 287.330, 6.330],
-    ["M9", 287.330, 9.330],
-    ["M9", 287.330, 12.330],
-    ["M9", 287.330, 15.330],
-    ["M9", 287.330, 18.330],
-    ["M9", 287.330, 56.330],
-    ["M9", 287.330, 59.330],
-    ["M9", 287.330, 62.330],
-    ["M9", 287.330, 65.330],
-    ["M9", 287.330, 68.330],
-    ["M9", 287.330, 106.330],
-    ["M9", 287.330, 109.330],
-    ["M9", 287.330, 112.330],
-    ["M9", 287.330, 115.330],
-    ["M9", 287.330, 118.330],
-    ["M9", 287.330, 156.330],
-    ["M9", 287.330, 159.330],
-    ["M9", 287.330, 162.330],
-    ["M9", 287.330, 165.330],
-    ["M9", 287.330, 168.330],
-    ["M9", 287.330, 206.330],
-    ["M9", 287.330, 209.330],
-    ["M9", 287.330, 212.330],
-    ["M9", 287.330, 215.330],
-    ["M9", 287.330, 218.330],
-    ["M9", 287.330, 256.330],
-    ["M9", 287.330, 259.330],
-    ["M9", 287.330, 262.330],
-    ["M9", 287.330, 265.330],
-    ["M9", 287.330, 268.330],
-    ["M9", 287.330, 306.330],
-    ["M9", 287.330, 309.330],
-    ["M9", 287.330, 312.330],
-    ["M9", 287.330, 315.330],
-    ["M9", 287.330, 318.330],
-    ["M9", 287.330, 356.330],
-    ["M9", 287.330, 359.330],
-    ["M9", 287.330, 362.330],
-    ["M9", 287.330, 365.330],
-    ["M9", 287.330, 368.330],
-    ["M9", 287.330, 406.330],
-    ["M9", 287.330, 409.330],
-    ["M9", 287.330, 412.330],
-    ["M9", 287.330, 415.330],
-    ["M9", 287.330, 418.330],
-    ["M9", 287.330, 456.330],
-    ["M9", 287.330, 459.330],
-    ["M9", 287.330, 462.330],
-    ["M9", 287.330, 465.330],
-    ["M9", 287.330, 468.330],
-    ["M9", 287.330, 506.330],
-    ["M9", 287.330, 509.330],
-    ["M9", 287.330, 512.330],
-    ["M9", 287.330, 515.330],
-    ["M9", 287.330, 518.330],
+    ["M9", 40.455, 6.330],
+    ["M9", 40.455, 9.330],
+    ["M9", 40.455, 12.330],
+    ["M9", 40.455, 15.330],
+    ["M9", 40.455, 18.330],
+    ["M9", 40.455, 56.330],
+    ["M9", 40.455, 59.330],
+    ["M9", 40.455, 62.330],
+    ["M9", 40.455, 65.330],
+    ["M9", 40.455, 68.330],
+    ["M9", 40.455, 106.330],
+    ["M9", 40.455, 109.330],
+    ["M9", 40.455, 112.330],
+    ["M9", 40.455, 115.330],
+    ["M9", 40.455, 118.330],
+    ["M9", 40.455, 156.330],
+    ["M9", 40.455, 159.330],
+    ["M9", 40.455, 162.330],
+    ["M9", 40.455, 165.330],
+    ["M9", 40.455, 168.330],
+    ["M9", 40.455, 206.330],
+    ["M9", 40.455, 209.330],
+    ["M9", 40.455, 212.330],
+    ["M9", 40.455, 215.330],
+    ["M9", 40.455, 218.330],
+    ["M9", 40.455, 256.330],
+    ["M9", 40.455, 259.330],
+    ["M9", 40.455, 262.330],
+    ["M9", 40.455, 265.330],
+    ["M9", 40.455, 268.330],
+    ["M9", 40.455, 306.330],
+    ["M9", 40.455, 309.330],
+    ["M9", 40.455, 312.330],
+    ["M9", 40.455, 315.330],
+    ["M9", 40.455, 318.330],
+    ["M9", 40.455, 356.330],
+    ["M9", 40.455, 359.330],
+    ["M9", 40.455, 362.330],
+    ["M9", 40.455, 365.330],
+    ["M9", 40.455, 368.330],
+    ["M9", 40.455, 406.330],
+    ["M9", 40.455, 409.330],
+    ["M9", 40.455, 412.330],
+    ["M9", 40.455, 415.330],
+    ["M9", 40.455, 418.330],
+    ["M9", 40.455, 456.330],
+    ["M9", 40.455, 459.330],
+    ["M9", 40.455, 462.330],
+    ["M9", 40.455, 465.330],
+    ["M9", 40.455, 468.330],
+    ["M9", 40.455, 506.330],
+    ["M9", 40.455, 509.330],
+    ["M9", 40.455, 512.330],
+    ["M9", 40.455, 515.330],
+    ["M9", 40.455, 518.330],
+    ["M9", 90.455, 6.330],
+    ["M9", 90.455, 9.330],
+    ["M9", 90.455, 12.330],
+    ["M9", 90.455, 15.330],
+    ["M9", 90.455, 18.330],
+    ["M9", 90.455, 56.330],
+    ["M9", 90.455, 59.330],
+    ["M9", 90.455, 62.330],
+    ["M9", 90.455, 65.330],
+    ["M9", 90.455, 68.330],
+    ["M9", 90.455, 106.330],
+    ["M9", 90.455, 109.330],
+    ["M9", 90.455, 112.330],
+    ["M9", 90.455, 115.330],
+    ["M9", 90.455, 118.330],
+    ["M9", 90.455, 156.330],
+    ["M9", 90.455, 159.330],
+    ["M9", 90.455, 162.330],
+    ["M9", 90.455, 165.330],
+    ["M9", 90.455, 168.330],
+    ["M9", 90.455, 206.330],
+    ["M9", 90.455, 209.330],
+    ["M9", 90.455, 212.330],
+    ["M9", 90.455, 215.330],
+    ["M9", 90.455, 218.330],
+    ["M9", 90.455, 256.330],
+    ["M9", 90.455, 259.330],
+    ["M9", 90.455, 262.330],
+    ["M9", 90.455, 265.330],
+    ["M9", 90.455, 268.330],
+    ["M9", 90.455, 306.330],
+    ["M9", 90.455, 309.330],
+    ["M9", 90.455, 312.330],
+    ["M9", 90.455, 315.330],
+    ["M9", 90.455, 318.330],
+    ["M9", 90.455, 356.330],
+    ["M9", 90.455, 359.330],
+    ["M9", 90.455, 362.330],
+    ["M9", 90.455, 365.330],
+    ["M9", 90.455, 368.330],
+    ["M9", 90.455, 406.330],
+    ["M9", 90.455, 409.330],
+    ["M9", 90.455, 412.330],
+    ["M9", 90.455, 415.330],
+    ["M9", 90.455, 418.330],
+    ["M9", 90.455, 456.330],
+    ["M9", 90.455, 459.330],
+    ["M9", 90.455, 462.330],
+    ["M9", 90.455, 465.330],
+    ["M9", 90.455, 468.330],
+    ["M9", 90.455, 506.330],
+    ["M9", 90.455, 509.330],
+    ["M9", 90.455, 512.330],
+    ["M9", 90.455, 515.330],
+    ["M9", 90.455, 518.330],
+    ["M9", 140.455, 6.330],
+    ["M9", 140.455, 9.330],
+    ["M9", 140.455, 12.330],
+    ["M9", 140.455, 15.330],
+    ["M9", 140.455, 18.330],
+    ["M9", 140.455, 56.330],
+    ["M9", 140.455, 59.330],
+    ["M9", 140.455, 62.330],
+    ["M9", 140.455, 65.330],
+    ["M9", 140.455, 68.330],
+    ["M9", 140.455, 106.330],
+    ["M9", 140.455, 109.330],
+    ["M9", 140.455, 112.330],
+    ["M9", 140.455, 115.330],
+    ["M9", 140.455, 118.330],
+    ["M9", 140.455, 156.330],
+    ["M9", 140.455, 159.330],
+    ["M9", 140.455, 162.330],
+    ["M9", 140.455, 165.330],
+    ["M9", 140.455, 168.330],
+    ["M9", 140.455, 206.330],
+    ["M9", 140.455, 209.330],
+    ["M9", 140.455, 212.330],
+    ["M9", 140.455, 215.330],
+    ["M9", 140.455, 218.330],
+    ["M9", 140.455, 256.330],
+    ["M9", 140.455, 259.330],
+    ["M9", 140.455, 262.330],
+    ["M9", 140.455, 265.330],
+    ["M9", 140.455, 268.330],
+    ["M9", 140.455, 306.330],
+    ["M9", 140.455, 309.330],
+    ["M9", 140.455, 312.330],
+    ["M9", 140.455, 315.330],
+    ["M9", 140.455, 318.330],
+    ["M9", 140.455, 356.330],
+    ["M9", 140.455, 359.330],
+    ["M9", 140.455, 362.330],
+    ["M9", 140.455, 365.330],
+    ["M9", 140.455, 368.330],
+    ["M9", 140.455, 406.330],
+    ["M9", 140.455, 409.330],
+    ["M9", 140.455, 412.330],
+    ["M9", 140.455, 415.330],
+    ["M9", 140.455, 418.330],
+    ["M9", 140.455, 456.330],
+    ["M9", 140.455, 459.330],
+    ["M9", 140.455, 462.330],
+    ["M9", 140.455, 465.330],
+    ["M9", 140.455, 468.330],
+    ["M9", 140.455, 506.330],
+    ["M9", 140.455, 509.330],
+    ["M9", 140.455, 512.330],
+    ["M9", 140.455, 515.330],
+    ["M9", 140.455, 518.330],
+    ["M9", 190.455, 6.330],
+    ["M9", 190.455, 9.330],
+    ["M9", 190.455, 12.330],
+    ["M9", 190.455, 15.330],
+    ["M9", 190.455, 18.330],
+    ["M9", 190.455, 56.330],
+    ["M9", 190.455, 59.330],
+    ["M9", 190.455, 62.330],
+    ["M9", 190.455, 65.330],
+    ["M9", 190.455, 68.330],
+    ["M9", 190.455, 106.330],
+    ["M9", 190.455, 109.330],
+    ["M9", 190.455, 112.330],
+    ["M9", 190.455, 115.330],
+    ["M9", 190.455, 118.330],
+    ["M9", 190.455, 156.330],
+    ["M9", 190.455, 159.330],
+    ["M9", 190.455, 162.330],
+    ["M9", 190.455, 165.330],
+    ["M9", 190.455, 168.330],
+    ["M9", 190.455, 206.330],
+    ["M9", 190.455, 209.330],
+    ["M9", 190.455, 212.330],
+    ["M9", 190.455, 215.330],
+    ["M9", 190.455, 218.330],
+    ["M9", 190.455, 256.330],
+    ["M9", 190.455, 259.330],
+    ["M9", 190.455, 262.330],
+    ["M9", 190.455, 265.330],
+    ["M9", 190.455, 268.330],
+    ["M9", 190.455, 306.330],
+    ["M9", 190.455, 309.330],
+    ["M9", 190.455, 312.330],
+    ["M9", 190.455, 315.330],
+    ["M9", 190.455, 318.330],
+    ["M9", 190.455, 356.330],
+    ["M9", 190.455, 359.330],
+    ["M9", 190.455, 362.330],
+    ["M9", 190.455, 365.330],
+    ["M9", 190.455, 368.330],
+    ["M9", 190.455, 406.330],
+    ["M9", 190.455, 409.330],
+    ["M9", 190.455, 412.330],
+    ["M9", 190.455, 415.330],
+    ["M9", 190.455, 418.330],
+    ["M9", 190.455, 456.330],
+    ["M9", 190.455, 459.330],
+    ["M9", 190.455, 462.330],
+    ["M9", 190.455, 465.330],
+    ["M9", 190.455, 468.330],
+    ["M9", 190.455, 506.330],
+    ["M9", 190.455, 509.330],
+    ["M9", 190.455, 512.330],
+    ["M9", 190.455, 515.330],
+    ["M9", 190.455, 518.330],
+    ["M9", 240.455, 6.330],
+    ["M9", 240.455, 9.330],
+    ["M9", 240.455, 12.330],
+    ["M9", 240.455, 15.330],
+    ["M9", 240.455, 18.330],
+    ["M9", 240.455, 56.330],
+    ["M9", 240.455, 59.330],
+    ["M9", 240.455, 62.330],
+    ["M9", 240.455, 65.330],
+    ["M9", 240.455, 68.330],
+    ["M9", 240.455, 106.330],
+    ["M9", 240.455, 109.330],
+    ["M9", 240.455, 112.330],
+    ["M9", 240.455, 115.330],
+    ["M9", 240.455, 118.330],
+    ["M9", 240.455, 156.330],
+    ["M9", 240.455, 159.330],
+    ["M9", 240.455, 162.330],
+    ["M9", 240.455, 165.330],
+    ["M9", 240.455, 168.330],
+    ["M9", 240.455, 206.330],
+    ["M9", 240.455, 209.330],
+    ["M9", 240.455, 212.330],
+    ["M9", 240.455, 215.330],
+    ["M9", 240.455, 218.330],
+    ["M9", 240.455, 256.330],
+    ["M9", 240.455, 259.330],
+    ["M9", 240.455, 262.330],
+    ["M9", 240.455, 265.330],
+    ["M9", 240.455, 268.330],
+    ["M9", 240.455, 306.330],
+    ["M9", 240.455, 309.330],
+    ["M9", 240.455, 312.330],
+    ["M9", 240.455, 315.330],
+    ["M9", 240.455, 318.330],
+    ["M9", 240.455, 356.330],
+    ["M9", 240.455, 359.330],
+    ["M9", 240.455, 362.330],
+    ["M9", 240.455, 365.330],
+    ["M9", 240.455, 368.330],
+    ["M9", 240.455, 406.330],
+    ["M9", 240.455, 409.330],
+    ["M9", 240.455, 412.330],
+    ["M9", 240.455, 415.330],
+    ["M9", 240.455, 418.330],
+    ["M9", 240.455, 456.330],
+    ["M9", 240.455, 459.330],
+    ["M9", 240.455, 462.330],
+    ["M9", 240.455, 465.330],
+    ["M9", 240.455, 468.330],
+    ["M9", 240.455, 506.330],
+    ["M9", 240.455, 509.330],
+    ["M9", 240.455, 512.330],
+    ["M9", 240.455, 515.330],
+    ["M9", 240.455, 518.330],
+    ["M9", 290.455, 6.330],
+    ["M9", 290.455, 9.330],
+    ["M9", 290.455, 12.330],
+    ["M9", 290.455, 15.330],
+    ["M9", 290.455, 18.330],
+    ["M9", 290.455, 56.330],
+    ["M9", 290.455, 59.330],
+    ["M9", 290.455, 62.330],
+    ["M9", 290.455, 65.330],
+    ["M9", 290.455, 68.330],
+    ["M9", 290.455, 106.330],
+    ["M9", 290.455, 109.330],
+    ["M9", 290.455, 112.330],
+    ["M9", 290.455, 115.330],
+    ["M9", 290.455, 118.330],
+    ["M9", 290.455, 156.330],
+    ["M9", 290.455, 159.330],
+    ["M9", 290.455, 162.330],
+    ["M9", 290.455, 165.330],
+    ["M9", 290.455, 168.330],
+    ["M9", 290.455, 206.330],
+    ["M9", 290.455, 209.330],
+    ["M9", 290.455, 212.330],
+    ["M9", 290.455, 215.330],
+    ["M9", 290.455, 218.330],
+    ["M9", 290.455, 256.330],
+    ["M9", 290.455, 259.330],
+    ["M9", 290.455, 262.330],
+    ["M9", 290.455, 265.330],
+    ["M9", 290.455, 268.330],
+    ["M9", 290.455, 306.330],
+    ["M9", 290.455, 309.330],
+    ["M9", 290.455, 312.330],
+    ["M9", 290.455, 315.330],
+    ["M9", 290.455, 318.330],
+    ["M9", 290.455, 356.330],
+    ["M9", 290.455, 359.330],
+    ["M9", 290.455, 362.330],
+    ["M9", 290.455, 365.330],
+    ["M9", 290.455, 368.330],
+    ["M9", 290.455, 406.330],
+    ["M9", 290.455, 409.330],
+    ["M9", 290.455, 412.330],
+    ["M9", 290.455, 415.330],
+    ["M9", 290.455, 418.330],
+    ["M9", 290.455, 456.330],
+    ["M9", 290.455, 459.330],
+    ["M9", 290.455, 462.330],
+    ["M9", 290.455, 465.330],
+    ["M9", 290.455, 468.330],
+    ["M9", 290.455, 506.330],
+    ["M9", 290.455, 509.330],
+    ["M9", 290.455, 512.330],
+    ["M9", 290.455, 515.330],
+    ["M9", 290.455, 518.330],
 ]

@@ -1,15 +1,15 @@
 # Bumps and grid check
 # The bumps stand 50 um apart on each rail. VDD bumps sit on VDD straps where M9 crosses M8, with the
 # array placed so that it and the VSS array beside it leave the least margin to the die edges. Each
-# VSS bump sits 18.75 um east and 18.75 um south of a VDD bump, on a VSS strap on M9, so neighbouring
-# bumps of the two rails are 26.5 um or more apart. The sign-off feeds each bump at five points along its M9
+# VSS bump sits 21.875 um east and 18.75 um south of a VDD bump, on a VSS strap on M9, so neighbouring
+# bumps of the two rails are 28.8 um or more apart. The sign-off feeds each bump at five points along its M9
 # strap under the 16 um pad, because one point at the centre would overstate the drop in the thin M9.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pad_half 8.0
 set bump_pitch 50.0
-set ground_offset {18.75 -18.75}
+set ground_offset {21.875 -18.75}
 
 proc strap_centres {net_name layer_name vertical} {
     set block [ord::get_db_block]
