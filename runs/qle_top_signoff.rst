@@ -1,5 +1,79 @@
-Top, first whole sign-off run
-=============================
+Top, whole sign-off runs
+========================
+
+Third run: open only on the drop at the partitions' single points
+-------------------------------------------------------------------
+
+The third whole run (both modes, ``--record``, eight threads, 38 minutes) ran at commit fb1607a on the
+top with the new M8 and M9 grid. Every check passed, and ``ir`` stays open under its pending row,
+which names it a fault of the tool::
+
+   PASS  slack        36 of 36 items passed       (setup +20.1 ps at SS, hold +9.7 ps at FF)
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed         (341 of 1,705 windows)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed         (26 of 30, control 19 of 20)
+   PASS  levels       2 of 2 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 3.4187 % (at most 2.2), 23.9 mV at u_lane0 (108.54, 67.317)
+           fail drop/VSS: 4.1487 % (at most 2.2), 29 mV at u_lane0 (108.54, 66.933)
+   SIGNOFF OPEN qle_top (not signed off): 28 passed; open: ir
+
+The figures in ``runs/signoff.csv`` are this run's. The project's own drop check (``make
+own-signoff``, key ``ir-qle_top``) reads 0.84% on VDD and 0.61% on VSS on this layout, and flat timing
+across the levels reads +11.8 ps of setup at SS and +8.2 ps of hold at FF.
+
+Second run: the grid under the partitions' power
+------------------------------------------------
+
+The second whole ``signoff run`` of ``qle_top`` (both modes, ``--record``, eight threads, 41 minutes)
+ran at commit f42ca23 on the top of dd0d9f9, rebuilt on the signed-off lane (layout of 3c49d98) and
+statistics partition (layout of 0367fc5). The top now keeps the RTL's scan joins at the partition pins,
+buffers the long scan hops between partitions, prices paths between partitions in its clock ECO,
+merges the GDS with one copy of each cell, and lists the lanes' constant reserved record bits as a
+static crossing. Every check passed but the static drop::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed       (setup +13.7 ps, hold +9.6 ps)
+   PASS  crossings    3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  mutants      2 of 2 items passed         (26 of 30, control 19 of 20)
+   PASS  drc          3 of 3 items passed         (341 of 1,705 windows, 2,472 s)
+   PASS  levels       2 of 2 items passed         (both partitions' runs say PASS)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.9021 % (at most 2.2), 41.3 mV at u_lane0 (108.54, 67.317)
+           fail drop/VSS: 7.0969 % (at most 2.2), 49.7 mV at u_lane3 (108.54, 477.333)
+   SIGNOFF FAIL qle_top (not signed off): 28 passed; failed: ir
+
+The partitions' whole runs now pass on their present GDS, so their run power (110.1 mW a lane, 160.2
+mW for the statistics partition) enters the top's drop analysis, where the first run had only the
+top's own cells. The analysis draws each partition's current at one point of its supply pins, at its
+centre: ``ir/VDD.current.csv`` shows lane 0's 157 mA entering through the M6 pin straps at y 64.6 and
+70.0 um, at x 108.54 only. The project's own estimate, with each partition cut into 10.8 um tiles that
+carry their share of its power, read 2.66% on VDD at the statistics partition's east edge, 35 um
+beyond the last column of VDD bumps, and 1.76% on VSS, once it took the kit's 0.4 ohm a square on M8
+and M9. Commit fb1607a puts the M8 and M9 straps at 1.92 um every 6.25 um a rail (from 1.6 um every
+12.5 um), which brings that estimate to 0.84% and 0.61%. Sign-off's analysis then reads 3.42% on VDD
+and 4.15% on VSS, still at the lanes' single points, and stays open as a fault of the tool, with the
+own check ``ir-qle_top`` standing in.
+
+=====================  =====================================  =====================================
+Figure                 Top of dd0d9f9 (second run)            Top of fb1607a (--only power,ir)
+=====================  =====================================  =====================================
+setup slack (SS)       +13.7 ps                               +13.5 ps (flow's routed timing)
+hold slack (FF)        +9.6 ps                                +10.6 ps (flow's routed timing)
+drop, sign-off         5.90% VDD, 7.10% VSS                   3.42% VDD, 4.15% VSS
+drop, own check        2.66% VDD, 1.76% VSS                   0.84% VDD, 0.61% VSS
+power                  602.0 mW (workload, TT)                602.1 mW
+=====================  =====================================  =====================================
+
+First run
+---------
 
 The first whole ``signoff run`` of ``qle_top`` (both modes, ``--record``, four threads) ran on the
 routed top of 74c94e6, built on the lane layout of 6bf24d1 and the statistics layout of 0367fc5. The

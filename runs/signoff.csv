@@ -29,3 +29,18 @@ qle_stats,setup_slack_ns,0.029293
 qle_stats,synth_cells,41317
 qle_stats,timed_endpoints,63076
 qle_stats,wire_length_um,397512
+qle_top,bench_cycles,50509
+qle_top,bench_lane_bytes_per_ns,22.57
+qle_top,bench_update_latency_cycles,17
+qle_top,cell_area_um2,2365.39
+qle_top,core_area_um2,163809
+qle_top,die_area_um2,165649
+qle_top,excepted_endpoints,0
+qle_top,exceptions,2
+qle_top,hold_slack_ns,0.00965
+qle_top,period_ns,0.709
+qle_top,power_mw,602.061
+qle_top,setup_slack_ns,0.020077
+qle_top,synth_cells,9857
+qle_top,timed_endpoints,13540
+qle_top,wire_length_um,432303
