@@ -215,7 +215,7 @@ Word  Name                   Access  Reset  Contents
                                             untyped, Terminate and CancelRequest included; not the
                                             answer byte, nor a message whose fault shows before its end
 0x0A  PUSHES                 RC      0      entries pushed (Query, Execute, Sync marker)
-0x0B  COMPLETIONS            RC      0      completions written to the slot buffers
+0x0B  COMPLETIONS            RC      0      completions made, those dropped for a full slot buffer too
 0x0C  SKIPPED                RC      0      Executes retired by ReadyForQuery without a completion
 0x0D  REFUSED                RC      0      pushes refused (full ring or blocked connection)
 0x0E  LOST                   RC      0      connections made lost by a fault

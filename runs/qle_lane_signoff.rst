@@ -8,6 +8,17 @@ minutes on eight threads. Its mutants step caught 26 of 30 (87%, at least 85) an
 is the same. The bench's twelve runs took 50 s in this run, over the 40 s allowed (a note of the
 bench check, not a failed item).
 
+Survivors of that bench, as far as they were traced: three in the logic for untyped messages whose
+length or code spans beats (mutants 9, 25 and 30). The specification's section on startup and untyped
+messages calls an untyped message whose first beat holds under 8 bytes a fault, while the RTL and the
+model follow such a message across beats (the workload case holds 104 of them), so no check taken from
+the specification catches these without failing the RTL. Mutant 27 (a count that never reaches the
+bit it changes), 94 (an idle cycle that the forced hold makes, cleared before it is seen), 96 and 106
+(clock-gate enables whose extra loads feed nothing) change nothing at the ports, and mutant 108 needs a
+fourth message to end in the beat it starts in, which can not happen. The interface document said
+COMPLETIONS counts completions written to the slot buffers, while the RTL and the bench also count
+those that are dropped; the document now says so.
+
 Four whole ``signoff run`` of ``qle_lane`` were made on the taller outline (199.8 x 127.44 um core),
 in both modes.
 

@@ -15,9 +15,10 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 ## Status
 
-Not signed off. Every level is synthesized, placed, clock-tree built, routed and finished to GDS, and
-each level has had whole `signoff run`s in both modes (`func` and `shift`). The statistics partition
-is signed off (`SIGNOFF PASS`). The figures below name the commit and run that made each.
+Not signed off. The lane and the statistics partition are signed off (`SIGNOFF PASS` in whole runs on
+their present layouts). The top passes every check of its whole run but the static drop, where the
+sign-off command's analysis draws each hardened partition's current at a single point; the project's
+own drop check stands in for it and passes. Figures below name the commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
 declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
@@ -37,35 +38,41 @@ unit testbench. The lane outline was set from that growth, so the final revision
 65% after routing.
 
 Closed:
-- statistics partition: `SIGNOFF PASS qle_stats` (27 checks) in its whole run at 1196f72 on the
-  layout that the flow of 3c49d98 makes, recorded in `runs/signoff.csv`;
-- lane: the whole run on the layout of 3c49d98 (high layout effort) passed every layout, timing and
-  logic check (setup +11.5 ps, hold +11.8 ps, IR 0.65%, equiv, rtl, LVS, DRC, gate simulation, crossings)
-  and control mutants (14 of 20), and is recorded in `runs/signoff.csv`;
-- every level routed with no router violation, GDS written and merged at the top (four lanes and the
-  statistics partition as hardened blocks, M7 over the partitions, M8 and M9 mesh fed from bumps);
-- top (whole run of 74c94e6): placement, grid, routing, electrical, clocks, constraints, power, IR,
-  bench, coverage, gate simulation and mutants (24 caught and 2 hung of 30, control 17 and 2 hung of 20);
-- the project's own checks: equivalence of the synthesized and final netlists of the partitions and of
-  the synthesized top, scan shift through every chain of every final level and the assembled top,
-  four-state reset, skew and insertion delay across levels, SLVT share and utilization of every
-  final layout;
-- the scan reorder after the clock tree had rewired three functional inverters in the lane; the final
-  netlist's equivalence check and gate simulation caught it and 0367fc5 fixed it.
+- lane: `SIGNOFF PASS qle_lane` (27 checks) at 8a98e8c on the layout of 3c49d98, which the flow builds
+  at high effort (setup +11.5 ps, hold +11.8 ps, IR 0.65%, mutants 26 of 30 and 16 of 20 control);
+- statistics partition: `SIGNOFF PASS qle_stats` (27 checks) at 1196f72 on the layout that the flow
+  of 3c49d98 makes (setup +29.3 ps, hold +8.2 ps, IR 0.50%, mutants 28 of 30 and 18 of 20);
+- top: its whole run at fb1607a (`SIGNOFF OPEN qle_top: 28 passed; open: ir`) passed every other
+  check, among them slack (setup +20.1 ps, hold +9.7 ps), equiv, rtl, crossings, LVS, DRC, gate
+  simulation, mutants (26 of 30, 19 of 20 control) and levels (both partitions' runs pass on the GDS
+  that the top holds); see `runs/qle_top_signoff.rst`;
+- the project's own checks on the final layouts: flat timing across the levels (setup +11.8 ps at SS,
+  hold +8.2 ps at FF, both modes), clock skew and insertion across levels, utilization, SLVT share,
+  the top's static drop with spread partition current (0.84% VDD, 0.61% VSS), equivalence of the
+  synthesized and final netlists of every level, scan shift through every chain of every final level
+  and the assembled top, and the four-state reset simulation;
+- every level is built from the committed files alone: a clean clone built the three layouts
+  byte-identical to those signed off here (same DEF checksums), since each level's flow runs at a fixed
+  thread count.
 
-Open (each in `signoff/pending`, with its figure):
-- lane mutants: 23 of 30 (77%) in the whole run of 3c49d98, against 85%;
-- top, on its layout of 74c94e6 with the lane of 6bf24d1, to be rebuilt on the present lane: setup
-  -25.4 ps on a scan hop between partitions and -3.6 ps of hold on one ingress pin (slack); eight
-  partition scan_in pins joined at layout differ from the synthesized netlist (equiv, rtl); 160 paths
-  from the lanes' constant reserved record bits read as asynchronous (crossings); LVS reads the lane
-  as not drawn as in its library; the partitions' runs must pass on their present GDS (levels); flat
-  timing across the levels (own check) still reads the old lane;
+Open:
+- `qle_top:ir` (in `signoff/pending`, as a fault of the tool): the sign-off's drop analysis puts each
+  lane's 157 mA into two M6 pin straps at the lane's centre and reads 3.42% on VDD and 4.15% on VSS
+  there, against the top's 2.2%. The own check `ir-qle_top` (`make own-signoff`), which spreads each
+  partition's recorded power over its area in 10.8 um tiles with the kit's resistances, reads 0.84% and
+  0.61%;
+- the bench's twelve runs take 26 to 31 s with `make bench` (c7d8278), whose build compiles the model
+  with profile feedback, but 44 to 52 s in the sign-off command's own build, over the 40 s allowed;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
-  for several cycles, where the specification expects none to be dropped; a fix needs about 12
-  entries a slot (about 4% of the lane) and was not made before the freeze;
-- DRC of the top's merged GDS had not finished in its whole run (80 minutes and more), so it is not
-  judged; the partitions' DRC passed in their own runs.
+  for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
+  before the freeze;
+- the threshold recovery after routing (`flow/vt_recovery.tcl`) judges a swap on the parasitics that
+  the routed repair last extracted, not on a new extraction, so a swapped cell can cost more than it
+  shows; on the top it cost a long scan hop 54 ps, which its repeaters now cover, and every level's
+  slack is judged afresh by sign-off;
+- the lane's three mutant survivors in the logic for untyped messages whose length or code spans
+  beats, which the specification calls a fault while the RTL and the model follow such a message (see
+  `runs/qle_lane_signoff.rst`).
 
 ## Targets and measured results
 
@@ -73,16 +80,17 @@ Open (each in `signoff/pending`, with its figure):
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | lane +11.5 ps (3c49d98); statistics +29.3 ps; top -25.4 ps (74c94e6) | whole sign-off runs |
-| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps, top -3.6 ps (74c94e6) | whole sign-off runs |
-| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 26.3% (final layouts) | `make own-signoff` |
+| core clock, setup | 709 ps, slack 0 | lane +11.5 ps, statistics +29.3 ps, top +20.1 ps (fb1607a); flat +11.8 ps (fb1607a) | whole sign-off runs; `make own-signoff` |
+| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps, top +9.7 ps (fb1607a); flat +8.2 ps (fb1607a) | whole sign-off runs; `make own-signoff` |
+| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 27.0% (final layouts of fb1607a) | `make own-signoff` |
 | utilization | lane base about 61% (66% final), statistics 66% | lane 62.7% (3c49d98); statistics 66.5% | `make own-signoff` |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 0.40% | whole sign-off runs |
-| clock skew across levels | | 57 ps slow, 63 ps fast over 52,000 flops | `make own-signoff` (clock-tree) |
+| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%; top 0.84% VDD, 0.61% VSS by the own check (sign-off's point model 3.42%, open) | whole sign-off runs; `make own-signoff` |
+| clock skew across levels | | 47.5 ps slow, 57.8 ps fast over 52,162 flops (fb1607a) | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | statistics 93% / 90% (whole run, bench 45ebce7), top pass (74c94e6), lane 77% / 70% (3c49d98) | `signoff` mutants |
+| mutants | 85% of 30, 70% of 20 control | lane 87% / 80% (8a98e8c), statistics 93% / 90% (1196f72), top 87% / 95% (fb1607a) | whole sign-off runs |
+| bench run time | twelve runs under 40 s in all | 25.7 s with `make bench` (c7d8278); 44 to 52 s in sign-off's own build | `make bench`, whole sign-off runs |
 | coverage | 90% lines and branches | 99.0% / 98.4% (lane), 100% / 100% (statistics) | whole sign-off runs |
-| cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,843 | `build/flow/cells.txt` |
+| cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,857 | `build/flow/cells.txt` |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
 
@@ -93,6 +101,7 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 | `make ci` (`.ci/run`) | the test command: model self-test, lock, design and bench, mutants and coverage at every level, then `make ci-flow` |
 | `make ci-flow` | the flow through detailed routing at every level, early sign-off of each placed level, routing and slack of each routed level, the project's own checks and own sign-off checks |
 | `make signoff` | a whole sign-off run of every level, one at a time, then the own sign-off checks |
+| `make own-signoff` | flat timing, clock tree, utilization, SLVT share and the top's static drop on the final layouts |
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make layout` | the partitions to GDS side by side, their views, then the top to GDS |
