@@ -51,9 +51,9 @@ Closed:
   the top's static drop with spread partition current (0.84% VDD, 0.61% VSS), equivalence of the
   synthesized and final netlists of every level, scan shift through every chain of every final level
   and the assembled top, and the four-state reset simulation;
-- every level is built from the committed files alone: a clean clone built the three layouts
-  byte-identical to those signed off here (same DEF checksums), since each level's flow runs at a fixed
-  thread count.
+- every level is built from the committed files alone: a clean clone of 98719ae ran `.ci/run` to exit
+  0 in 68 minutes with an empty HOME, and built the three layouts byte-identical to those signed off
+  here (same DEF checksums), since each level's flow runs at a fixed thread count.
 
 Open:
 - `qle_top:ir` (in `signoff/pending`, as a fault of the tool): the sign-off's drop analysis puts each
