@@ -99,666 +99,776 @@ reason = "reserved record bits 127:108, held at 0 inside every lane in both revi
 # (build/qle_top/power_sources.toml) and copied here; redo after a change of the top's outline.
 [power]
 sources.VDD = [
-    ["M9", 18.580, 25.080],
-    ["M9", 18.580, 28.080],
-    ["M9", 18.580, 31.080],
-    ["M9", 18.580, 34.080],
-    ["M9", 18.580, 37.080],
-    ["M9", 18.580, 75.080],
-    ["M9", 18.580, 78.080],
-    ["M9", 18.580, 81.080],
-    ["M9", 18.580, 84.080],
-    ["M9", 18.580, 87.080],
-    ["M9", 18.580, 125.080],
-    ["M9", 18.580, 128.080],
-    ["M9", 18.580, 131.080],
-    ["M9", 18.580, 134.080],
-    ["M9", 18.580, 137.080],
-    ["M9", 18.580, 175.080],
-    ["M9", 18.580, 178.080],
-    ["M9", 18.580, 181.080],
-    ["M9", 18.580, 184.080],
-    ["M9", 18.580, 187.080],
-    ["M9", 18.580, 225.080],
-    ["M9", 18.580, 228.080],
-    ["M9", 18.580, 231.080],
-    ["M9", 18.580, 234.080],
-    ["M9", 18.580, 237.080],
-    ["M9", 18.580, 275.080],
-    ["M9", 18.580, 278.080],
-    ["M9", 18.580, 281.080],
-    ["M9", 18.580, 284.080],
-    ["M9", 18.580, 287.080],
-    ["M9", 18.580, 325.080],
-    ["M9", 18.580, 328.080],
-    ["M9", 18.580, 331.080],
-    ["M9", 18.580, 334.080],
-    ["M9", 18.580, 337.080],
-    ["M9", 18.580, 375.080],
-    ["M9", 18.580, 378.080],
-    ["M9", 18.580, 381.080],
-    ["M9", 18.580, 384.080],
-    ["M9", 18.580, 387.080],
-    ["M9", 18.580, 425.080],
-    ["M9", 18.580, 428.080],
-    ["M9", 18.580, 431.080],
-    ["M9", 18.580, 434.080],
-    ["M9", 18.580, 437.080],
-    ["M9", 18.580, 475.080],
-    ["M9", 18.580, 478.080],
-    ["M9", 18.580, 481.080],
-    ["M9", 18.580, 484.080],
-    ["M9", 18.580, 487.080],
-    ["M9", 18.580, 525.080],
-    ["M9", 18.580, 528.080],
-    ["M9", 18.580, 531.080],
-    ["M9", 18.580, 534.080],
-    ["M9", 18.580, 537.080],
-    ["M9", 68.580, 25.080],
-    ["M9", 68.580, 28.080],
-    ["M9", 68.580, 31.080],
-    ["M9", 68.580, 34.080],
-    ["M9", 68.580, 37.080],
-    ["M9", 68.580, 75.080],
-    ["M9", 68.580, 78.080],
-    ["M9", 68.580, 81.080],
-    ["M9", 68.580, 84.080],
-    ["M9", 68.580, 87.080],
-    ["M9", 68.580, 125.080],
-    ["M9", 68.580, 128.080],
-    ["M9", 68.580, 131.080],
-    ["M9", 68.580, 134.080],
-    ["M9", 68.580, 137.080],
-    ["M9", 68.580, 175.080],
-    ["M9", 68.580, 178.080],
-    ["M9", 68.580, 181.080],
-    ["M9", 68.580, 184.080],
-    ["M9", 68.580, 187.080],
-    ["M9", 68.580, 225.080],
-    ["M9", 68.580, 228.080],
-    ["M9", 68.580, 231.080],
-    ["M9", 68.580, 234.080],
-    ["M9", 68.580, 237.080],
-    ["M9", 68.580, 275.080],
-    ["M9", 68.580, 278.080],
-    ["M9", 68.580, 281.080],
-    ["M9", 68.580, 284.080],
-    ["M9", 68.580, 287.080],
-    ["M9", 68.580, 325.080],
-    ["M9", 68.580, 328.080],
-    ["M9", 68.580, 331.080],
-    ["M9", 68.580, 334.080],
-    ["M9", 68.580, 337.080],
-    ["M9", 68.580, 375.080],
-    ["M9", 68.580, 378.080],
-    ["M9", 68.580, 381.080],
-    ["M9", 68.580, 384.080],
-    ["M9", 68.580, 387.080],
-    ["M9", 68.580, 425.080],
-    ["M9", 68.580, 428.080],
-    ["M9", 68.580, 431.080],
-    ["M9", 68.580, 434.080],
-    ["M9", 68.580, 437.080],
-    ["M9", 68.580, 475.080],
-    ["M9", 68.580, 478.080],
-    ["M9", 68.580, 481.080],
-    ["M9", 68.580, 484.080],
-    ["M9", 68.580, 487.080],
-    ["M9", 68.580, 525.080],
-    ["M9", 68.580, 528.080],
-    ["M9", 68.580, 531.080],
-    ["M9", 68.580, 534.080],
-    ["M9", 68.580, 537.080],
-    ["M9", 118.580, 25.080],
-    ["M9", 118.580, 28.080],
-    ["M9", 118.580, 31.080],
-    ["M9", 118.580, 34.080],
-    ["M9", 118.580, 37.080],
-    ["M9", 118.580, 75.080],
-    ["M9", 118.580, 78.080],
-    ["M9", 118.580, 81.080],
-    ["M9", 118.580, 84.080],
-    ["M9", 118.580, 87.080],
-    ["M9", 118.580, 125.080],
-    ["M9", 118.580, 128.080],
-    ["M9", 118.580, 131.080],
-    ["M9", 118.580, 134.080],
-    ["M9", 118.580, 137.080],
-    ["M9", 118.580, 175.080],
-    ["M9", 118.580, 178.080],
-    ["M9", 118.580, 181.080],
-    ["M9", 118.580, 184.080],
-    ["M9", 118.580, 187.080],
-    ["M9", 118.580, 225.080],
-    ["M9", 118.580, 228.080],
-    ["M9", 118.580, 231.080],
-    ["M9", 118.580, 234.080],
-    ["M9", 118.580, 237.080],
-    ["M9", 118.580, 275.080],
-    ["M9", 118.580, 278.080],
-    ["M9", 118.580, 281.080],
-    ["M9", 118.580, 284.080],
-    ["M9", 118.580, 287.080],
-    ["M9", 118.580, 325.080],
-    ["M9", 118.580, 328.080],
-    ["M9", 118.580, 331.080],
-    ["M9", 118.580, 334.080],
-    ["M9", 118.580, 337.080],
-    ["M9", 118.580, 375.080],
-    ["M9", 118.580, 378.080],
-    ["M9", 118.580, 381.080],
-    ["M9", 118.580, 384.080],
-    ["M9", 118.580, 387.080],
-    ["M9", 118.580, 425.080],
-    ["M9", 118.580, 428.080],
-    ["M9", 118.580, 431.080],
-    ["M9", 118.580, 434.080],
-    ["M9", 118.580, 437.080],
-    ["M9", 118.580, 475.080],
-    ["M9", 118.580, 478.080],
-    ["M9", 118.580, 481.080],
-    ["M9", 118.580, 484.080],
-    ["M9", 118.580, 487.080],
-    ["M9", 118.580, 525.080],
-    ["M9", 118.580, 528.080],
-    ["M9", 118.580, 531.080],
-    ["M9", 118.580, 534.080],
-    ["M9", 118.580, 537.080],
-    ["M9", 168.580, 25.080],
-    ["M9", 168.580, 28.080],
-    ["M9", 168.580, 31.080],
-    ["M9", 168.580, 34.080],
-    ["M9", 168.580, 37.080],
-    ["M9", 168.580, 75.080],
-    ["M9", 168.580, 78.080],
-    ["M9", 168.580, 81.080],
-    ["M9", 168.580, 84.080],
-    ["M9", 168.580, 87.080],
-    ["M9", 168.580, 125.080],
-    ["M9", 168.580, 128.080],
-    ["M9", 168.580, 131.080],
-    ["M9", 168.580, 134.080],
-    ["M9", 168.580, 137.080],
-    ["M9", 168.580, 175.080],
-    ["M9", 168.580, 178.080],
-    ["M9", 168.580, 181.080],
-    ["M9", 168.580, 184.080],
-    ["M9", 168.580, 187.080],
-    ["M9", 168.580, 225.080],
-    ["M9", 168.580, 228.080],
-    ["M9", 168.580, 231.080],
-    ["M9", 168.580, 234.080],
-    ["M9", 168.580, 237.080],
-    ["M9", 168.580, 275.080],
-    ["M9", 168.580, 278.080],
-    ["M9", 168.580, 281.080],
-    ["M9", 168.580, 284.080],
-    ["M9", 168.580, 287.080],
-    ["M9", 168.580, 325.080],
-    ["M9", 168.580, 328.080],
-    ["M9", 168.580, 331.080],
-    ["M9", 168.580, 334.080],
-    ["M9", 168.580, 337.080],
-    ["M9", 168.580, 375.080],
-    ["M9", 168.580, 378.080],
-    ["M9", 168.580, 381.080],
-    ["M9", 168.580, 384.080],
-    ["M9", 168.580, 387.080],
-    ["M9", 168.580, 425.080],
-    ["M9", 168.580, 428.080],
-    ["M9", 168.580, 431.080],
-    ["M9", 168.580, 434.080],
-    ["M9", 168.580, 437.080],
-    ["M9", 168.580, 475.080],
-    ["M9", 168.580, 478.080],
-    ["M9", 168.580, 481.080],
-    ["M9", 168.580, 484.080],
-    ["M9", 168.580, 487.080],
-    ["M9", 168.580, 525.080],
-    ["M9", 168.580, 528.080],
-    ["M9", 168.580, 531.080],
-    ["M9", 168.580, 534.080],
-    ["M9", 168.580, 537.080],
-    ["M9", 218.580, 25.080],
-    ["M9", 218.580, 28.080],
-    ["M9", 218.580, 31.080],
-    ["M9", 218.580, 34.080],
-    ["M9", 218.580, 37.080],
-    ["M9", 218.580, 75.080],
-    ["M9", 218.580, 78.080],
-    ["M9", 218.580, 81.080],
-    ["M9", 218.580, 84.080],
-    ["M9", 218.580, 87.080],
-    ["M9", 218.580, 125.080],
-    ["M9", 218.580, 128.080],
-    ["M9", 218.580, 131.080],
-    ["M9", 218.580, 134.080],
-    ["M9", 218.580, 137.080],
-    ["M9", 218.580, 175.080],
-    ["M9", 218.580, 178.080],
-    ["M9", 218.580, 181.080],
-    ["M9", 218.580, 184.080],
-    ["M9", 218.580, 187.080],
-    ["M9", 218.580, 225.080],
-    ["M9", 218.580, 228.080],
-    ["M9", 218.580, 231.080],
-    ["M9", 218.580, 234.080],
-    ["M9", 218.580, 237.080],
-    ["M9", 218.580, 275.080],
-    ["M9", 218.580, 278.080],
-    ["M9", 218.580, 281.080],
-    ["M9", 218.580, 284.080],
-    ["M9", 218.580, 287.080],
-    ["M9", 218.580, 325.080],
-    ["M9", 218.580, 328.080],
-    ["M9", 218.580, 331.080],
-    ["M9", 218.580, 334.080],
-    ["M9", 218.580, 337.080],
-    ["M9", 218.580, 375.080],
-    ["M9", 218.580, 378.080],
-    ["M9", 218.580, 381.080],
-    ["M9", 218.580, 384.080],
-    ["M9", 218.580, 387.080],
-    ["M9", 218.580, 425.080],
-    ["M9", 218.580, 428.080],
-    ["M9", 218.580, 431.080],
-    ["M9", 218.580, 434.080],
-    ["M9", 218.580, 437.080],
-    ["M9", 218.580, 475.080],
-    ["M9", 218.580, 478.080],
-    ["M9", 218.580, 481.080],
-    ["M9", 218.580, 484.080],
-    ["M9", 218.580, 487.080],
-    ["M9", 218.580, 525.080],
-    ["M9", 218.580, 528.080],
-    ["M9", 218.580, 531.080],
-    ["M9", 218.580, 534.080],
-    ["M9", 218.580, 537.080],
-    ["M9", 268.580, 25.080],
-    ["M9", 268.580, 28.080],
-    ["M9", 268.580, 31.080],
-    ["M9", 268.580, 34.080],
-    ["M9", 268.580, 37.080],
-    ["M9", 268.580, 75.080],
-    ["M9", 268.580, 78.080],
-    ["M9", 268.580, 81.080],
-    ["M9", 268.580, 84.080],
-    ["M9", 268.580, 87.080],
-    ["M9", 268.580, 125.080],
-    ["M9", 268.580, 128.080],
-    ["M9", 268.580, 131.080],
-    ["M9", 268.580, 134.080],
-    ["M9", 268.580, 137.080],
-    ["M9", 268.580, 175.080],
-    ["M9", 268.580, 178.080],
-    ["M9", 268.580, 181.080],
-    ["M9", 268.580, 184.080],
-    ["M9", 268.580, 187.080],
-    ["M9", 268.580, 225.080],
-    ["M9", 268.580, 228.080],
-    ["M9", 268.580, 231.080],
-    ["M9", 268.580, 234.080],
-    ["M9", 268.580, 237.080],
-    ["M9", 268.580, 275.080],
-    ["M9", 268.580, 278.080],
-    ["M9", 268.580, 281.080],
-    ["M9", 268.580, 284.080],
-    ["M9", 268.580, 287.080],
-    ["M9", 268.580, 325.080],
-    ["M9", 268.580, 328.080],
-    ["M9", 268.580, 331.080],
-    ["M9", 268.580, 334.080],
-    ["M9", 268.580, 337.080],
-    ["M9", 268.580, 375.080],
-    ["M9", 268.580, 378.080],
-    ["M9", 268.580, 381.080],
-    ["M9", 268.580, 384.080],
-    ["M9", 268.580, 387.080],
-    ["M9", 268.580, 425.080],
-    ["M9", 268.580, 428.080],
-    ["M9", 268.580, 431.080],
-    ["M9", 268.580, 434.080],
-    ["M9", 268.580, 437.080],
-    ["M9", 268.580, 475.080],
-    ["M9", 268.580, 478.080],
-    ["M9", 268.580, 481.080],
-    ["M9", 268.580, 484.080],
-    ["M9", 268.580, 487.080],
-    ["M9", 268.580, 525.080],
-    ["M9", 268.580, 528.080],
-    ["M9", 268.580, 531.080],
-    ["M9", 268.580, 534.080],
-    ["M9", 268.580, 537.080],
+    ["M9", 12.330, 6.330],
+    ["M9", 12.330, 9.330],
+    ["M9", 12.330, 12.330],
+    ["M9", 12.330, 15.330],
+    ["M9", 12.330, 18.330],
+    ["M9", 12.330, 56.330],
+    ["M9", 12.330, 59.330],
+    ["M9", 12.330, 62.330],
+    ["M9", 12.330, 65.330],
+    ["M9", 12.330, 68.330],
+    ["M9", 12.330, 106.330],
+    ["M9", 12.330, 109.330],
+    ["M9", 12.330, 112.330],
+    ["M9", 12.330, 115.330],
+    ["M9", 12.330, 118.330],
+    ["M9", 12.330, 156.330],
+    ["M9", 12.330, 159.330],
+    ["M9", 12.330, 162.330],
+    ["M9", 12.330, 165.330],
+    ["M9", 12.330, 168.330],
+    ["M9", 12.330, 206.330],
+    ["M9", 12.330, 209.330],
+    ["M9", 12.330, 212.330],
+    ["M9", 12.330, 215.330],
+    ["M9", 12.330, 218.330],
+    ["M9", 12.330, 256.330],
+    ["M9", 12.330, 259.330],
+    ["M9", 12.330, 262.330],
+    ["M9", 12.330, 265.330],
+    ["M9", 12.330, 268.330],
+    ["M9", 12.330, 306.330],
+    ["M9", 12.330, 309.330],
+    ["M9", 12.330, 312.330],
+    ["M9", 12.330, 315.330],
+    ["M9", 12.330, 318.330],
+    ["M9", 12.330, 356.330],
+    ["M9", 12.330, 359.330],
+    ["M9", 12.330, 362.330],
+    ["M9", 12.330, 365.330],
+    ["M9", 12.330, 368.330],
+    ["M9", 12.330, 406.330],
+    ["M9", 12.330, 409.330],
+    ["M9", 12.330, 412.330],
+    ["M9", 12.330, 415.330],
+    ["M9", 12.330, 418.330],
+    ["M9", 12.330, 456.330],
+    ["M9", 12.330, 459.330],
+    ["M9", 12.330, 462.330],
+    ["M9", 12.330, 465.330],
+    ["M9", 12.330, 468.330],
+    ["M9", 12.330, 506.330],
+    ["M9", 12.330, 509.330],
+    ["M9", 12.330, 512.330],
+    ["M9", 12.330, 515.330],
+    ["M9", 12.330, 518.330],
+    ["M9", 56.080, 6.330],
+    ["M9", 56.080, 9.330],
+    ["M9", 56.080, 12.330],
+    ["M9", 56.080, 15.330],
+    ["M9", 56.080, 18.330],
+    ["M9", 56.080, 56.330],
+    ["M9", 56.080, 59.330],
+    ["M9", 56.080, 62.330],
+    ["M9", 56.080, 65.330],
+    ["M9", 56.080, 68.330],
+    ["M9", 56.080, 106.330],
+    ["M9", 56.080, 109.330],
+    ["M9", 56.080, 112.330],
+    ["M9", 56.080, 115.330],
+    ["M9", 56.080, 118.330],
+    ["M9", 56.080, 156.330],
+    ["M9", 56.080, 159.330],
+    ["M9", 56.080, 162.330],
+    ["M9", 56.080, 165.330],
+    ["M9", 56.080, 168.330],
+    ["M9", 56.080, 206.330],
+    ["M9", 56.080, 209.330],
+    ["M9", 56.080, 212.330],
+    ["M9", 56.080, 215.330],
+    ["M9", 56.080, 218.330],
+    ["M9", 56.080, 256.330],
+    ["M9", 56.080, 259.330],
+    ["M9", 56.080, 262.330],
+    ["M9", 56.080, 265.330],
+    ["M9", 56.080, 268.330],
+    ["M9", 56.080, 306.330],
+    ["M9", 56.080, 309.330],
+    ["M9", 56.080, 312.330],
+    ["M9", 56.080, 315.330],
+    ["M9", 56.080, 318.330],
+    ["M9", 56.080, 356.330],
+    ["M9", 56.080, 359.330],
+    ["M9", 56.080, 362.330],
+    ["M9", 56.080, 365.330],
+    ["M9", 56.080, 368.330],
+    ["M9", 56.080, 406.330],
+    ["M9", 56.080, 409.330],
+    ["M9", 56.080, 412.330],
+    ["M9", 56.080, 415.330],
+    ["M9", 56.080, 418.330],
+    ["M9", 56.080, 456.330],
+    ["M9", 56.080, 459.330],
+    ["M9", 56.080, 462.330],
+    ["M9", 56.080, 465.330],
+    ["M9", 56.080, 468.330],
+    ["M9", 56.080, 506.330],
+    ["M9", 56.080, 509.330],
+    ["M9", 56.080, 512.330],
+    ["M9", 56.080, 515.330],
+    ["M9", 56.080, 518.330],
+    ["M9", 106.080, 6.330],
+    ["M9", 106.080, 9.330],
+    ["M9", 106.080, 12.330],
+    ["M9", 106.080, 15.330],
+    ["M9", 106.080, 18.330],
+    ["M9", 106.080, 56.330],
+    ["M9", 106.080, 59.330],
+    ["M9", 106.080, 62.330],
+    ["M9", 106.080, 65.330],
+    ["M9", 106.080, 68.330],
+    ["M9", 106.080, 106.330],
+    ["M9", 106.080, 109.330],
+    ["M9", 106.080, 112.330],
+    ["M9", 106.080, 115.330],
+    ["M9", 106.080, 118.330],
+    ["M9", 106.080, 156.330],
+    ["M9", 106.080, 159.330],
+    ["M9", 106.080, 162.330],
+    ["M9", 106.080, 165.330],
+    ["M9", 106.080, 168.330],
+    ["M9", 106.080, 206.330],
+    ["M9", 106.080, 209.330],
+    ["M9", 106.080, 212.330],
+    ["M9", 106.080, 215.330],
+    ["M9", 106.080, 218.330],
+    ["M9", 106.080, 256.330],
+    ["M9", 106.080, 259.330],
+    ["M9", 106.080, 262.330],
+    ["M9", 106.080, 265.330],
+    ["M9", 106.080, 268.330],
+    ["M9", 106.080, 306.330],
+    ["M9", 106.080, 309.330],
+    ["M9", 106.080, 312.330],
+    ["M9", 106.080, 315.330],
+    ["M9", 106.080, 318.330],
+    ["M9", 106.080, 356.330],
+    ["M9", 106.080, 359.330],
+    ["M9", 106.080, 362.330],
+    ["M9", 106.080, 365.330],
+    ["M9", 106.080, 368.330],
+    ["M9", 106.080, 406.330],
+    ["M9", 106.080, 409.330],
+    ["M9", 106.080, 412.330],
+    ["M9", 106.080, 415.330],
+    ["M9", 106.080, 418.330],
+    ["M9", 106.080, 456.330],
+    ["M9", 106.080, 459.330],
+    ["M9", 106.080, 462.330],
+    ["M9", 106.080, 465.330],
+    ["M9", 106.080, 468.330],
+    ["M9", 106.080, 506.330],
+    ["M9", 106.080, 509.330],
+    ["M9", 106.080, 512.330],
+    ["M9", 106.080, 515.330],
+    ["M9", 106.080, 518.330],
+    ["M9", 149.830, 6.330],
+    ["M9", 149.830, 9.330],
+    ["M9", 149.830, 12.330],
+    ["M9", 149.830, 15.330],
+    ["M9", 149.830, 18.330],
+    ["M9", 149.830, 56.330],
+    ["M9", 149.830, 59.330],
+    ["M9", 149.830, 62.330],
+    ["M9", 149.830, 65.330],
+    ["M9", 149.830, 68.330],
+    ["M9", 149.830, 106.330],
+    ["M9", 149.830, 109.330],
+    ["M9", 149.830, 112.330],
+    ["M9", 149.830, 115.330],
+    ["M9", 149.830, 118.330],
+    ["M9", 149.830, 156.330],
+    ["M9", 149.830, 159.330],
+    ["M9", 149.830, 162.330],
+    ["M9", 149.830, 165.330],
+    ["M9", 149.830, 168.330],
+    ["M9", 149.830, 206.330],
+    ["M9", 149.830, 209.330],
+    ["M9", 149.830, 212.330],
+    ["M9", 149.830, 215.330],
+    ["M9", 149.830, 218.330],
+    ["M9", 149.830, 256.330],
+    ["M9", 149.830, 259.330],
+    ["M9", 149.830, 262.330],
+    ["M9", 149.830, 265.330],
+    ["M9", 149.830, 268.330],
+    ["M9", 149.830, 306.330],
+    ["M9", 149.830, 309.330],
+    ["M9", 149.830, 312.330],
+    ["M9", 149.830, 315.330],
+    ["M9", 149.830, 318.330],
+    ["M9", 149.830, 356.330],
+    ["M9", 149.830, 359.330],
+    ["M9", 149.830, 362.330],
+    ["M9", 149.830, 365.330],
+    ["M9", 149.830, 368.330],
+    ["M9", 149.830, 406.330],
+    ["M9", 149.830, 409.330],
+    ["M9", 149.830, 412.330],
+    ["M9", 149.830, 415.330],
+    ["M9", 149.830, 418.330],
+    ["M9", 149.830, 456.330],
+    ["M9", 149.830, 459.330],
+    ["M9", 149.830, 462.330],
+    ["M9", 149.830, 465.330],
+    ["M9", 149.830, 468.330],
+    ["M9", 149.830, 506.330],
+    ["M9", 149.830, 509.330],
+    ["M9", 149.830, 512.330],
+    ["M9", 149.830, 515.330],
+    ["M9", 149.830, 518.330],
+    ["M9", 187.330, 6.330],
+    ["M9", 187.330, 9.330],
+    ["M9", 187.330, 12.330],
+    ["M9", 187.330, 15.330],
+    ["M9", 187.330, 18.330],
+    ["M9", 187.330, 56.330],
+    ["M9", 187.330, 59.330],
+    ["M9", 187.330, 62.330],
+    ["M9", 187.330, 65.330],
+    ["M9", 187.330, 68.330],
+    ["M9", 187.330, 106.330],
+    ["M9", 187.330, 109.330],
+    ["M9", 187.330, 112.330],
+    ["M9", 187.330, 115.330],
+    ["M9", 187.330, 118.330],
+    ["M9", 187.330, 156.330],
+    ["M9", 187.330, 159.330],
+    ["M9", 187.330, 162.330],
+    ["M9", 187.330, 165.330],
+    ["M9", 187.330, 168.330],
+    ["M9", 187.330, 206.330],
+    ["M9", 187.330, 209.330],
+    ["M9", 187.330, 212.330],
+    ["M9", 187.330, 215.330],
+    ["M9", 187.330, 218.330],
+    ["M9", 187.330, 256.330],
+    ["M9", 187.330, 259.330],
+    ["M9", 187.330, 262.330],
+    ["M9", 187.330, 265.330],
+    ["M9", 187.330, 268.330],
+    ["M9", 187.330, 306.330],
+    ["M9", 187.330, 309.330],
+    ["M9", 187.330, 312.330],
+    ["M9", 187.330, 315.330],
+    ["M9", 187.330, 318.330],
+    ["M9", 187.330, 356.330],
+    ["M9", 187.330, 359.330],
+    ["M9", 187.330, 362.330],
+    ["M9", 187.330, 365.330],
+    ["M9", 187.330, 368.330],
+    ["M9", 187.330, 406.330],
+    ["M9", 187.330, 409.330],
+    ["M9", 187.330, 412.330],
+    ["M9", 187.330, 415.330],
+    ["M9", 187.330, 418.330],
+    ["M9", 187.330, 456.330],
+    ["M9", 187.330, 459.330],
+    ["M9", 187.330, 462.330],
+    ["M9", 187.330, 465.330],
+    ["M9", 187.330, 468.330],
+    ["M9", 187.330, 506.330],
+    ["M9", 187.330, 509.330],
+    ["M9", 187.330, 512.330],
+    ["M9", 187.330, 515.330],
+    ["M9", 187.330, 518.330],
+    ["M9", 231.080, 6.330],
+    ["M9", 231.080, 9.330],
+    ["M9", 231.080, 12.330],
+    ["M9", 231.080, 15.330],
+    ["M9", 231.080, 18.330],
+    ["M9", 231.080, 56.330],
+    ["M9", 231.080, 59.330],
+    ["M9", 231.080, 62.330],
+    ["M9", 231.080, 65.330],
+    ["M9", 231.080, 68.330],
+    ["M9", 231.080, 106.330],
+    ["M9", 231.080, 109.330],
+    ["M9", 231.080, 112.330],
+    ["M9", 231.080, 115.330],
+    ["M9", 231.080, 118.330],
+    ["M9", 231.080, 156.330],
+    ["M9", 231.080, 159.330],
+    ["M9", 231.080, 162.330],
+    ["M9", 231.080, 165.330],
+    ["M9", 231.080, 168.330],
+    ["M9", 231.080, 206.330],
+    ["M9", 231.080, 209.330],
+    ["M9", 231.080, 212.330],
+    ["M9", 231.080, 215.330],
+    ["M9", 231.080, 218.330],
+    ["M9", 231.080, 256.330],
+    ["M9", 231.080, 259.330],
+    ["M9", 231.080, 262.330],
+    ["M9", 231.080, 265.330],
+    ["M9", 231.080, 268.330],
+    ["M9", 231.080, 306.330],
+    ["M9", 231.080, 309.330],
+    ["M9", 231.080, 312.330],
+    ["M9", 231.080, 315.330],
+    ["M9", 231.080, 318.330],
+    ["M9", 231.080, 356.330],
+    ["M9", 231.080, 359.330],
+    ["M9", 231.080, 362.330],
+    ["M9", 231.080, 365.330],
+    ["M9", 231.080, 368.330],
+    ["M9", 231.080, 406.330],
+    ["M9", 231.080, 409.330],
+    ["M9", 231.080, 412.330],
+    ["M9", 231.080, 415.330],
+    ["M9", 231.080, 418.330],
+    ["M9", 231.080, 456.330],
+    ["M9", 231.080, 459.330],
+    ["M9", 231.080, 462.330],
+    ["M9", 231.080, 465.330],
+    ["M9", 231.080, 468.330],
+    ["M9", 231.080, 506.330],
+    ["M9", 231.080, 509.330],
+    ["M9", 231.080, 512.330],
+    ["M9", 231.080, 515.330],
+    ["M9", 231.080, 518.330],
+    ["M9", 274.830, 6.330],
+    ["M9", 274.830, 9.330],
+    ["M9", 274.830, 12.330],
+    ["M9", 274.830, 15.330],
+    ["M9", 274.830, 18.330],
+    ["M9", 274.830, 56.330],
+    ["M9", 274.830, 59.330],
+    ["M9", 274.830, 62.330],
+    ["M9", 274.830, 65.330],
+    ["M9", 274.830, 68.330],
+    ["M9", 274.830, 106.330],
+    ["M9", 274.830, 109.330],
+    ["M9", 274.830, 112.330],
+    ["M9", 274.830, 115.330],
+    ["M9", 274.830, 118.330],
+    ["M9", 274.830, 156.330],
+    ["M9", 274.830, 159.330],
+    ["M9", 274.830, 162.330],
+    ["M9", 274.830, 165.330],
+    ["M9", 274.830, 168.330],
+    ["M9", 274.830, 206.330],
+    ["M9", 274.830, 209.330],
+    ["M9", 274.830, 212.330],
+    ["M9", 274.830, 215.330],
+    ["M9", 274.830, 218.330],
+    ["M9", 274.830, 256.330],
+    ["M9", 274.830, 259.330],
+    ["M9", 274.830, 262.330],
+    ["M9", 274.830, 265.330],
+    ["M9", 274.830, 268.330],
+    ["M9", 274.830, 306.330],
+    ["M9", 274.830, 309.330],
+    ["M9", 274.830, 312.330],
+    ["M9", 274.830, 315.330],
+    ["M9", 274.830, 318.330],
+    ["M9", 274.830, 356.330],
+    ["M9", 274.830, 359.330],
+    ["M9", 274.830, 362.330],
+    ["M9", 274.830, 365.330],
+    ["M9", 274.830, 368.330],
+    ["M9", 274.830, 406.330],
+    ["M9", 274.830, 409.330],
+    ["M9", 274.830, 412.330],
+    ["M9", 274.830, 415.330],
+    ["M9", 274.830, 418.330],
+    ["M9", 274.830, 456.330],
+    ["M9", 274.830, 459.330],
+    ["M9", 274.830, 462.330],
+    ["M9", 274.830, 465.330],
+    ["M9", 274.830, 468.330],
+    ["M9", 274.830, 506.330],
+    ["M9", 274.830, 509.330],
+    ["M9", 274.830, 512.330],
+    ["M9", 274.830, 515.330],
+    ["M9", 274.830, 518.330],
 ]
 sources.VSS = [
-    ["M9", 40.455, 6.330],
-    ["M9", 40.455, 9.330],
-    ["M9", 40.455, 12.330],
-    ["M9", 40.455, 15.330],
-    ["M9", 40.455, 18.330],
-    ["M9", 40.455, 56.330],
-    ["M9", 40.455, 59.330],
-    ["M9", 40.455, 62.330],
-    ["M9", 40.455, 65.330],
-    ["M9", 40.455, 68.330],
-    ["M9", 40.455, 106.330],
-    ["M9", 40.455, 109.330],
-    ["M9", 40.455, 112.330],
-    ["M9", 40.455, 115.330],
-    ["M9", 40.455, 118.330],
-    ["M9", 40.455, 156.330],
-    ["M9", 40.455, 159.330],
-    ["M9", 40.455, 162.330],
-    ["M9", 40.455, 165.330],
-    ["M9", 40.455, 168.330],
-    ["M9", 40.455, 206.330],
-    ["M9", 40.455, 209.330],
-    ["M9", 40.455, 212.330],
-    ["M9", 40.455, 215.330],
-    ["M9", 40.455, 218.330],
-    ["M9", 40.455, 256.330],
-    ["M9", 40.455, 259.330],
-    ["M9", 40.455, 262.330],
-    ["M9", 40.455, 265.330],
-    ["M9", 40.455, 268.330],
-    ["M9", 40.455, 306.330],
-    ["M9", 40.455, 309.330],
-    ["M9", 40.455, 312.330],
-    ["M9", 40.455, 315.330],
-    ["M9", 40.455, 318.330],
-    ["M9", 40.455, 356.330],
-    ["M9", 40.455, 359.330],
-    ["M9", 40.455, 362.330],
-    ["M9", 40.455, 365.330],
-    ["M9", 40.455, 368.330],
-    ["M9", 40.455, 406.330],
-    ["M9", 40.455, 409.330],
-    ["M9", 40.455, 412.330],
-    ["M9", 40.455, 415.330],
-    ["M9", 40.455, 418.330],
-    ["M9", 40.455, 456.330],
-    ["M9", 40.455, 459.330],
-    ["M9", 40.455, 462.330],
-    ["M9", 40.455, 465.330],
-    ["M9", 40.455, 468.330],
-    ["M9", 40.455, 506.330],
-    ["M9", 40.455, 509.330],
-    ["M9", 40.455, 512.330],
-    ["M9", 40.455, 515.330],
-    ["M9", 40.455, 518.330],
-    ["M9", 90.455, 6.330],
-    ["M9", 90.455, 9.330],
-    ["M9", 90.455, 12.330],
-    ["M9", 90.455, 15.330],
-    ["M9", 90.455, 18.330],
-    ["M9", 90.455, 56.330],
-    ["M9", 90.455, 59.330],
-    ["M9", 90.455, 62.330],
-    ["M9", 90.455, 65.330],
-    ["M9", 90.455, 68.330],
-    ["M9", 90.455, 106.330],
-    ["M9", 90.455, 109.330],
-    ["M9", 90.455, 112.330],
-    ["M9", 90.455, 115.330],
-    ["M9", 90.455, 118.330],
-    ["M9", 90.455, 156.330],
-    ["M9", 90.455, 159.330],
-    ["M9", 90.455, 162.330],
-    ["M9", 90.455, 165.330],
-    ["M9", 90.455, 168.330],
-    ["M9", 90.455, 206.330],
-    ["M9", 90.455, 209.330],
-    ["M9", 90.455, 212.330],
-    ["M9", 90.455, 215.330],
-    ["M9", 90.455, 218.330],
-    ["M9", 90.455, 256.330],
-    ["M9", 90.455, 259.330],
-    ["M9", 90.455, 262.330],
-    ["M9", 90.455, 265.330],
-    ["M9", 90.455, 268.330],
-    ["M9", 90.455, 306.330],
-    ["M9", 90.455, 309.330],
-    ["M9", 90.455, 312.330],
-    ["M9", 90.455, 315.330],
-    ["M9", 90.455, 318.330],
-    ["M9", 90.455, 356.330],
-    ["M9", 90.455, 359.330],
-    ["M9", 90.455, 362.330],
-    ["M9", 90.455, 365.330],
-    ["M9", 90.455, 368.330],
-    ["M9", 90.455, 406.330],
-    ["M9", 90.455, 409.330],
-    ["M9", 90.455, 412.330],
-    ["M9", 90.455, 415.330],
-    ["M9", 90.455, 418.330],
-    ["M9", 90.455, 456.330],
-    ["M9", 90.455, 459.330],
-    ["M9", 90.455, 462.330],
-    ["M9", 90.455, 465.330],
-    ["M9", 90.455, 468.330],
-    ["M9", 90.455, 506.330],
-    ["M9", 90.455, 509.330],
-    ["M9", 90.455, 512.330],
-    ["M9", 90.455, 515.330],
-    ["M9", 90.455, 518.330],
-    ["M9", 140.455, 6.330],
-    ["M9", 140.455, 9.330],
-    ["M9", 140.455, 12.330],
-    ["M9", 140.455, 15.330],
-    ["M9", 140.455, 18.330],
-    ["M9", 140.455, 56.330],
-    ["M9", 140.455, 59.330],
-    ["M9", 140.455, 62.330],
-    ["M9", 140.455, 65.330],
-    ["M9", 140.455, 68.330],
-    ["M9", 140.455, 106.330],
-    ["M9", 140.455, 109.330],
-    ["M9", 140.455, 112.330],
-    ["M9", 140.455, 115.330],
-    ["M9", 140.455, 118.330],
-    ["M9", 140.455, 156.330],
-    ["M9", 140.455, 159.330],
-    ["M9", 140.455, 162.330],
-    ["M9", 140.455, 165.330],
-    ["M9", 140.455, 168.330],
-    ["M9", 140.455, 206.330],
-    ["M9", 140.455, 209.330],
-    ["M9", 140.455, 212.330],
-    ["M9", 140.455, 215.330],
-    ["M9", 140.455, 218.330],
-    ["M9", 140.455, 256.330],
-    ["M9", 140.455, 259.330],
-    ["M9", 140.455, 262.330],
-    ["M9", 140.455, 265.330],
-    ["M9", 140.455, 268.330],
-    ["M9", 140.455, 306.330],
-    ["M9", 140.455, 309.330],
-    ["M9", 140.455, 312.330],
-    ["M9", 140.455, 315.330],
-    ["M9", 140.455, 318.330],
-    ["M9", 140.455, 356.330],
-    ["M9", 140.455, 359.330],
-    ["M9", 140.455, 362.330],
-    ["M9", 140.455, 365.330],
-    ["M9", 140.455, 368.330],
-    ["M9", 140.455, 406.330],
-    ["M9", 140.455, 409.330],
-    ["M9", 140.455, 412.330],
-    ["M9", 140.455, 415.330],
-    ["M9", 140.455, 418.330],
-    ["M9", 140.455, 456.330],
-    ["M9", 140.455, 459.330],
-    ["M9", 140.455, 462.330],
-    ["M9", 140.455, 465.330],
-    ["M9", 140.455, 468.330],
-    ["M9", 140.455, 506.330],
-    ["M9", 140.455, 509.330],
-    ["M9", 140.455, 512.330],
-    ["M9", 140.455, 515.330],
-    ["M9", 140.455, 518.330],
-    ["M9", 190.455, 6.330],
-    ["M9", 190.455, 9.330],
-    ["M9", 190.455, 12.330],
-    ["M9", 190.455, 15.330],
-    ["M9", 190.455, 18.330],
-    ["M9", 190.455, 56.330],
-    ["M9", 190.455, 59.330],
-    ["M9", 190.455, 62.330],
-    ["M9", 190.455, 65.330],
-    ["M9", 190.455, 68.330],
-    ["M9", 190.455, 106.330],
-    ["M9", 190.455, 109.330],
-    ["M9", 190.455, 112.330],
-    ["M9", 190.455, 115.330],
-    ["M9", 190.455, 118.330],
-    ["M9", 190.455, 156.330],
-    ["M9", 190.455, 159.330],
-    ["M9", 190.455, 162.330],
-    ["M9", 190.455, 165.330],
-    ["M9", 190.455, 168.330],
-    ["M9", 190.455, 206.330],
-    ["M9", 190.455, 209.330],
-    ["M9", 190.455, 212.330],
-    ["M9", 190.455, 215.330],
-    ["M9", 190.455, 218.330],
-    ["M9", 190.455, 256.330],
-    ["M9", 190.455, 259.330],
-    ["M9", 190.455, 262.330],
-    ["M9", 190.455, 265.330],
-    ["M9", 190.455, 268.330],
-    ["M9", 190.455, 306.330],
-    ["M9", 190.455, 309.330],
-    ["M9", 190.455, 312.330],
-    ["M9", 190.455, 315.330],
-    ["M9", 190.455, 318.330],
-    ["M9", 190.455, 356.330],
-    ["M9", 190.455, 359.330],
-    ["M9", 190.455, 362.330],
-    ["M9", 190.455, 365.330],
-    ["M9", 190.455, 368.330],
-    ["M9", 190.455, 406.330],
-    ["M9", 190.455, 409.330],
-    ["M9", 190.455, 412.330],
-    ["M9", 190.455, 415.330],
-    ["M9", 190.455, 418.330],
-    ["M9", 190.455, 456.330],
-    ["M9", 190.455, 459.330],
-    ["M9", 190.455, 462.330],
-    ["M9", 190.455, 465.330],
-    ["M9", 190.455, 468.330],
-    ["M9", 190.455, 506.330],
-    ["M9", 190.455, 509.330],
-    ["M9", 190.455, 512.330],
-    ["M9", 190.455, 515.330],
-    ["M9", 190.455, 518.330],
-    ["M9", 240.455, 6.330],
-    ["M9", 240.455, 9.330],
-    ["M9", 240.455, 12.330],
-    ["M9", 240.455, 15.330],
-    ["M9", 240.455, 18.330],
-    ["M9", 240.455, 56.330],
-    ["M9", 240.455, 59.330],
-    ["M9", 240.455, 62.330],
-    ["M9", 240.455, 65.330],
-    ["M9", 240.455, 68.330],
-    ["M9", 240.455, 106.330],
-    ["M9", 240.455, 109.330],
-    ["M9", 240.455, 112.330],
-    ["M9", 240.455, 115.330],
-    ["M9", 240.455, 118.330],
-    ["M9", 240.455, 156.330],
-    ["M9", 240.455, 159.330],
-    ["M9", 240.455, 162.330],
-    ["M9", 240.455, 165.330],
-    ["M9", 240.455, 168.330],
-    ["M9", 240.455, 206.330],
-    ["M9", 240.455, 209.330],
-    ["M9", 240.455, 212.330],
-    ["M9", 240.455, 215.330],
-    ["M9", 240.455, 218.330],
-    ["M9", 240.455, 256.330],
-    ["M9", 240.455, 259.330],
-    ["M9", 240.455, 262.330],
-    ["M9", 240.455, 265.330],
-    ["M9", 240.455, 268.330],
-    ["M9", 240.455, 306.330],
-    ["M9", 240.455, 309.330],
-    ["M9", 240.455, 312.330],
-    ["M9", 240.455, 315.330],
-    ["M9", 240.455, 318.330],
-    ["M9", 240.455, 356.330],
-    ["M9", 240.455, 359.330],
-    ["M9", 240.455, 362.330],
-    ["M9", 240.455, 365.330],
-    ["M9", 240.455, 368.330],
-    ["M9", 240.455, 406.330],
-    ["M9", 240.455, 409.330],
-    ["M9", 240.455, 412.330],
-    ["M9", 240.455, 415.330],
-    ["M9", 240.455, 418.330],
-    ["M9", 240.455, 456.330],
-    ["M9", 240.455, 459.330],
-    ["M9", 240.455, 462.330],
-    ["M9", 240.455, 465.330],
-    ["M9", 240.455, 468.330],
-    ["M9", 240.455, 506.330],
-    ["M9", 240.455, 509.330],
-    ["M9", 240.455, 512.330],
-    ["M9", 240.455, 515.330],
-    ["M9", 240.455, 518.330],
-    ["M9", 290.455, 6.330],
-    ["M9", 290.455, 9.330],
-    ["M9", 290.455, 12.330],
-    ["M9", 290.455, 15.330],
-    ["M9", 290.455, 18.330],
-    ["M9", 290.455, 56.330],
-    ["M9", 290.455, 59.330],
-    ["M9", 290.455, 62.330],
-    ["M9", 290.455, 65.330],
-    ["M9", 290.455, 68.330],
-    ["M9", 290.455, 106.330],
-    ["M9", 290.455, 109.330],
-    ["M9", 290.455, 112.330],
-    ["M9", 290.455, 115.330],
-    ["M9", 290.455, 118.330],
-    ["M9", 290.455, 156.330],
-    ["M9", 290.455, 159.330],
-    ["M9", 290.455, 162.330],
-    ["M9", 290.455, 165.330],
-    ["M9", 290.455, 168.330],
-    ["M9", 290.455, 206.330],
-    ["M9", 290.455, 209.330],
-    ["M9", 290.455, 212.330],
-    ["M9", 290.455, 215.330],
-    ["M9", 290.455, 218.330],
-    ["M9", 290.455, 256.330],
-    ["M9", 290.455, 259.330],
-    ["M9", 290.455, 262.330],
-    ["M9", 290.455, 265.330],
-    ["M9", 290.455, 268.330],
-    ["M9", 290.455, 306.330],
-    ["M9", 290.455, 309.330],
-    ["M9", 290.455, 312.330],
-    ["M9", 290.455, 315.330],
-    ["M9", 290.455, 318.330],
-    ["M9", 290.455, 356.330],
-    ["M9", 290.455, 359.330],
-    ["M9", 290.455, 362.330],
-    ["M9", 290.455, 365.330],
-    ["M9", 290.455, 368.330],
-    ["M9", 290.455, 406.330],
-    ["M9", 290.455, 409.330],
-    ["M9", 290.455, 412.330],
-    ["M9", 290.455, 415.330],
-    ["M9", 290.455, 418.330],
-    ["M9", 290.455, 456.330],
-    ["M9", 290.455, 459.330],
-    ["M9", 290.455, 462.330],
-    ["M9", 290.455, 465.330],
-    ["M9", 290.455, 468.330],
-    ["M9", 290.455, 506.330],
-    ["M9", 290.455, 509.330],
-    ["M9", 290.455, 512.330],
-    ["M9", 290.455, 515.330],
-    ["M9", 290.455, 518.330],
+    ["M9", 15.455, 31.330],
+    ["M9", 15.455, 34.330],
+    ["M9", 15.455, 37.330],
+    ["M9", 15.455, 40.330],
+    ["M9", 15.455, 43.330],
+    ["M9", 15.455, 81.330],
+    ["M9", 15.455, 84.330],
+    ["M9", 15.455, 87.330],
+    ["M9", 15.455, 90.330],
+    ["M9", 15.455, 93.330],
+    ["M9", 15.455, 131.330],
+    ["M9", 15.455, 134.330],
+    ["M9", 15.455, 137.330],
+    ["M9", 15.455, 140.330],
+    ["M9", 15.455, 143.330],
+    ["M9", 15.455, 181.330],
+    ["M9", 15.455, 184.330],
+    ["M9", 15.455, 187.330],
+    ["M9", 15.455, 190.330],
+    ["M9", 15.455, 193.330],
+    ["M9", 15.455, 231.330],
+    ["M9", 15.455, 234.330],
+    ["M9", 15.455, 237.330],
+    ["M9", 15.455, 240.330],
+    ["M9", 15.455, 243.330],
+    ["M9", 15.455, 281.330],
+    ["M9", 15.455, 284.330],
+    ["M9", 15.455, 287.330],
+    ["M9", 15.455, 290.330],
+    ["M9", 15.455, 293.330],
+    ["M9", 15.455, 331.330],
+    ["M9", 15.455, 334.330],
+    ["M9", 15.455, 337.330],
+    ["M9", 15.455, 340.330],
+    ["M9", 15.455, 343.330],
+    ["M9", 15.455, 381.330],
+    ["M9", 15.455, 384.330],
+    ["M9", 15.455, 387.330],
+    ["M9", 15.455, 390.330],
+    ["M9", 15.455, 393.330],
+    ["M9", 15.455, 431.330],
+    ["M9", 15.455, 434.330],
+    ["M9", 15.455, 437.330],
+    ["M9", 15.455, 440.330],
+    ["M9", 15.455, 443.330],
+    ["M9", 15.455, 481.330],
+    ["M9", 15.455, 484.330],
+    ["M9", 15.455, 487.330],
+    ["M9", 15.455, 490.330],
+    ["M9", 15.455, 493.330],
+    ["M9", 15.455, 531.330],
+    ["M9", 15.455, 534.330],
+    ["M9", 15.455, 537.330],
+    ["M9", 15.455, 540.330],
+    ["M9", 15.455, 543.330],
+    ["M9", 59.205, 31.330],
+    ["M9", 59.205, 34.330],
+    ["M9", 59.205, 37.330],
+    ["M9", 59.205, 40.330],
+    ["M9", 59.205, 43.330],
+    ["M9", 59.205, 81.330],
+    ["M9", 59.205, 84.330],
+    ["M9", 59.205, 87.330],
+    ["M9", 59.205, 90.330],
+    ["M9", 59.205, 93.330],
+    ["M9", 59.205, 131.330],
+    ["M9", 59.205, 134.330],
+    ["M9", 59.205, 137.330],
+    ["M9", 59.205, 140.330],
+    ["M9", 59.205, 143.330],
+    ["M9", 59.205, 181.330],
+    ["M9", 59.205, 184.330],
+    ["M9", 59.205, 187.330],
+    ["M9", 59.205, 190.330],
+    ["M9", 59.205, 193.330],
+    ["M9", 59.205, 231.330],
+    ["M9", 59.205, 234.330],
+    ["M9", 59.205, 237.330],
+    ["M9", 59.205, 240.330],
+    ["M9", 59.205, 243.330],
+    ["M9", 59.205, 281.330],
+    ["M9", 59.205, 284.330],
+    ["M9", 59.205, 287.330],
+    ["M9", 59.205, 290.330],
+    ["M9", 59.205, 293.330],
+    ["M9", 59.205, 331.330],
+    ["M9", 59.205, 334.330],
+    ["M9", 59.205, 337.330],
+    ["M9", 59.205, 340.330],
+    ["M9", 59.205, 343.330],
+    ["M9", 59.205, 381.330],
+    ["M9", 59.205, 384.330],
+    ["M9", 59.205, 387.330],
+    ["M9", 59.205, 390.330],
+    ["M9", 59.205, 393.330],
+    ["M9", 59.205, 431.330],
+    ["M9", 59.205, 434.330],
+    ["M9", 59.205, 437.330],
+    ["M9", 59.205, 440.330],
+    ["M9", 59.205, 443.330],
+    ["M9", 59.205, 481.330],
+    ["M9", 59.205, 484.330],
+    ["M9", 59.205, 487.330],
+    ["M9", 59.205, 490.330],
+    ["M9", 59.205, 493.330],
+    ["M9", 59.205, 531.330],
+    ["M9", 59.205, 534.330],
+    ["M9", 59.205, 537.330],
+    ["M9", 59.205, 540.330],
+    ["M9", 59.205, 543.330],
+    ["M9", 109.205, 31.330],
+    ["M9", 109.205, 34.330],
+    ["M9", 109.205, 37.330],
+    ["M9", 109.205, 40.330],
+    ["M9", 109.205, 43.330],
+    ["M9", 109.205, 81.330],
+    ["M9", 109.205, 84.330],
+    ["M9", 109.205, 87.330],
+    ["M9", 109.205, 90.330],
+    ["M9", 109.205, 93.330],
+    ["M9", 109.205, 131.330],
+    ["M9", 109.205, 134.330],
+    ["M9", 109.205, 137.330],
+    ["M9", 109.205, 140.330],
+    ["M9", 109.205, 143.330],
+    ["M9", 109.205, 181.330],
+    ["M9", 109.205, 184.330],
+    ["M9", 109.205, 187.330],
+    ["M9", 109.205, 190.330],
+    ["M9", 109.205, 193.330],
+    ["M9", 109.205, 231.330],
+    ["M9", 109.205, 234.330],
+    ["M9", 109.205, 237.330],
+    ["M9", 109.205, 240.330],
+    ["M9", 109.205, 243.330],
+    ["M9", 109.205, 281.330],
+    ["M9", 109.205, 284.330],
+    ["M9", 109.205, 287.330],
+    ["M9", 109.205, 290.330],
+    ["M9", 109.205, 293.330],
+    ["M9", 109.205, 331.330],
+    ["M9", 109.205, 334.330],
+    ["M9", 109.205, 337.330],
+    ["M9", 109.205, 340.330],
+    ["M9", 109.205, 343.330],
+    ["M9", 109.205, 381.330],
+    ["M9", 109.205, 384.330],
+    ["M9", 109.205, 387.330],
+    ["M9", 109.205, 390.330],
+    ["M9", 109.205, 393.330],
+    ["M9", 109.205, 431.330],
+    ["M9", 109.205, 434.330],
+    ["M9", 109.205, 437.330],
+    ["M9", 109.205, 440.330],
+    ["M9", 109.205, 443.330],
+    ["M9", 109.205, 481.330],
+    ["M9", 109.205, 484.330],
+    ["M9", 109.205, 487.330],
+    ["M9", 109.205, 490.330],
+    ["M9", 109.205, 493.330],
+    ["M9", 109.205, 531.330],
+    ["M9", 109.205, 534.330],
+    ["M9", 109.205, 537.330],
+    ["M9", 109.205, 540.330],
+    ["M9", 109.205, 543.330],
+    ["M9", 152.955, 31.330],
+    ["M9", 152.955, 34.330],
+    ["M9", 152.955, 37.330],
+    ["M9", 152.955, 40.330],
+    ["M9", 152.955, 43.330],
+    ["M9", 152.955, 81.330],
+    ["M9", 152.955, 84.330],
+    ["M9", 152.955, 87.330],
+    ["M9", 152.955, 90.330],
+    ["M9", 152.955, 93.330],
+    ["M9", 152.955, 131.330],
+    ["M9", 152.955, 134.330],
+    ["M9", 152.955, 137.330],
+    ["M9", 152.955, 140.330],
+    ["M9", 152.955, 143.330],
+    ["M9", 152.955, 181.330],
+    ["M9", 152.955, 184.330],
+    ["M9", 152.955, 187.330],
+    ["M9", 152.955, 190.330],
+    ["M9", 152.955, 193.330],
+    ["M9", 152.955, 231.330],
+    ["M9", 152.955, 234.330],
+    ["M9", 152.955, 237.330],
+    ["M9", 152.955, 240.330],
+    ["M9", 152.955, 243.330],
+    ["M9", 152.955, 281.330],
+    ["M9", 152.955, 284.330],
+    ["M9", 152.955, 287.330],
+    ["M9", 152.955, 290.330],
+    ["M9", 152.955, 293.330],
+    ["M9", 152.955, 331.330],
+    ["M9", 152.955, 334.330],
+    ["M9", 152.955, 337.330],
+    ["M9", 152.955, 340.330],
+    ["M9", 152.955, 343.330],
+    ["M9", 152.955, 381.330],
+    ["M9", 152.955, 384.330],
+    ["M9", 152.955, 387.330],
+    ["M9", 152.955, 390.330],
+    ["M9", 152.955, 393.330],
+    ["M9", 152.955, 431.330],
+    ["M9", 152.955, 434.330],
+    ["M9", 152.955, 437.330],
+    ["M9", 152.955, 440.330],
+    ["M9", 152.955, 443.330],
+    ["M9", 152.955, 481.330],
+    ["M9", 152.955, 484.330],
+    ["M9", 152.955, 487.330],
+    ["M9", 152.955, 490.330],
+    ["M9", 152.955, 493.330],
+    ["M9", 152.955, 531.330],
+    ["M9", 152.955, 534.330],
+    ["M9", 152.955, 537.330],
+    ["M9", 152.955, 540.330],
+    ["M9", 152.955, 543.330],
+    ["M9", 190.455, 31.330],
+    ["M9", 190.455, 34.330],
+    ["M9", 190.455, 37.330],
+    ["M9", 190.455, 40.330],
+    ["M9", 190.455, 43.330],
+    ["M9", 190.455, 81.330],
+    ["M9", 190.455, 84.330],
+    ["M9", 190.455, 87.330],
+    ["M9", 190.455, 90.330],
+    ["M9", 190.455, 93.330],
+    ["M9", 190.455, 131.330],
+    ["M9", 190.455, 134.330],
+    ["M9", 190.455, 137.330],
+    ["M9", 190.455, 140.330],
+    ["M9", 190.455, 143.330],
+    ["M9", 190.455, 181.330],
+    ["M9", 190.455, 184.330],
+    ["M9", 190.455, 187.330],
+    ["M9", 190.455, 190.330],
+    ["M9", 190.455, 193.330],
+    ["M9", 190.455, 231.330],
+    ["M9", 190.455, 234.330],
+    ["M9", 190.455, 237.330],
+    ["M9", 190.455, 240.330],
+    ["M9", 190.455, 243.330],
+    ["M9", 190.455, 281.330],
+    ["M9", 190.455, 284.330],
+    ["M9", 190.455, 287.330],
+    ["M9", 190.455, 290.330],
+    ["M9", 190.455, 293.330],
+    ["M9", 190.455, 331.330],
+    ["M9", 190.455, 334.330],
+    ["M9", 190.455, 337.330],
+    ["M9", 190.455, 340.330],
+    ["M9", 190.455, 343.330],
+    ["M9", 190.455, 381.330],
+    ["M9", 190.455, 384.330],
+    ["M9", 190.455, 387.330],
+    ["M9", 190.455, 390.330],
+    ["M9", 190.455, 393.330],
+    ["M9", 190.455, 431.330],
+    ["M9", 190.455, 434.330],
+    ["M9", 190.455, 437.330],
+    ["M9", 190.455, 440.330],
+    ["M9", 190.455, 443.330],
+    ["M9", 190.455, 481.330],
+    ["M9", 190.455, 484.330],
+    ["M9", 190.455, 487.330],
+    ["M9", 190.455, 490.330],
+    ["M9", 190.455, 493.330],
+    ["M9", 190.455, 531.330],
+    ["M9", 190.455, 534.330],
+    ["M9", 190.455, 537.330],
+    ["M9", 190.455, 540.330],
+    ["M9", 190.455, 543.330],
+    ["M9", 234.205, 31.330],
+    ["M9", 234.205, 34.330],
+    ["M9", 234.205, 37.330],
+    ["M9", 234.205, 40.330],
+    ["M9", 234.205, 43.330],
+    ["M9", 234.205, 81.330],
+    ["M9", 234.205, 84.330],
+    ["M9", 234.205, 87.330],
+    ["M9", 234.205, 90.330],
+    ["M9", 234.205, 93.330],
+    ["M9", 234.205, 131.330],
+    ["M9", 234.205, 134.330],
+    ["M9", 234.205, 137.330],
+    ["M9", 234.205, 140.330],
+    ["M9", 234.205, 143.330],
+    ["M9", 234.205, 181.330],
+    ["M9", 234.205, 184.330],
+    ["M9", 234.205, 187.330],
+    ["M9", 234.205, 190.330],
+    ["M9", 234.205, 193.330],
+    ["M9", 234.205, 231.330],
+    ["M9", 234.205, 234.330],
+    ["M9", 234.205, 237.330],
+    ["M9", 234.205, 240.330],
+    ["M9", 234.205, 243.330],
+    ["M9", 234.205, 281.330],
+    ["M9", 234.205, 284.330],
+    ["M9", 234.205, 287.330],
+    ["M9", 234.205, 290.330],
+    ["M9", 234.205, 293.330],
+    ["M9", 234.205, 331.330],
+    ["M9", 234.205, 334.330],
+    ["M9", 234.205, 337.330],
+    ["M9", 234.205, 340.330],
+    ["M9", 234.205, 343.330],
+    ["M9", 234.205, 381.330],
+    ["M9", 234.205, 384.330],
+    ["M9", 234.205, 387.330],
+    ["M9", 234.205, 390.330],
+    ["M9", 234.205, 393.330],
+    ["M9", 234.205, 431.330],
+    ["M9", 234.205, 434.330],
+    ["M9", 234.205, 437.330],
+    ["M9", 234.205, 440.330],
+    ["M9", 234.205, 443.330],
+    ["M9", 234.205, 481.330],
+    ["M9", 234.205, 484.330],
+    ["M9", 234.205, 487.330],
+    ["M9", 234.205, 490.330],
+    ["M9", 234.205, 493.330],
+    ["M9", 234.205, 531.330],
+    ["M9", 234.205, 534.330],
+    ["M9", 234.205, 537.330],
+    ["M9", 234.205, 540.330],
+    ["M9", 234.205, 543.330],
+    ["M9", 271.705, 31.330],
+    ["M9", 271.705, 34.330],
+    ["M9", 271.705, 37.330],
+    ["M9", 271.705, 40.330],
+    ["M9", 271.705, 43.330],
+    ["M9", 271.705, 81.330],
+    ["M9", 271.705, 84.330],
+    ["M9", 271.705, 87.330],
+    ["M9", 271.705, 90.330],
+    ["M9", 271.705, 93.330],
+    ["M9", 271.705, 131.330],
+    ["M9", 271.705, 134.330],
+    ["M9", 271.705, 137.330],
+    ["M9", 271.705, 140.330],
+    ["M9", 271.705, 143.330],
+    ["M9", 271.705, 181.330],
+    ["M9", 271.705, 184.330],
+    ["M9", 271.705, 187.330],
+    ["M9", 271.705, 190.330],
+    ["M9", 271.705, 193.330],
+    ["M9", 271.705, 231.330],
+    ["M9", 271.705, 234.330],
+    ["M9", 271.705, 237.330],
+    ["M9", 271.705, 240.330],
+    ["M9", 271.705, 243.330],
+    ["M9", 271.705, 281.330],
+    ["M9", 271.705, 284.330],
+    ["M9", 271.705, 287.330],
+    ["M9", 271.705, 290.330],
+    ["M9", 271.705, 293.330],
+    ["M9", 271.705, 331.330],
+    ["M9", 271.705, 334.330],
+    ["M9", 271.705, 337.330],
+    ["M9", 271.705, 340.330],
+    ["M9", 271.705, 343.330],
+    ["M9", 271.705, 381.330],
+    ["M9", 271.705, 384.330],
+    ["M9", 271.705, 387.330],
+    ["M9", 271.705, 390.330],
+    ["M9", 271.705, 393.330],
+    ["M9", 271.705, 431.330],
+    ["M9", 271.705, 434.330],
+    ["M9", 271.705, 437.330],
+    ["M9", 271.705, 440.330],
+    ["M9", 271.705, 443.330],
+    ["M9", 271.705, 481.330],
+    ["M9", 271.705, 484.330],
+    ["M9", 271.705, 487.330],
+    ["M9", 271.705, 490.330],
+    ["M9", 271.705, 493.330],
+    ["M9", 271.705, 531.330],
+    ["M9", 271.705, 534.330],
+    ["M9", 271.705, 537.330],
+    ["M9", 271.705, 540.330],
+    ["M9", 271.705, 543.330],
 ]

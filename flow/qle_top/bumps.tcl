@@ -1,15 +1,18 @@
 # Bumps and grid check
-# The bumps stand 50 um apart on each rail. VDD bumps sit on VDD straps where M9 crosses M8, with the
-# array placed so that it and the VSS array beside it leave the least margin to the die edges. Each
-# VSS bump sits 21.875 um east and 18.75 um south of a VDD bump, on a VSS strap on M9, so neighbouring
-# bumps of the two rails are 28.8 um or more apart. The sign-off feeds each bump at five points along its M9
-# strap under the 16 um pad, because one point at the centre would overstate the drop in the thin M9.
+# Each rail's bumps lie in columns on its own M9 straps, in rows 50 um apart. A pair of columns, one VDD
+# and one VSS, stands on the straps nearest each partition's centre line, because the sign-off's drop
+# analysis draws a partition's current there. More columns fill the gaps at most 50 um apart, and one
+# stands near the west edge. A VSS bump sits on the VSS strap beside its VDD column and 25 um north of
+# a VDD row, so bumps of the two rails are 25.2 um or more apart. The sign-off feeds each bump at five
+# points along its M9 strap under the 16 um pad, because one point at the centre would overstate the drop
+# in the thin M9.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pad_half 8.0
 set bump_pitch 50.0
-set ground_offset {21.875 -18.75}
+set column_spacing 25.0
+set ground_rise 25.0
 
 proc strap_centres {net_name layer_name vertical} {
     set block [ord::get_db_block]
@@ -32,6 +35,16 @@ proc strap_centres {net_name layer_name vertical} {
         error "$net_name has [llength $centres] straps on $layer_name, too few for bumps"
     }
     return $centres
+}
+
+proc nearest {centres target} {
+    set best [lindex $centres 0]
+    foreach centre $centres {
+        if {abs($centre - $target) < abs($best - $target)} {
+            set best $centre
+        }
+    }
+    return $best
 }
 
 # bump_lines CENTRES LOW HIGH OFFSET: every strap of one bump pitch, in the phase that leaves the least
@@ -72,29 +85,66 @@ set die_left [expr {[$die xMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_top [expr {[$die yMax] / double($dbu)}]
-set columns [bump_lines [strap_centres VDD M9 1] $die_left $die_right [lindex $ground_offset 0] $bump_pitch $pad_half]
-set rows [bump_lines [strap_centres VDD M8 0] $die_bottom $die_top [lindex $ground_offset 1] $bump_pitch $pad_half]
-set ground_straps [strap_centres VSS M9 1]
-
-set bumps {}
-foreach x $columns {
-    foreach y $rows {
-        lappend bumps [list VDD $x $y]
+set power_straps {}
+foreach strap [strap_centres VDD M9 1] {
+    if {$strap - $pad_half >= $die_left && $strap + $pad_half <= $die_right} {
+        lappend power_straps $strap
     }
 }
-foreach x $columns {
-    set ground_x ""
-    foreach strap $ground_straps {
-        if {abs($strap - $x - [lindex $ground_offset 0]) < 0.5} {
-            set ground_x $strap
-        }
+set ground_straps {}
+foreach strap [strap_centres VSS M9 1] {
+    if {$strap - $pad_half >= $die_left && $strap + $pad_half <= $die_right} {
+        lappend ground_straps $strap
     }
-    if {$ground_x eq "" && $x + [lindex $ground_offset 0] + $pad_half <= $die_right} {
-        error "no VSS strap on M9 [lindex $ground_offset 0] um east of the VDD bumps at x $x"
+}
+
+# Column pairs over the partitions' centre lines
+set anchors {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend anchors [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     }
+}
+set anchors [lsort -real -unique $anchors]
+if {![llength $anchors]} {
+    error "no partitions to place bump columns over"
+}
+set columns {}
+foreach anchor $anchors {
+    lappend columns [list [nearest $power_straps $anchor] [nearest $ground_straps $anchor]]
+}
+
+# Filling columns, a VSS strap east of each VDD one
+proc fill_column {power_straps ground_straps target} {
+    set power [nearest $power_straps $target]
+    return [list $power [nearest $ground_straps [expr {$power + 3.125}]]]
+}
+set west [lindex $power_straps 0]
+if {[lindex $columns 0 0] - $west >= $column_spacing} {
+    set columns [linsert $columns 0 [fill_column $power_straps $ground_straps $west]]
+}
+set filled [list [lindex $columns 0]]
+foreach column [lrange $columns 1 end] {
+    set left [lindex $filled end 0]
+    set right [lindex $column 0]
+    set gaps [expr {int(ceil(($right - $left) / $bump_pitch - 1e-6))}]
+    for {set gap 1} {$gap < $gaps} {incr gap} {
+        lappend filled [fill_column $power_straps $ground_straps [expr {$left + $gap * ($right - $left) / $gaps}]]
+    }
+    lappend filled $column
+}
+set columns $filled
+
+set rows [bump_lines [strap_centres VDD M8 0] $die_bottom $die_top $ground_rise $bump_pitch $pad_half]
+
+set bumps {}
+foreach column $columns {
+    lassign $column power_x ground_x
     foreach y $rows {
-        set ground_y [expr {$y + [lindex $ground_offset 1]}]
-        if {$ground_x + $pad_half <= $die_right && $ground_y - $pad_half >= $die_bottom && $ground_y + $pad_half <= $die_top} {
+        lappend bumps [list VDD $power_x $y]
+        set ground_y [expr {$y + $ground_rise}]
+        if {$ground_y + $pad_half <= $die_top} {
             lappend bumps [list VSS $ground_x $ground_y]
         }
     }
