@@ -79,8 +79,9 @@ ingress never stalls for them.
 Power
 -----
 
-The engine's power mesh is on M8 and M9, and it expects 66 VDD and 66 VSS bumps on M9, each rail's bumps
-50 um apart and the VSS bumps 21.875 um east and 18.75 um south of the VDD ones. The static IR-drop limit is 3% per
+The engine's power mesh is on M8 and M9, and it expects 77 VDD and 77 VSS bumps on M9 with 16 um pads,
+at the places that the top's flow writes to ``bumps.txt`` (rows 50 um apart, columns over each
+partition's centre line and at most 50 um apart, each VSS bump 25 um north of a VDD row). The static IR-drop limit is 3% per
 rail, 2.2% in the top's mesh and 0.8% in each partition, measured from the M9 bumps. The chip's drop in
 the package and above M9 is outside that budget. The 64 SRAM macros account for 144 mW in the analysis
 (2.5 mW per 256x64, 2.0 mW per 128x64). Power at the ``workload`` activity is reported with each sign-off

@@ -772,15 +772,21 @@ M6. The top routes M1 to M7, and over the partitions on M7 only. M8 and M9 carry
 Power grid
 ----------
 
-The static IR-drop limit is 3% per rail, 18.9 mV at 0.63 V, split as 2.2% (13.9 mV) in the top and 0.8%
-(5.0 mV) in each partition, because a cell in a partition sees the drop of both levels. The SRAMs are
+The static IR-drop limit is 3% per rail, split as 2.2% in the top and 0.8% in each partition, because a
+cell in a partition sees the drop of both levels. The drop is analysed at the typical corner, where 0.7 V
+makes these 21, 15.4 and 5.6 mV. The SRAMs are
 taken at 2.5 mW per 256x64 and 2.0 mW per 128x64, 28 mW in a lane and 32 mW in the statistics partition.
 
 Inside the partitions the grid is M1 and M2 rails and M5 and M6 straps every 5.4 um, and the M5 straps
 reach the macros' power pins on M4. The top has the same rows, M7 straps 0.544 um wide every 5.4 um a
 rail, which join the partitions' M6 straps, and M8 (horizontal) and M9 (vertical) straps 1.92 um wide
-every 6.25 um a rail. It is fed from 66 VDD and 66 VSS bumps on M9, each rail's bumps 50 um apart and the
-VSS bumps offset by 21.875 um east and 18.75 um south of the VDD ones.
+every 6.25 um a rail. One M7 pair straddles the lanes' centre line, a VSS strap 0.32 um west of it and
+a VDD strap 0.32 um east. The grid is fed from 77 VDD and 77 VSS bumps on M9 in rows 50 um apart. Each
+rail's bumps stand in columns on its own M9 straps. A VDD and a VSS column stand on the straps nearest
+each partition's centre line (x 106.08 and 109.205 um for the lanes, 274.83 and 271.705 um for the
+statistics partition), one more pair near the west edge, and filling pairs keep the columns at most
+50 um apart. Each VSS bump lies on the VSS strap beside its VDD column, 25 um north of a VDD row, so
+bumps of the two rails are at least 25.2 um apart (9 um between 16 um pads).
 
 The grid was sized with an estimate of the top's static drop at the typical corner, with assumed
 partition power (the SRAM power above plus 1 uW a planned cell, 416 mW in all). Going from 50 um to 12.5
@@ -793,8 +799,16 @@ Once the partitions had their own sign-off power (110 mW a lane, 160 mW for the 
 the first estimate had taken the extraction rules' 0.0084) read 2.66% on VDD at the statistics
 partition's east edge, 35 um beyond the last column of VDD bumps. M8 and M9 then went to straps of
 1.92 um (their width limit is 2 um) every 6.25 um a rail, and the estimate read 0.84% on VDD and 0.61%
-on VSS. The sign-off's own drop analysis takes a partition's whole current at one point, so the top's
-drop is judged by this estimate, run on the routed top as a check of its own (see the README).
+on VSS.
+
+The sign-off's drop analysis draws each partition's whole current into its M6 supply pins along the
+partition's centre line, so a lane's 157 mA enters its 24 VDD straps at x 108.54 um. On that grid it
+read 3.42% on VDD and 4.15% on VSS at the lanes' centre. Nearly all of it was local: the current ran
+2.2 to 3.2 um along each thin M6 pin strap to the nearest M7 strap, and the nearest VSS bumps stood 18
+um off the line. With the M7 pair and the bump columns above, the sign-off reads 1.56% on VDD and 1.47%
+on VSS on the layout of commit dc63307. The estimate with each partition's power spread over its area, which stays as a check of the
+project's own, reads 0.56% and 0.96%, the VSS figure at the statistics partition's east edge, 29 um
+beyond its VSS column.
 
 
 Clock trees and scan

@@ -3,10 +3,10 @@
 # floorplan, and later the power of its whole sign-off run. The top's own cells take their Liberty power
 # at the default activity, a few mW in all.
 #
-# The grid analysis draws a block's whole current at a single point of its supply pins, which would
-# put every lane's 110 mW through the few vias around one spot. So in this session each partition is
-# cut into tiles of 10.8 um square, each with the pieces of the partition's M6 supply pins that it
-# covers and its share of the power. Nothing is written back.
+# A drop analysis draws a block's whole current into its supply pins near its centre line, which shows
+# the grid under a load that no partition has. So in this session each partition is cut into tiles of
+# 10.8 um square, each with the pieces of the partition's M6 supply pins that it covers and its share of
+# the power. Nothing is written back.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT SLVT} {
     foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
