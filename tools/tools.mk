@@ -15,6 +15,9 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(REPO_DIR)/tools/place_route.sh
 ROUTED_REPAIR_HOOK = $(REPO_DIR)/tools/routed_repair.tcl
 PARTITION_TOOL_VARIABLES = $(FLOW_TOOL_VARIABLES) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_HOOK)
 
+# Extraction for the timer, for the layout scripts that time routed wires
+export EXTRACT_TCL := $(REPO_DIR)/tools/extract.tcl
+
 # run_layout_script SCRIPT: an OpenROAD Tcl script, run by the place-and-route tool; it reads its
 # arguments from the environment.
 run_layout_script = $(PLACE_ROUTE) -exit -no_init -no_splash $(1)
