@@ -20,7 +20,8 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $::env(EXTRACT_TCL)
+extract_for_timer $platform/rcx_patterns.rules
 
 # Insertion delay for the top's tree
 set report [open $::env(CLOCK_REPORT) a]

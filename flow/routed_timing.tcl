@@ -18,7 +18,8 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/$::env(LEVEL).$::env(TIMING_MODE).sdc
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $::env(EXTRACT_TCL)
+extract_for_timer $platform/rcx_patterns.rules
 
 report_tns
 report_wns

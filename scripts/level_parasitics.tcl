@@ -37,7 +37,8 @@ foreach net [[ord::get_db_block] getNets] {
 source $::env(LAYER_RC)
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    source $::env(EXTRACT_TCL)
+    extract_for_timer $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
     set kind extracted
 } else {

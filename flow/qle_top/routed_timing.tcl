@@ -16,7 +16,8 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/qle_top.$::env(TIMING_MODE).sdc
 source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+source $::env(EXTRACT_TCL)
+extract_for_timer $platform/rcx_patterns.rules
 
 puts "mode $::env(TIMING_MODE), corner $corner"
 report_tns
