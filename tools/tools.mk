@@ -15,8 +15,9 @@ FLOW_TOOL_VARIABLES = OPENROAD_EXE=$(REPO_DIR)/tools/place_route.sh
 ROUTED_REPAIR_HOOK = $(REPO_DIR)/tools/routed_repair.tcl
 PARTITION_TOOL_VARIABLES = $(FLOW_TOOL_VARIABLES) POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_HOOK)
 
-# Extraction for the timer, for the layout scripts that time routed wires
-export EXTRACT_TCL := $(REPO_DIR)/tools/extract.tcl
+# Timer helpers for the layout scripts: routed extraction and mean register clock arrival
+export TIMER_TCL := $(REPO_DIR)/tools/timer.tcl
+export EXTRACT_TCL := $(TIMER_TCL)
 
 # run_layout_script SCRIPT: an OpenROAD Tcl script, run by the place-and-route tool; it reads its
 # arguments from the environment.
