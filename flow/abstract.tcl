@@ -20,12 +20,12 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-source $::env(EXTRACT_TCL)
+source $::env(TIMER_TCL)
 extract_for_timer $platform/rcx_patterns.rules
 
 # Insertion delay for the top's tree
 set report [open $::env(CLOCK_REPORT) a]
-puts $report [format "clk %s %.1f" $corner [mean_clock_arrival clk]]
+puts $report [format "clk %s %.1f" $corner [register_arrival clk]]
 close $report
 report_clock_latency -clock clk
 

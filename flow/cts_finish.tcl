@@ -48,11 +48,12 @@ source $::env(REPO_DIR)/flow/scan_reorder.tcl
 
 # Port budgets follow the tree
 # The constraints measure port delays from the registers' mean clock arrival once the tree is built.
+source $::env(TIMER_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 set slow_corner [lindex $::env(CORNERS) 0]
-set register_arrival [mean_clock_arrival [lindex $::env(CLOCK_PORTS) 0] $slow_corner]
+set register_arrival [register_arrival [lindex $::env(CLOCK_PORTS) 0] $slow_corner]
 
 # SRAM clock pins
 # Each SRAM gets a buffer of its own beside its clock pins. An SRAM clock pin loads 25 fF, some forty
@@ -145,6 +146,6 @@ report_worst_slack -min
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "# $::env(DESIGN_NAME): mean clock arrival at the registers, ps (after the tree, placement parasitics)"
 foreach corner $::env(CORNERS) {
-    puts $report [format "%s %s %.1f" [lindex $::env(CLOCK_PORTS) 0] $corner [mean_clock_arrival [lindex $::env(CLOCK_PORTS) 0] $corner]]
+    puts $report [format "%s %s %.1f" [lindex $::env(CLOCK_PORTS) 0] $corner [register_arrival [lindex $::env(CLOCK_PORTS) 0] $corner]]
 }
 close $report

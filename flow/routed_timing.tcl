@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/$::env(LEVEL).$::env(TIMING_MODE).sdc
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-source $::env(EXTRACT_TCL)
+source $::env(TIMER_TCL)
 extract_for_timer $platform/rcx_patterns.rules
 
 report_tns

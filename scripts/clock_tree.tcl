@@ -156,8 +156,14 @@ puts [format "insertion partition pins spread %.1f" [expr {[tcl::mathfunc::max {
 set counts [dict create]
 set worst [dict create]
 set over {}
+set unfound {}
 foreach net [sta::find_all_clk_nets] {
-    foreach pin [get_pins -of_objects [sta::db_net_to_sta $net]] {
+    foreach iterm [$net getITerms] {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} {
+            lappend unfound [$iterm getName]
+            continue
+        }
         set master [get_property [get_cells -of_objects $pin] ref_name]
         if {![string match *_ASAP7_75t_* $master]} {
             set kind macro
@@ -189,6 +195,9 @@ foreach net [sta::find_all_clk_nets] {
 foreach key [lsort [dict keys $counts]] {
     lassign [dict get $worst $key] slew name
     puts [format "slew %s pins %d max %.1f at %s" $key [dict get $counts $key] $slew $name]
+}
+if {[llength $unfound]} {
+    lappend failures "[llength $unfound] clock net pins unknown to the timer, first [lindex $unfound 0]"
 }
 if {[llength $over]} {
     puts "slew over limit at [llength $over] pins:"

@@ -37,7 +37,7 @@ foreach net [[ord::get_db_block] getNets] {
 source $::env(LAYER_RC)
 if {$routed} {
     define_process_corner -ext_model_index 0 X
-    source $::env(EXTRACT_TCL)
+    source $::env(TIMER_TCL)
     extract_for_timer $platform/rcx_patterns.rules
     write_spef $::env(SPEF)
     set kind extracted

@@ -1,4 +1,6 @@
 # Clock cells of the top's trunk and branches, shared by the tree step and the routed ECO
+source $::env(TIMER_TCL)
+
 proc center {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -177,9 +179,9 @@ proc clock_branches {} {
 proc branch_time {branch corner insertion} {
     lassign $branch name driver measure
     if {$measure eq "registers"} {
-        return [mean_clock_arrival clk $corner]
+        return [register_arrival clk $corner]
     } elseif {$measure eq "axi"} {
-        return [mean_clock_arrival axi_clk $corner]
+        return [register_arrival axi_clk $corner]
     }
     lassign $measure pin_name level
     expr {[pin_arrival $pin_name clk $corner] + [dict get $insertion $level $corner]}

@@ -140,8 +140,8 @@ proc clock_report {file_name corners insertion} {
     set report [open $file_name w]
     puts $report "# qle_top: clock arrival, ps; partitions' registers are pin arrival plus their mean insertion delay"
     foreach corner $corners {
-        puts $report [format "%s clk registers %.1f" $corner [mean_clock_arrival clk $corner]]
-        puts $report [format "%s axi_clk registers %.1f" $corner [mean_clock_arrival axi_clk $corner]]
+        puts $report [format "%s clk registers %.1f" $corner [register_arrival clk $corner]]
+        puts $report [format "%s axi_clk registers %.1f" $corner [register_arrival axi_clk $corner]]
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isBlock]} continue
             set name [$inst getName]

@@ -15,7 +15,7 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/qle_top.func.sdc
 source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
-source $::env(EXTRACT_TCL)
+source $::env(TIMER_TCL)
 extract_for_timer $platform/rcx_patterns.rules
 
 # worst_slack DELAY ARGS: worst slack in ps of the paths that ARGS select, or a large number if none

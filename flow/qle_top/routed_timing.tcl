@@ -16,7 +16,7 @@ set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/qle_top.$::env(TIMING_MODE).sdc
 source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
-source $::env(EXTRACT_TCL)
+source $::env(TIMER_TCL)
 extract_for_timer $platform/rcx_patterns.rules
 
 puts "mode $::env(TIMING_MODE), corner $corner"
@@ -28,7 +28,7 @@ report_clock_skew
 report_clock_skew -hold
 report_clock_latency -clock clk
 foreach clock {clk axi_clk} {
-    puts [format "mean clock arrival %s %.1f" $clock [mean_clock_arrival $clock]]
+    puts [format "mean clock arrival %s %.1f" $clock [register_arrival $clock]]
 }
 foreach partition {u_lane0 u_lane1 u_lane2 u_lane3 u_stats} {
     report_arrival $partition/clk
