@@ -17,7 +17,6 @@ PARTITION_TOOL_VARIABLES = $(FLOW_TOOL_VARIABLES) POST_DETAIL_ROUTE_TCL=$(ROUTED
 
 # Timer helpers for the layout scripts: routed extraction and mean register clock arrival
 export TIMER_TCL := $(REPO_DIR)/tools/timer.tcl
-export EXTRACT_TCL := $(TIMER_TCL)
 
 # run_layout_script SCRIPT: an OpenROAD Tcl script, run by the place-and-route tool; it reads its
 # arguments from the environment.
