@@ -104,6 +104,7 @@ fi
 eqcheck --config job.yaml > run.log 2>&1
 status=$?
 grep -E "Verdict|Found difference" run.log | tail -2
+grep -q "NOT-EQUIVALENT" run.log && echo "the netlists differ"
 echo "exit $status" >> run.log
 [ "$status" = 0 ] && result PASS
 result FAIL
