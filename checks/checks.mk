@@ -70,7 +70,7 @@ check-faults: $(addprefix fault-,equiv reset scan)
 fault-equiv: $(BUILD_DIR)/qle_stats/synth/qle_stats.v
 	mkdir -p $(CHECKS_DIR)/faults
 	sed -f $(FAULTS)/equiv_gate.sed $< > $(CHECKS_DIR)/faults/qle_stats.v
-	$(REPO_DIR)/checks/expect_fail.sh NOT-EQUIVALENT \
+	$(REPO_DIR)/checks/expect_fail.sh "the netlists differ" \
 		$(call prove_equal,qle_stats,$(CHECKS_DIR)/faults/qle_stats.v,,$(CHECKS_DIR)/equiv/qle_stats.fault)
 
 fault-reset:
