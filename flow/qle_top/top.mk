@@ -186,7 +186,7 @@ top-picture:
 top-route-trial:
 	cd $(TOP_DIR) && PLACED_DB=$(TOP_PLACED) CONGESTION_REPORT=$(TOP_DIR)/congestion.rpt \
 		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/route_trial.tcl) > $(TOP_DIR)/route_trial.log 2>&1
-	grep -E "GRT-9011|^Total" $(TOP_DIR)/route_trial.log
+	grep -E "^Total" $(TOP_DIR)/route_trial.log
 
 # Static IR drop of the top's grid with assumed partition power: the SRAM power of the specification
 # plus 1 uW for each planned cell
