@@ -5,6 +5,7 @@ include flow/flow.mk
 include flow/qle_top/top.mk
 include checks/checks.mk
 include checks/signoff.mk
+include flow/handoff.mk
 include eco/eco.mk
 
 SIGNOFF ?= signoff
@@ -12,7 +13,7 @@ SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
 .PHONY: all ci ci-flow model model-check bench function mutants layout early routed checks own-checks signoff
 
-all: layout
+all: layout handoff
 
 # Murphi models of pairing and of the lane pipeline, outside CI
 model:

@@ -96,12 +96,15 @@ the engine's power mesh. M9 is the kit's top metal layer, so chip signals route 
 Hand-off views
 --------------
 
-For each level (``qle_lane``, ``qle_stats``, ``qle_top``) and for each revision (``base`` and ``final``),
-``make`` builds the routed database, GDS, LEF, Liberty for the slow and fast corners in mode ``func``,
-the Verilog netlist, SPEF for each corner, and the SDC of each mode. The lane pin file, which fixes the
-side, layer and position of every lane pin, is delivered with the views. The final revision uses the same
-pin file, outlines and macro placement as the base, so the top's floorplan and the chip's view of the
-engine do not change between revisions.
+``make handoff`` collects the views of each level (``qle_lane``, ``qle_stats``, ``qle_top``) of the base
+revision in ``build/handoff/base/LEVEL/``: the routed database, DEF and GDS, the Verilog netlist without
+tap and fill cells, SPEF, the SDC of each mode, the LEF abstract, Liberty at the slow, typical and fast
+corners (each written in a session of its own, from the mode ``func`` constraints without port drivers),
+and the pin file. The kit's extraction rules have one RC corner, so there is one SPEF a level. The pin
+file gives the side, layer and centre of every signal pin, and the lane's fixes the pins that every lane
+instance presents to the top. The final revision is to keep the base's pin files, outlines and macro
+placement, so that the top's floorplan and the chip's view of the engine do not change between
+revisions. Its views are not built yet.
 
 Scan
 ----

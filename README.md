@@ -105,6 +105,7 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 | `make bench` | every bench run on the RTL |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make layout` | the partitions to GDS side by side, their views, then the top to GDS |
+| `make handoff` | the hand-off views of every level in `build/handoff/base/` (database, DEF, GDS, netlist, SPEF, SDC, LEF, Liberty, pin file) |
 | `make project-checks` | equivalence, four-state reset and scan shift checks |
 | `make eco-final`, `make eco-check` | the final revision's patch on a copy: synthesis and growth, and its unit testbench |
 
