@@ -145,6 +145,9 @@ puts "Scan stitch: $chains chains over $total flops"
 # strong LVT buffer instead, one every 70 um on the straight line between the pins, which left those
 # joins over 70 ps to spare at the slow corner. LVT keeps them out of the threshold recovery, which had
 # swapped the small SLVT buffers to LVT on the strength of a slack that the swap itself took away.
+# The repeaters are dont_touch. Left free, placement repair took most of them out as unneeded, and the
+# repairs after the tree and after routing sized the rest down to BUFx2 and a hold buffer, so that the
+# join from lane 3 missed setup at sign-off by 16 ps.
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set repeater_pitch [expr {70 * $dbu}]
 set blocks {}
@@ -220,6 +223,7 @@ foreach source_inst $blocks {
             set repeater [odb::dbInst_create $block $repeater_master $name]
             $repeater setLocation [expr {round($x)}] [expr {round($y)}]
             $repeater setPlacementStatus PLACED
+            $repeater setDoNotTouch 1
             [$repeater findITerm A] connect $previous
             set previous [odb::dbNet_create $block ${name}_out]
             [$repeater findITerm Y] connect $previous
