@@ -169,6 +169,7 @@ proc outside_blocks {x y blocks margin} {
 }
 
 set repeaters 0
+set held {}
 foreach source_inst $blocks {
     foreach source [$source_inst getITerms] {
         if {![$source isOutputSignal] || ![string match {scan_out*} [[$source getMTerm] getName]]} continue
@@ -223,12 +224,15 @@ foreach source_inst $blocks {
             set repeater [odb::dbInst_create $block $repeater_master $name]
             $repeater setLocation [expr {round($x)}] [expr {round($y)}]
             $repeater setPlacementStatus PLACED
-            $repeater setDoNotTouch 1
+            lappend held $repeater
             [$repeater findITerm A] connect $previous
             set previous [odb::dbNet_create $block ${name}_out]
             [$repeater findITerm Y] connect $previous
         }
         $sink connect $previous
     }
+}
+foreach repeater $held {
+    $repeater setDoNotTouch 1
 }
 puts "Scan stitch: $repeaters repeaters on the joins between partitions"
