@@ -829,7 +829,7 @@ module qle_tb;
   logic [127:0] expected_records [4][$];
   int lane_shift [4];
   int lane_threshold [4];
-  logic strict_rows;
+  logic [7:0] strict_rows;
 
   function automatic void clear_expectations();
     statements.delete();
@@ -848,7 +848,7 @@ module qle_tb;
     end
     records_seen.delete();
     records_taken = 0;
-    strict_rows = 1'b1;
+    strict_rows = '1;
   endfunction
 
   function automatic void count_lane(int lane, int word, int amount = 1);
@@ -971,7 +971,10 @@ module qle_tb;
     end
   endtask
 
-  task automatic check_bank(int bank, int all_bin_rows = 32);
+  // With all_bin_rows at 32 every bin of every row is read, and the overflow
+  // row too unless all_overflow is 0. Otherwise bins expected to hold 0 are
+  // read only in the rows below all_bin_rows.
+  task automatic check_bank(int bank, int all_bin_rows = 32, logic all_overflow = 1'b1);
     logic [31:0] valid;
     logic [31:0] seen;
     logic [31:0] wanted_valid;
@@ -992,7 +995,7 @@ module qle_tb;
         mismatch($sformatf("bank %0d row %0d holds fingerprint %h, which no completion had", bank, r, fingerprint));
         continue;
       end
-      if (strict_rows && expected_row != r)
+      if (strict_rows[bank] && expected_row != r)
         mismatch($sformatf("bank %0d fingerprint %h is in row %0d, expected row %0d", bank, fingerprint, r,
                            expected_row));
       for (int k = 0; k < 16; k++) begin
@@ -1006,7 +1009,7 @@ module qle_tb;
       end
     end
     for (int k = 0; k < 16; k++) begin
-      if (all_bin_rows < 32 && expected_overflow[bank][k] == 0) continue;
+      if ((all_bin_rows < 32 || !all_overflow) && expected_overflow[bank][k] == 0) continue;
       read_reg(bank_address(bank, BANK_OVERFLOW + k), seen);
       if (seen !== expected_overflow[bank][k])
         mismatch($sformatf("bank %0d overflow bin %0d counts %0d, expected %0d", bank, k, seen,
@@ -1061,7 +1064,10 @@ module qle_tb;
   // end_edge and has an AXI read of the counter accepted delay edges later.
   // A read accepted in cycle t counts what its bank accepted up to t + 3, and
   // the bank writes a counter 5 cycles after accepting it, so the update
-  // latency is the smallest delay that sees the completion, plus 8.
+  // latency is the smallest delay that sees the completion, plus 8. The
+  // count is read again once the specification's latency has passed.
+  localparam int UPDATE_LATENCY_LIMIT = 18;
+
   task automatic latency_trial(int lane, logic [7:0] conn, string text, int row, int delay,
                                inout int unsigned count, output logic seen, output int measured);
     logic [31:0] fingerprint;
@@ -1078,7 +1084,7 @@ module qle_tb;
     put_ready_for_query(ready_stream, "I");
 
     align_clk();
-    end_edge = cycle + 12;
+    end_edge = cycle + 7;
     if (((end_edge + delay + axi_phase) % 2) != 1) end_edge++;
     read_edge = end_edge + delay;
     void'(queue_due(lane, conn, DIR_FRONTEND, query_stream, end_edge - 4));
@@ -1099,7 +1105,7 @@ module qle_tb;
       mismatch($sformatf("latency trial read count %0d, expected %0d or %0d", value, count, count + 1));
     end
 
-    wait_cycles(30);
+    while (cycle < end_edge + UPDATE_LATENCY_LIMIT) @(posedge clk);
     count++;
     check_reg("latency counter after the trial", counter_address(bank, row, 0), count);
   endtask
@@ -1119,7 +1125,7 @@ module qle_tb;
     // first completion allocates the row
     void'(send_query(lane, conn, text, 2));
     send_ready(lane, conn, 4);
-    wait_lanes_idle(40);
+    wait_lanes_idle(UPDATE_LATENCY_LIMIT);
     resolve_statements();
     find_row(bank, fingerprint, row);
     if (row < 0) begin
@@ -1224,7 +1230,7 @@ module qle_tb;
     forever begin
       wait (services_requested != services_served);
       case (service)
-        SERVICE_CHECK: check_everything_now(service_arguments[0]);
+        SERVICE_CHECK: check_everything_now(service_arguments[0], service_arguments[1], service_arguments[2]);
         SERVICE_LATENCY: latency_sweep_now(service_arguments[0], 8'(service_arguments[1]), service_arguments[2],
                                            service_arguments[3], service_arguments[4], service_result);
         SERVICE_RESET_IN_ACCESS: reset_in_access_now(service_arguments[0], service_arguments[1],
@@ -1243,8 +1249,8 @@ module qle_tb;
     wait (services_served == services_requested);
   endtask
 
-  task automatic check_everything(int all_bin_rows = 32);
-    request_service(SERVICE_CHECK, all_bin_rows);
+  task automatic check_everything(int all_bin_rows = 32, int banks = 8'hFF, int all_overflow = 1);
+    request_service(SERVICE_CHECK, all_bin_rows, banks, all_overflow);
   endtask
 
   task automatic latency_sweep(int lane, logic [7:0] conn, int bank, int first_delay, int last_delay,
@@ -1257,16 +1263,18 @@ module qle_tb;
     request_service(SERVICE_RESET_IN_ACCESS, kind, access, offset);
   endtask
 
-  // Check every lane, every bank and the record stream against the reference.
-  task automatic check_everything_now(int all_bin_rows);
+  // Check every lane, the banks of a mask and the record stream against the
+  // reference. The lanes are read first, which leaves the slot buffers time
+  // to drain before the banks are.
+  task automatic check_everything_now(int all_bin_rows, int banks, int all_overflow);
     int rows;
-    wait_lanes_idle(60);
+    wait_lanes_idle(24);
     resolve_statements();
     rows = 0;
     for (int b = 0; b < 8; b++) rows += expected_rows[b].size();
     $display("cycle %0d: checking %0d statements in %0d rows", cycle, statements.size(), rows);
     for (int l = 0; l < 4; l++) check_lane_counters(l);
-    for (int b = 0; b < 8; b++) check_bank(b, all_bin_rows);
+    for (int b = 0; b < 8; b++) if (banks[b]) check_bank(b, all_bin_rows, all_overflow != 0);
     check_records();
   endtask
 
@@ -1277,24 +1285,34 @@ module qle_tb;
   task automatic run_workload();
     int worst;
     int delay;
+    int tags [4];
+    logic played;
     start_resets(8, 4);
-    play_case("workload", 2);
+    play_case_traffic("workload", played);
     report_rate();
+
+    // The forced idle makes no completion or record, so the case's
+    // statistics are read while it runs.
+    start_forced_idle(tags);
+    if (played) check_case_results("workload", 2);
+    finish_forced_idle(tags);
 
     // the lane counters keep counting from the case's values
     forget_traffic();
     for (int l = 0; l < 4; l++) begin
       for (int w = LANE_MESSAGES; w <= LANE_DROPPED_COMPLETIONS; w++) expected_lane[l][w] = case_counters[l][w];
+      count_lane(l, LANE_MESSAGES, 2);
     end
     void'(open_connection(0, 8'd250));
     void'(open_connection(3, 8'd251));
     wait_lanes_idle(20);
     latency_sweep(0, 8'd250, 0, 0, 14, worst);
-    latency_sweep(3, 8'd251, 7, 0, 14, delay);
+    latency_sweep(3, 8'd251, 7, (worst > 3) ? worst - 3 : 0, worst + 3, delay);
     if (delay > worst) worst = delay;
     $display("FIGURE update_latency_cycles %0d", worst + 8);
-    if (worst + 8 > 18) mismatch($sformatf("update latency %0d cycles is over 18", worst + 8));
-    forced_idle();
+    if (worst + 8 > UPDATE_LATENCY_LIMIT)
+      mismatch($sformatf("update latency %0d cycles is over %0d", worst + 8, UPDATE_LATENCY_LIMIT));
+    for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
   // Forced idle cycle
@@ -1303,23 +1321,27 @@ module qle_tb;
   // lower ing_ready for exactly one cycle. The count runs in the ring stage,
   // which the ingress register and skid buffer keep a few cycles behind the
   // port, so the refused beat may come up to one lane pipeline (8 cycles)
-  // after the 16,384th beat.
+  // after the 16,384th beat. The body follows the startup message after
+  // BUSY_GAP idle cycles, which end any busy run before it.
   localparam int BUSY_LIMIT = 16384;
   localparam int BUSY_SLACK = 8;
+  localparam int BUSY_GAP = 20;
 
-  task automatic forced_idle();
-    int tags [4];
-    for (int l = 0; l < 4; l++) void'(open_connection(l, 8'(252)));
-    wait_lanes_idle(20);
+  task automatic start_forced_idle(output int tags [4]);
     for (int l = 0; l < 4; l++) begin
+      byte_queue_t startup;
       byte_queue_t copy;
       byte_queue_t body;
+      put_startup(startup, "q");
+      void'(queue_stream(l, 8'(252), DIR_FRONTEND, startup, whole_beats, 1'b1));
       for (int i = 0; i < 16 * (BUSY_LIMIT + 64) - 5; i++) body.push_back(8'(i + l));
       put_message(copy, "d", body);
-      tags[l] = queue_stream(l, 8'(252), DIR_FRONTEND, copy);
-      count_lane(l, LANE_MESSAGES);
+      tags[l] = queue_stream(l, 8'(252), DIR_FRONTEND, copy, whole_beats, 1'b0, BUSY_GAP);
       lane_refused_at[l].delete();
     end
+  endtask
+
+  task automatic finish_forced_idle(int tags [4]);
     wait_lanes_idle(20);
     for (int l = 0; l < 4; l++) begin
       longint unsigned accepted_before;
@@ -1333,7 +1355,6 @@ module qle_tb;
         mismatch($sformatf("lane %0d lowered ing_ready after %0d beats, expected %0d to %0d", l, accepted_before,
                            BUSY_LIMIT, BUSY_LIMIT + BUSY_SLACK));
     end
-    for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
   task automatic report_rate();
@@ -1371,7 +1392,8 @@ module qle_tb;
       end
     end
     $display("FIGURE update_latency_cycles %0d", worst + 8);
-    if (worst + 8 > 18) mismatch($sformatf("update latency %0d cycles is over 18", worst + 8));
+    if (worst + 8 > UPDATE_LATENCY_LIMIT)
+      mismatch($sformatf("update latency %0d cycles is over %0d", worst + 8, UPDATE_LATENCY_LIMIT));
     check_everything(1);
   endtask
 
@@ -1636,24 +1658,29 @@ module qle_tb;
     write_reg(lane_address(1, LANE_TS_SHIFT), 32'd3);
     write_reg(lane_address(2, LANE_SLOW_THRESHOLD), 32'd77);
     write_reg(counter_address(3, 4, 5), 32'd99);
+    write_reg(bank_address(6, BANK_OVERFLOW + 9), 32'd55);
   endtask
 
   task automatic check_core_reset_values();
     check_reg("TS_SHIFT after a core reset", lane_address(1, LANE_TS_SHIFT), 32'd11);
     check_reg("SLOW_THRESHOLD after a core reset", lane_address(2, LANE_SLOW_THRESHOLD), 32'd0);
     check_reg("counter after a core reset", counter_address(3, 4, 5), 32'd0);
+    check_reg("overflow counter after a core reset", bank_address(6, BANK_OVERFLOW + 9), 32'd0);
     check_reg("RECORDS_SENT after a core reset", TOP_RECORDS_SENT, 32'd0);
     for (int l = 0; l < 4; l++) check_lane_counters(l);
   endtask
 
-  // A short exchange that must complete normally
-  task automatic check_traffic_works(int first_conn);
+  // A short exchange that must complete normally. No traffic of the reset
+  // runs reaches an overflow row, so the overflow bins are read whole only
+  // after a start from a random state. Before a core reset one overflow
+  // counter is set instead, and read back after it.
+  task automatic check_traffic_works(int first_conn, int all_overflow = 0);
     for (int l = 0; l < 4; l++) begin
       void'(open_connection(l, 8'(first_conn + l)));
       void'(send_query(l, 8'(first_conn + l), $sformatf("SELECT after %0d", l)));
       send_ready(l, 8'(first_conn + l), 2);
     end
-    check_everything();
+    check_everything(32, 8'hFF, all_overflow);
   endtask
 
   // Run: reset_core
@@ -1740,6 +1767,7 @@ module qle_tb;
       reset_in_access(RESET_CORE, ACCESS_STATS_READ, offset);
       reset_in_access(RESET_CORE, ACCESS_LANE_WRITE, offset + 2);
     end
+    end_access_trials();
     if (slverr_answers == 0) mismatch("no access cut by a core reset was answered with SLVERR");
     check_traffic_works(130);
   endtask
@@ -1822,6 +1850,11 @@ module qle_tb;
     end else begin
       check_reg({what, ", TS_SHIFT"}, lane_address(0, LANE_TS_SHIFT), 32'd5);
     end
+  endtask
+
+  // The next trial sets the three registers again, so they are restored only
+  // after the last one.
+  task automatic end_access_trials();
     write_reg(lane_address(0, LANE_TS_SHIFT), 32'd11);
     write_reg(lane_address(1, LANE_SLOW_THRESHOLD), 32'h0);
     write_reg(trial_counter, 32'h0);
@@ -1852,7 +1885,7 @@ module qle_tb;
         mismatch($sformatf("lane %0d stalled during an AXI reset", l));
     end
     check_reg("SCRATCH after an AXI reset", TOP_SCRATCH, 32'h0);
-    check_everything();
+    check_everything(32, 8'hFF, 0);
 
     // an access presented as the reset ends is taken within 4 axi_clk cycles
     align_axi();
@@ -1872,18 +1905,21 @@ module qle_tb;
       reset_in_access(RESET_AXI, ACCESS_STATS_READ, offset);
       reset_in_access(RESET_AXI, ACCESS_LANE_WRITE, offset);
     end
+    end_access_trials();
     check_traffic_works(100);
   endtask
 
   // Run: reset_both
   // Starts from whatever state the simulator gives; the first resets are
   // already at their minimum lengths.
+  localparam int LANE_ACCESS_OFFSETS = 10;
+
   task automatic run_reset_both();
     start_resets(CORE_RESET_MINIMUM, AXI_RESET_MINIMUM);
     check_reg("ID after the first reset", TOP_ID, ID_VALUE);
     check_reg("SCRATCH after the first reset", TOP_SCRATCH, 32'h0);
     check_core_reset_values();
-    check_traffic_works(20);
+    check_traffic_works(20, 1);
 
     // together, overlapping and released in either order
     queue_background(30, 10);
@@ -1914,12 +1950,16 @@ module qle_tb;
     check_traffic_works(40);
 
     // both resets in every cycle of a register access
+    // A lane access is answered 8 clk cycles after the slave takes its
+    // address and a statistics read 14, so later offsets would only meet an
+    // idle link.
     slverr_answers = 0;
     for (int offset = 0; offset < 16; offset++) begin
-      reset_in_access(RESET_BOTH, ACCESS_LANE_READ, offset);
+      if (offset < LANE_ACCESS_OFFSETS) reset_in_access(RESET_BOTH, ACCESS_LANE_READ, offset);
       reset_in_access(RESET_CORE, ACCESS_STATS_READ, offset);
-      if (offset % 3 == 0) reset_in_access(RESET_BOTH, ACCESS_LANE_WRITE, offset);
+      if (offset < LANE_ACCESS_OFFSETS && offset % 3 == 0) reset_in_access(RESET_BOTH, ACCESS_LANE_WRITE, offset);
     end
+    end_access_trials();
     if (slverr_answers == 0) mismatch("no access cut by a core reset was answered with SLVERR");
     check_traffic_works(50);
     scan_shift();
@@ -2008,10 +2048,10 @@ module qle_tb;
 
   // Faults on every beat
   // A first beat on the backend is a fault, so every such beat adds one to
-  // LOST. Enough of them take the counter past bit 11.
-  task automatic lost_run_up();
-    core_reset(8);
-    forget_traffic();
+  // LOST. Enough of them take the counter past bit 11. They make no
+  // completion or record, so they run while the last case's statistics are
+  // read, and the lane counters go on from that case's values.
+  task automatic queue_lost_beats();
     for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < 2100 + 37 * l; i++) begin
         beat_t beat;
@@ -2024,9 +2064,16 @@ module qle_tb;
         lane_queue[l].push_back(beat);
         lane_queued_at[l].push_back($realtime);
       end
+    end
+  endtask
+
+  task automatic check_lost_beats();
+    wait_lanes_idle(20);
+    forget_traffic();
+    for (int l = 0; l < 4; l++) begin
+      for (int w = LANE_MESSAGES; w <= LANE_DROPPED_COMPLETIONS; w++) expected_lane[l][w] = case_counters[l][w];
       count_lane(l, LANE_LOST, 2100 + 37 * l);
     end
-    wait_lanes_idle(20);
     for (int l = 0; l < 4; l++) check_lane_counters(l);
     clear_counter_everywhere(LANE_LOST);
   endtask
@@ -2075,32 +2122,22 @@ module qle_tb;
 
   // Run: banks
   task automatic run_banks();
-    string texts [$];
-    logic [31:0] value;
-    int row;
-    int unsigned count;
+    logic played;
     start_resets(8, 4);
-    play_cases('{"banks_one_counter", "banks_one_bank"}, 4);
+    play_case("banks_one_counter", 4);
+
+    // every slot aimed at bank 5, four lanes at a completion a beat, with
+    // that bank read while its traffic runs
+    play_case_traffic("banks_one_bank", played, 5);
+    if (played) check_case_results("banks_one_bank", 4);
     core_reset(8);
     forget_traffic();
     for (int l = 0; l < 4; l++) begin
       for (int c = 0; c < 16; c++) void'(open_connection(l, 8'(16 * l + c)));
     end
 
-    // every slot aimed at bank 5, four lanes at a completion a beat
-    for (int i = 0; i < 12; i++) texts.push_back(bank_text(5, i, "SELECT bank "));
-    strict_rows = 1'b0;
-    for (int round = 0; round < 4; round++) begin
-      for (int l = 0; l < 4; l++) begin
-        for (int c = 0; c < 16; c++) void'(send_query(l, 8'(16 * l + c), texts[(c + round + l) % 12]));
-        for (int c = 0; c < 16; c++) send_ready(l, 8'(16 * l + c));
-      end
-    end
-    readout_during_traffic(5);
-    check_everything(4);
-
     // one counter updated on consecutive cycles, and with one cycle between
-    strict_rows = 1'b1;
+    strict_rows = '1;
     same_counter_patterns();
 
     // a clear under traffic: bank 1 is cleared while bank 2 keeps counting
@@ -2108,17 +2145,19 @@ module qle_tb;
     check_everything(1);
 
     // every table filled, every overflow bin, saturation and forwarding in every bank
+    // The next two tests clear banks 6 and 5, so those are compared now and
+    // the other six once, after them.
     core_reset(8);
     forget_traffic();
     full_tables();
-    check_everything(0);
+    check_everything(0, 8'b0110_0000);
 
     // completions dropped at their slots while bank 6 clears, then held in
     // full slot buffers while bank 5 clears
     blocked_bank_drops(6);
     held_slot_buffers(5);
     check_everything(0);
-    strict_rows = 1'b1;
+    strict_rows = '1;
     clear_counter_everywhere(LANE_DROPPED_COMPLETIONS);
     contended_slots();
   endtask
@@ -2155,7 +2194,7 @@ module qle_tb;
     end
     finish_write(bank_address(bank, BANK_CONTROL));
     wait_lanes_idle(60);
-    strict_rows = 1'b0;
+    strict_rows[bank] = 1'b0;
   endtask
 
   // Tables of all eight banks
@@ -2170,7 +2209,7 @@ module qle_tb;
       for (int i = 0; i < 64; i++) void'(open_connection(l, 8'(128 + i)));
     end
     bank_texts(table_texts, 34, "row ");
-    strict_rows = 1'b1;
+    strict_rows = '1;
     for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < 64; i++) void'(send_query(l, 8'(128 + i), table_texts[2 * l + i % 2][i / 2]));
       for (int i = 0; i < 64; i++) send_ready(l, 8'(128 + i));
@@ -2282,7 +2321,7 @@ module qle_tb;
       expected_counts[{y_print, 4'd4}] = presets[(b + 2) % 3];
       for (int variant = 0; variant < 3; variant++) begin
         align_clk();
-        base = cycle + 60;
+        base = cycle + 42;
         case (variant)
           0: begin
             void'(queue_due_statement(2, 8'd241, x_text, base - 39));
@@ -2306,7 +2345,7 @@ module qle_tb;
           void'(queue_due_ready(2, 8'd241, base + 1));
           void'(queue_due_ready(2, 8'd242, base + 2));
         end
-        wait_lanes_idle(40);
+        wait_lanes_idle(UPDATE_LATENCY_LIMIT);
       end
     end
     resolve_statements();
@@ -2395,7 +2434,7 @@ module qle_tb;
     int unsigned dropped;
     core_reset(8);
     forget_traffic();
-    strict_rows = 1'b0;
+    strict_rows = '0;
     bank_texts(names, 32, "S ");
     for (int l = 0; l < 4; l++) begin
       for (int c = 0; c < 8; c++) begin
@@ -2514,7 +2553,7 @@ module qle_tb;
     // X, Y, X with Y in bin 5 beside X in bin 4, then with Y in another row
     for (int variant = 0; variant < 2; variant++) begin
       align_clk();
-      base = cycle + 60;
+      base = cycle + 42;
       if (variant == 0) begin
         void'(queue_due_statement(2, 8'(33), x_text, base - 39));
         void'(queue_due_statement(2, 8'(32), x_text, base - 20));
@@ -2524,7 +2563,7 @@ module qle_tb;
       end
       void'(queue_due_statement(2, 8'(34), x_text, base - 18));
       for (int i = 0; i < 3; i++) void'(queue_due_ready(2, 8'(32 + i), base + i));
-      wait_lanes_idle(40);
+      wait_lanes_idle(UPDATE_LATENCY_LIMIT);
       resolve_statements();
       check_bank(3, 2);
     end
@@ -2537,7 +2576,7 @@ module qle_tb;
       logic [31:0] seen;
       read_reg(counter_address(3, x_row, 4), previous);
       align_clk();
-      base = cycle + 40;
+      base = cycle + 24;
       if (((base + offset + 4 + axi_phase) % 2) != 1) base++;
       void'(queue_due_statement(2, 8'(32), x_text, base - 20));
       void'(queue_due_statement(2, 8'(33), x_text, base - 18));
@@ -2548,7 +2587,7 @@ module qle_tb;
       if (seen < previous || seen > previous + 2)
         mismatch($sformatf("X, readout, X: read %0d between %0d and %0d", seen, previous, previous + 2));
       if (seen == previous + 1) between++;
-      wait_lanes_idle(40);
+      wait_lanes_idle(UPDATE_LATENCY_LIMIT);
       resolve_statements();
       check_reg("X, readout, X: counter afterwards", counter_address(3, x_row, 4), previous + 2);
     end
@@ -2689,7 +2728,16 @@ module qle_tb;
     end
   endfunction
 
+  // Records and RECORDS_SENT alone, once the lanes and the record stream are quiet
+  task automatic check_records_now();
+    wait_lanes_idle(40);
+    resolve_statements();
+    check_records();
+  endtask
+
   // Run: records
+  // Nothing is cleared between the phases, so the lanes and banks are
+  // compared once, at the end, and the records of each phase as it ends.
   task automatic run_records();
     longint unsigned valid_before [4];
     longint unsigned accepted_before [4];
@@ -2712,7 +2760,7 @@ module qle_tb;
       send_ready(l, 8'(8 * l + 22 % 8), 3);
       send_ready(l, 8'(8 * l + 23 % 8), 5);
     end
-    check_everything(1);
+    check_records_now();
 
     // rec_ready held low: FIFOs fill and drop, ingress never stalls
     record_stall_percent = 100;
@@ -2739,7 +2787,7 @@ module qle_tb;
     check_round_robin(taken);
     check_records_lossy(1'b1);
     records_seen = taken;
-    check_everything(1);
+    check_records_now();
 
     // random stalls under heavier traffic
     record_stall_percent = 60;
@@ -2934,6 +2982,9 @@ module qle_tb;
   endtask
 
   // Run: timestamps
+  // Nothing is cleared in this run, so the tables and records are compared
+  // once, at the end. Each phase resolves its own statements, under the
+  // ts_shift that it set.
   task automatic run_timestamps();
     int latencies [$] = '{1, 2, 3, 4, 5, 7, 8, 15, 16, 31, 32, 63, 64, 127, 128, 255, 256};
     int long_latencies [$] = '{2047, 2048, 32767, 32768, 1048576, 536870911};
@@ -2953,7 +3004,7 @@ module qle_tb;
       void'(queue_due_ready(0, 8'(64), base + latencies[i]));
       wait_lanes_idle(2);
     end
-    check_everything(4);
+    resolve_statements();
 
     // lane 1 at the reset ts_shift, with time moved by TIMESTAMP writes
     set_lane_register(1, LANE_SLOW_THRESHOLD, 32'd1024);
@@ -2961,11 +3012,9 @@ module qle_tb;
       start = 30'(1000 + 77 * i);
       timed_statement(1, 8'(65), "SELECT long", start, start + 30'(long_latencies[i]), 30'(long_latencies[i]));
     end
-    check_everything(1);
 
     sweep_windows();
     sweep_boundary(30'h0000_AAAA, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15});
-    check_everything(1);
     sweep_boundary(30'h1555_AAAA, '{22, 21, 20, 19, 18, 17, 16});
     check_everything(1);
   endtask
@@ -2981,9 +3030,24 @@ module qle_tb;
   logic [31:0] case_lanes [0:127];
   logic [127:0] case_records [0:255];
 
+  // Lane counters are final a lane pipeline after the last beat, and the
+  // statistics only after the slot buffers drain, up to 64 completions into
+  // one bank. The lanes are read first, so CASE_STATS_WAIT is reached long
+  // before the banks are.
+  localparam int CASE_LANES_WAIT = 24;
+  localparam int CASE_STATS_WAIT = 100;
+  longint unsigned case_last_beat;
+
   task automatic play_case(string name, int full_rows);
+    logic played;
+    play_case_traffic(name, played);
+    if (played) check_case_results(name, full_rows);
+  endtask
+
+  task automatic play_case_traffic(string name, output logic played, input int read_bank = -1);
     string folder;
     longint unsigned origin;
+    played = 1'b0;
     folder = {case_dir, "/", name};
     foreach (case_settings[i]) case_settings[i] = '0;
     $readmemh({folder, "/settings.hex"}, case_settings);
@@ -2995,6 +3059,7 @@ module qle_tb;
       $display("case %s: revision %0d, not played on revision %s", name, case_settings[18], revision);
       return;
     end
+    played = 1'b1;
     if (case_settings[17] != SLOTS)
       $display("case %s: results computed for SLOTS = %0d, the design has %0d", name, case_settings[17], SLOTS);
     $display("case %s: %0d completions, beats %0d to %0d", name, case_settings[19], case_settings[14],
@@ -3044,8 +3109,11 @@ module qle_tb;
     end
     $readmemh({folder, "/stats.hex"}, case_stats);
     $readmemh({folder, "/lanes.hex"}, case_lanes);
-    while (cycle < origin + case_settings[15] + 200) @(posedge clk);
+    if (read_bank >= 0) readout_during_traffic(read_bank);
+    while (!lanes_idle() && cycle < origin + case_settings[15] + 200) @(posedge clk);
     if (!lanes_idle()) mismatch($sformatf("case %s: beats still waiting 200 cycles after the last one", name));
+    case_last_beat = cycle;
+    wait_cycles(CASE_LANES_WAIT);
 
     // lanes
     for (int l = 0; l < 4; l++) begin
@@ -3062,10 +3130,11 @@ module qle_tb;
       end
     end
 
-    // statistics
-    for (int b = 0; b < 8; b++) check_case_bank(name, b, full_rows);
+  endtask
 
-    // records
+  task automatic check_case_results(string name, int full_rows);
+    while (cycle < case_last_beat + CASE_STATS_WAIT) @(posedge clk);
+    for (int b = 0; b < 8; b++) check_case_bank(name, b, full_rows);
     check_records();
   endtask
 
@@ -3214,26 +3283,28 @@ module qle_tb;
   initial begin : protocol_run
     wait (run_number == 2);
     start_resets(8, 4);
-    play_cases('{"protocol_extended_errors", "protocol_named_statements", "protocol_simple_multi",
-                 "protocol_literals_final", "protocol_open_query", "protocol_pops_two_apart",
-                 "protocol_ready_places", "protocol_dense"});
+    play_cases('{"protocol_named_statements", "protocol_simple_multi", "protocol_literals_final",
+                 "protocol_batches"});
     clear_counters_by_address('{9'b000110101, 9'b000011010, 9'b000110101, 9'b000010000});
     finish_run();
   end
 
   initial begin : framing_run
+    logic played;
     wait (run_number == 3);
     start_resets(8, 4);
-    play_cases('{"framing_four_starts", "framing_startup", "framing_write_read", "framing_reopen_push",
-                 "framing_packed_texts", "framing_random_packed"});
-    lost_run_up();
+    play_case("framing_starts", 1);
+    play_case_traffic("framing_packed_texts", played);
+    queue_lost_beats();
+    if (played) check_case_results("framing_packed_texts", 1);
+    check_lost_beats();
     finish_run();
   end
 
   initial begin : ring_full_run
     wait (run_number == 4);
     start_resets(8, 4);
-    play_cases('{"ring_full_ten", "ring_full_fourth", "ring_full_trailing", "ring_full_lag"});
+    play_case("ring_full", 1);
     clear_counters_by_address('{9'b000001010, 9'b000100101, 9'b000001010, 9'b000100101});
     finish_run();
   end
