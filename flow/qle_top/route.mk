@@ -13,11 +13,13 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
 
 # Timing repair margins, ps
 # Hold keeps the placement's 10 ps through the tree, repairs only misses over 30 ps at global route, whose
-# clock estimate is the least true (global_route_prepare.tcl), then 8 ps on extracted wires, as in the
-# partitions.
+# clock estimate is the least true (global_route_prepare.tcl), then 14 ps on extracted wires. With 8 ps
+# there, as in the partitions, sign-off read the AXI block's paths into the statistics link 7 ps worse
+# than the flow did (+1.3 ps of hold at FF on the layout of dfbb310). At 20 ps the routed repair found
+# 1,856 endpoints under the margin and undid both of its rounds, which left hold at -1.9 ps.
 export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -30
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_prepare.tcl
-export ROUTED_HOLD_SLACK_MARGIN = 8
+export ROUTED_HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 10
 
