@@ -1,6 +1,23 @@
 Lane, whole sign-off runs
 =========================
 
+Fifth run: the shorter bench
+----------------------------
+
+The fifth whole run (eight threads, 24 minutes, ``--record``) ran at commit 046fba8 on the same routed
+layout as the fourth (the DEF is byte for byte the one of 3c49d98, rebuilt from the tree step on after
+the layout scripts moved their tool calls into ``tools/``). The bench of 046fba8 plays 176,860 cycles
+in its twelve runs where the old one played 268,764, and the lane's run of it took 32.2 s in all with
+a top-level flow running beside it. The bench check gives no note on run time any more::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed         (lines 99.56%, branches 98.99%)
+   PASS  mutants      2 of 2 items passed         (26 of 30, control 16 of 20, the same survivors)
+   PASS  power        3 of 3 items passed         (110.67 mW, from 110.05)
+   PASS  ir           2 of 2 items passed         (0.65% VDD, 0.61% VSS)
+   PASS  slack        36 of 36 items passed       (setup +11.5 ps, hold +11.8 ps)
+   SIGNOFF PASS qle_lane: 27 passed
+
 The fourth run signed the lane off: ``SIGNOFF PASS qle_lane: 27 passed``, at commit 8a98e8c on the
 routed layout of 3c49d98 (unchanged since the third run), with the bench of 4860485. It took 27
 minutes on eight threads. Its mutants step caught 26 of 30 (87%, at least 85) and 16 of 20 control

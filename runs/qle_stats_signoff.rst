@@ -1,6 +1,21 @@
 Statistics partition, whole sign-off runs
 =========================================
 
+Third run: the shorter bench
+----------------------------
+
+The third whole run (eight threads, 18 minutes, ``--record``) ran at commit 046fba8 and its bench,
+on the routed layout that the flow of 3c49d98 makes (its DEF is unchanged byte for byte). The
+bench's twelve runs took 32.9 s in this run, with a top-level flow beside it::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed         (lines 100%, branches 100%)
+   PASS  mutants      2 of 2 items passed         (28 of 30, control 18 of 20)
+   PASS  power        3 of 3 items passed         (160.28 mW)
+   PASS  ir           2 of 2 items passed         (0.50% VDD and VSS)
+   PASS  slack        36 of 36 items passed       (setup +29.3 ps, hold +8.2 ps)
+   SIGNOFF PASS qle_stats: 27 passed
+
 Second run: signed off
 ----------------------
 

@@ -1,8 +1,64 @@
 Top, whole sign-off runs
 ========================
 
-Third run: open only on the drop at the partitions' single points
--------------------------------------------------------------------
+Fifth run: signed off
+---------------------
+
+The fifth whole run (both modes, ``--record``, eight threads, 33 minutes) ran at commit 4ee8d33 with
+the bench of 046fba8, on the top rebuilt with dont_touch scan-join repeaters and 14 ps of routed hold
+margin, over the lane and statistics layouts that passed their own runs with the same bench::
+
+   PASS  slack        36 of 36 items passed       (setup +15.5 ps at SS, hold +3.9 ps at FF)
+   PASS  ir           2 of 2 items passed         (1.57% VDD at u_lane2, 1.48% VSS at u_lane0)
+   PASS  power        4 of 4 items passed         (604.6 mW)
+   PASS  drc          3 of 3 items passed         (341 of 1,705 windows)
+   PASS  lvs          7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  coverage     3 of 3 items passed         (lines 99.64%, branches 99.05%)
+   PASS  mutants      2 of 2 items passed         (26 of 30, control 19 of 20)
+   PASS  levels       2 of 2 items passed
+   SIGNOFF PASS qle_top: 29 passed
+
+The bench's twelve runs took 27.0 s. Hold is the thin figure. Its worst paths run from the AXI block's
+write data to the lanes' and the statistics partition's register links, and sign-off reads them 7 to
+10 ps worse than the routed repair does on its own working parasitics. With 8 ps of margin the layout
+kept +1.3 ps (``--only slack`` on the layout of dfbb310), with 14 ps it keeps +3.9 ps, and at 20 ps the
+repair found 1,856 endpoints under the margin, undid both its rounds and left -1.9 ps, so 14 ps stays.
+The project's own checks on this layout (``make own-signoff``): flat timing +8.7 ps of setup at SS and
++8.2 ps of hold at FF in both modes, clock skew over the 52,162 flops 45.0 ps at SS and 56.8 ps at FF,
+SLVT 27.0%, and the drop with spread partition power 0.53% on VDD and 0.96% on VSS.
+
+Fourth run: the drop closed, one scan join short
+------------------------------------------------
+
+The third run's open drop was not a fault of the tool. Sign-off's analysis draws each partition's
+current into its M6 supply pins along the partition's centre line (``ir/VDD.current.csv`` shows lane
+0's 157 mA entering all 24 of its VDD straps at x 108.54 um), and nearly all of the 24 mV that it read
+there was local: the current ran 2.2 to 3.2 um along each thin M6 strap to the nearest M7 strap, and
+the nearest VSS bumps stood 18 um off that line. The same analysis in a scratch session, with the top's
+grid regenerated, read 3.24% and 3.87% on the old grid, 2.02% and 2.57% with an M7 pair on the lanes'
+centre line, and 1.47% and 1.36% with bump columns over each partition's centre line as well. Commit
+dc63307 builds both (77 bumps a rail), and ``signoff run --only ir`` on its layout read 1.56% on VDD
+and 1.47% on VSS, so the pending row went.
+
+The whole run at dc63307 (eight threads, 43 minutes) then failed one item::
+
+   PASS  ir           2 of 2 items passed         (1.56% VDD at u_lane2, 1.47% VSS at u_lane0)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.015969 ns (at least 0), u_lane3/scan_out[0] to u_stats/scan_in[0]
+   SIGNOFF FAIL qle_top (not signed off): 28 passed; failed: slack
+
+The M7 straps had moved, so the top was routed afresh, and the 410 um scan join from lane 3 to the
+statistics partition came out slower. Its path shows why it had so little margin: of the BUFx12f
+repeaters that the stitch lays every 70 um, placement repair had removed most, and the later repairs
+had sized the rest down to BUFx2 and a hold buffer (an HB1xp67 with a 187 ps slew drove the first
+leg). Commit dfbb310 holds the repeaters dont_touch. The flow's own measure of that join then went
+from +2.3 ps to +94.8 ps of setup at the slow corner, and the run was not recorded.
+
+Third run: open only on the drop at the partitions' centre lines
+-----------------------------------------------------------------
 
 The third whole run (both modes, ``--record``, eight threads, 38 minutes) ran at commit fb1607a on the
 top with the new M8 and M9 grid. Every check passed, and ``ir`` stays open under its pending row,

@@ -15,10 +15,11 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 ## Status
 
-Not signed off. The lane and the statistics partition are signed off (`SIGNOFF PASS` in whole runs on
-their present layouts). The top passes every check of its whole run but the static drop, where the
-sign-off command's analysis draws each hardened partition's current at a single point; the project's
-own drop check stands in for it and passes. Figures below name the commit and run that made each.
+Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane` and
+`qle_stats` at commit 046fba8 and of `qle_top` at commit 4ee8d33, each on the layout that the flow of
+its commit builds. The project's own checks pass on those layouts. The final revision (literal
+normalization) exists as a patch and a synthesis trial and has no layout yet. Figures below name the
+commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
 declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
@@ -38,41 +39,45 @@ unit testbench. The lane outline was set from that growth, so the final revision
 65% after routing.
 
 Closed:
-- lane: `SIGNOFF PASS qle_lane` (27 checks) at 8a98e8c on the layout of 3c49d98, which the flow builds
-  at high effort (setup +11.5 ps, hold +11.8 ps, IR 0.65%, mutants 26 of 30 and 16 of 20 control);
-- statistics partition: `SIGNOFF PASS qle_stats` (27 checks) at 1196f72 on the layout that the flow
-  of 3c49d98 makes (setup +29.3 ps, hold +8.2 ps, IR 0.50%, mutants 28 of 30 and 18 of 20);
-- top: its whole run at fb1607a (`SIGNOFF OPEN qle_top: 28 passed; open: ir`) passed every other
-  check, among them slack (setup +20.1 ps, hold +9.7 ps), equiv, rtl, crossings, LVS, DRC, gate
-  simulation, mutants (26 of 30, 19 of 20 control) and levels (both partitions' runs pass on the GDS
-  that the top holds); see `runs/qle_top_signoff.rst`;
-- the project's own checks on the final layouts: flat timing across the levels (setup +11.8 ps at SS,
-  hold +8.2 ps at FF, both modes), clock skew and insertion across levels, utilization, SLVT share,
-  the top's static drop with spread partition current (0.84% VDD, 0.61% VSS), equivalence of the
-  synthesized and final netlists of every level, scan shift through every chain of every final level
-  and the assembled top, and the four-state reset simulation;
-- every level is built from the committed files alone: a clean clone of 98719ae ran `.ci/run` to exit
-  0 in 68 minutes with an empty HOME, and built the three layouts byte-identical to those signed off
-  here (same DEF checksums), since each level's flow runs at a fixed thread count.
+- lane: `SIGNOFF PASS qle_lane` (27 checks) at 046fba8, on the layout that the flow builds at high
+  effort (unchanged since 3c49d98): setup +11.5 ps, hold +11.8 ps, IR 0.65%, power 110.7 mW, mutants
+  26 of 30 and 16 of 20 control; see `runs/qle_lane_signoff.rst`;
+- statistics partition: `SIGNOFF PASS qle_stats` (27 checks) at 046fba8 (layout unchanged since
+  3c49d98): setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, mutants 28 of 30 and 18 of 20;
+- top: `SIGNOFF PASS qle_top` (29 checks) at 4ee8d33: setup +15.5 ps, hold +3.9 ps, IR 1.57% on VDD
+  and 1.48% on VSS, power 604.6 mW, DRC on 341 of 1,705 windows, LVS, equivalence, mutants 26 of 30
+  and 19 of 20, and levels (both partitions' runs pass on the GDS that the top holds); see
+  `runs/qle_top_signoff.rst`. The top's drop closed once an M7 pair straddled the lanes' centre line
+  and the bump columns stood over each partition's centre line (dc63307), since the sign-off analysis
+  draws a partition's current along that line;
+- the bench's twelve runs take 27.0 to 32.9 s in the sign-off command's own build (the three whole runs
+  above, with other jobs on the machine), from 44 to 52 s, and 12.7 s with `make bench`;
+- the project's own checks on the final layouts (`make own-signoff`, layouts of 4ee8d33): flat timing
+  across the levels (setup +8.7 ps at SS, hold +8.2 ps at FF, both modes), clock skew and insertion
+  across levels, utilization, SLVT share, the top's static drop with spread partition power (0.53% VDD,
+  0.96% VSS), equivalence of the synthesized and final netlists of every level, scan shift through
+  every chain of every final level and the assembled top, and the four-state reset simulation;
+- hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
+  LEF, Liberty at three corners and pin files;
+- every level is built from the committed files alone, each level's flow at a fixed thread count. A
+  clean clone of 98719ae ran `.ci/run` to exit 0 in 68 minutes with an empty HOME and built the three
+  layouts byte-identical to those then signed off. After the layout scripts moved their tool calls
+  into `tools/` (4139682), the partitions' rebuilt DEFs were again byte-identical to those signed off.
 
 Open:
-- `qle_top:ir` (in `signoff/pending`, as a fault of the tool): the sign-off's drop analysis puts each
-  lane's 157 mA into two M6 pin straps at the lane's centre and reads 3.42% on VDD and 4.15% on VSS
-  there, against the top's 2.2%. The own check `ir-qle_top` (`make own-signoff`), which spreads each
-  partition's recorded power over its area in 10.8 um tiles with the kit's resistances, reads 0.84% and
-  0.61%;
-- the bench's twelve runs take 26 to 31 s with `make bench` (c7d8278), whose build compiles the model
-  with profile feedback, but 44 to 52 s in the sign-off command's own build, over the 40 s allowed;
+- hold at the top is thin (+3.9 ps at FF). The routed repair times its changes on working parasitics
+  that are exact only near the worst paths, and sign-off reads the AXI block's paths into the register
+  links 7 to 10 ps worse than the repair did. A larger margin (20 ps) made the repair undo its rounds;
+- the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on those same working
+  parasitics, not on a fresh extraction, so a swapped cell can cost more than it shows. Every level's
+  slack is judged afresh by sign-off, and the top's long scan joins now have dont_touch repeaters;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the threshold recovery after routing (`flow/vt_recovery.tcl`) judges a swap on the parasitics that
-  the routed repair last extracted, not on a new extraction, so a swapped cell can cost more than it
-  shows; on the top it cost a long scan hop 54 ps, which its repeaters now cover, and every level's
-  slack is judged afresh by sign-off;
 - the lane's three mutant survivors in the logic for untyped messages whose length or code spans
   beats, which the specification calls a fault while the RTL and the model follow such a message (see
-  `runs/qle_lane_signoff.rst`).
+  `runs/qle_lane_signoff.rst`);
+- the final revision has no layout, sign-off or hand-off views yet.
 
 ## Targets and measured results
 
@@ -80,16 +85,16 @@ Open:
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | lane +11.5 ps, statistics +29.3 ps, top +20.1 ps (fb1607a); flat +11.8 ps (fb1607a) | whole sign-off runs; `make own-signoff` |
-| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps, top +9.7 ps (fb1607a); flat +8.2 ps (fb1607a) | whole sign-off runs; `make own-signoff` |
-| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 27.0% (final layouts of fb1607a) | `make own-signoff` |
+| core clock, setup | 709 ps, slack 0 | lane +11.5 ps, statistics +29.3 ps (046fba8), top +15.5 ps (4ee8d33); flat +8.7 ps (4ee8d33) | whole sign-off runs; `make own-signoff` |
+| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps (046fba8), top +3.9 ps (4ee8d33); flat +8.2 ps (4ee8d33) | whole sign-off runs; `make own-signoff` |
+| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 27.0% (final layouts of 4ee8d33) | `make own-signoff` |
 | utilization | lane base about 61% (66% final), statistics 66% | lane 62.7% (3c49d98); statistics 66.5% | `make own-signoff` |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%; top 0.84% VDD, 0.61% VSS by the own check (sign-off's point model 3.42%, open) | whole sign-off runs; `make own-signoff` |
-| clock skew across levels | | 47.5 ps slow, 57.8 ps fast over 52,162 flops (fb1607a) | `make own-signoff` (clock-tree) |
+| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50% (046fba8); top 1.57% VDD, 1.48% VSS (4ee8d33); top with spread partition power 0.53%, 0.96% | whole sign-off runs; `make own-signoff` |
+| clock skew across levels | | 45.0 ps slow, 56.8 ps fast over 52,162 flops (4ee8d33) | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | lane 87% / 80% (8a98e8c), statistics 93% / 90% (1196f72), top 87% / 95% (fb1607a) | whole sign-off runs |
-| bench run time | twelve runs under 40 s in all | 25.7 s with `make bench` (c7d8278); 44 to 52 s in sign-off's own build | `make bench`, whole sign-off runs |
-| coverage | 90% lines and branches | 99.0% / 98.4% (lane), 100% / 100% (statistics) | whole sign-off runs |
+| mutants | 85% of 30, 70% of 20 control | lane 87% / 80%, statistics 93% / 90% (046fba8), top 87% / 95% (4ee8d33) | whole sign-off runs |
+| bench run time | twelve runs under 40 s in all | 32.2 s (lane run), 32.9 s (statistics run), 27.0 s (top run) in sign-off's own build; 12.7 s with `make bench` (046fba8) | whole sign-off runs, `make bench` |
+| coverage | 90% lines and branches | 99.6% / 99.0% (lane), 100% / 100% (statistics), 99.6% / 99.1% (top) (046fba8, 4ee8d33) | whole sign-off runs |
 | cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,857 | `build/flow/cells.txt` |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
@@ -112,4 +117,5 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions and the step each runs.
-Open items stand in `signoff/pending`. Run records are in `runs/`.
+Sign-off items that fail would stand in `signoff/pending`, which is empty; the open weaknesses are listed
+under Status. Run records are in `runs/`.
