@@ -59,10 +59,9 @@ Closed:
   every chain of every final level and the assembled top, and the four-state reset simulation;
 - hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
   LEF, Liberty at three corners and pin files;
-- every level is built from the committed files alone, each level's flow at a fixed thread count. A
-  clean clone of 98719ae ran `.ci/run` to exit 0 in 68 minutes with an empty HOME and built the three
-  layouts byte-identical to those then signed off. After the layout scripts moved their tool calls
-  into `tools/` (4139682), the partitions' rebuilt DEFs were again byte-identical to those signed off.
+- every level is built from the committed files alone, each level's flow at a fixed thread count: a
+  clean clone of d905a2c ran `.ci/run` to exit 0 in 58 minutes with an empty HOME, and built the three
+  layouts byte-identical to those signed off above (same DEF checksums).
 
 Open:
 - hold at the top is thin (+3.9 ps at FF). The routed repair times its changes on working parasitics
