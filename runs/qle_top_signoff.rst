@@ -23,9 +23,12 @@ margin, over the lane and statistics layouts that passed their own runs with the
 
 The bench's twelve runs took 27.0 s. Hold is the thin figure. Its worst paths run from the AXI block's
 write data to the lanes' and the statistics partition's register links, and sign-off reads them 7 to
-10 ps worse than the routed repair does on its own working parasitics. With 8 ps of margin the layout
-kept +1.3 ps (``--only slack`` on the layout of dfbb310), with 14 ps it keeps +3.9 ps, and at 20 ps the
+10 ps worse than the flow's routed repair and routed timing do. With 8 ps of margin the layout kept
++1.3 ps (``--only slack`` on the layout of dfbb310), with 14 ps it keeps +3.9 ps, and at 20 ps the
 repair found 1,856 endpoints under the margin, undid both its rounds and left -1.9 ps, so 14 ps stays.
+A later trial had the repair extract every net exactly, where it normally prices only the nets near the
+worst slack exactly. It put in 259 hold buffers, against 260 in the signed-off layout, and sign-off's
+hold stayed at +3.9 ps on the same path, so the trial was dropped and the gap's cause is still open.
 The project's own checks on this layout (``make own-signoff``): flat timing +8.7 ps of setup at SS and
 +8.2 ps of hold at FF in both modes, clock skew over the 52,162 flops 45.0 ps at SS and 56.8 ps at FF,
 SLVT 27.0%, and the drop with spread partition power 0.53% on VDD and 0.96% on VSS.

@@ -64,12 +64,15 @@ Closed:
   layouts byte-identical to those signed off above (same DEF checksums).
 
 Open:
-- hold at the top is thin (+3.9 ps at FF). The routed repair times its changes on working parasitics
-  that are exact only near the worst paths, and sign-off reads the AXI block's paths into the register
-  links 7 to 10 ps worse than the repair did. A larger margin (20 ps) made the repair undo its rounds;
-- the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on those same working
-  parasitics, not on a fresh extraction, so a swapped cell can cost more than it shows. Every level's
-  slack is judged afresh by sign-off, and the top's long scan joins now have dont_touch repeaters;
+- hold at the top is thin (+3.9 ps at FF). Sign-off reads the AXI block's paths into the register
+  links 7 to 10 ps worse than the flow's routed repair and routed timing do. A larger margin (20 ps)
+  made the repair undo its rounds, and a trial with every net extracted exactly in the repair left
+  sign-off's figure unchanged, so the gap does not come from the repair's extraction; its cause is not
+  found yet;
+- the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on the routed
+  repair's working parasitics, which are exact only near the worst paths, not on a fresh extraction,
+  so a swapped cell can cost more than it shows. Every level's slack is judged afresh by sign-off, and
+  the top's long scan joins now have dont_touch repeaters;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
