@@ -29,6 +29,11 @@ repair found 1,856 endpoints under the margin, undid both its rounds and left -1
 A later trial had the repair extract every net exactly, where it normally prices only the nets near the
 worst slack exactly. It put in 259 hold buffers, against 260 in the signed-off layout, and sign-off's
 hold stayed at +3.9 ps on the same path, so the trial was dropped and the gap's cause is still open.
+The path itself is clear in sign-off's FF report: ``u_axi.write_data[12]`` is clocked by ``axi_clk`` at
+239 ps and ``g_lane_link[3].u_link.reg_req_wdata[12]`` by ``clk`` at 312 ps, so 73 ps of skew work
+against hold, and three hold buffers and the data path (90 ps in all) leave 3.9 ps after the library
+hold time and uncertainty. Balancing ``axi_clk`` to ``clk`` at the links, rather than at the AXI block,
+would remove most of that skew.
 The project's own checks on this layout (``make own-signoff``): flat timing +8.7 ps of setup at SS and
 +8.2 ps of hold at FF in both modes, clock skew over the 52,162 flops 45.0 ps at SS and 56.8 ps at FF,
 SLVT 27.0%, and the drop with spread partition power 0.53% on VDD and 0.96% on VSS.

@@ -67,8 +67,9 @@ Open:
 - hold at the top is thin (+3.9 ps at FF). Sign-off reads the AXI block's paths into the register
   links 7 to 10 ps worse than the flow's routed repair and routed timing do. A larger margin (20 ps)
   made the repair undo its rounds, and a trial with every net extracted exactly in the repair left
-  sign-off's figure unchanged, so the gap does not come from the repair's extraction; its cause is not
-  found yet;
+  sign-off's figure unchanged, so the gap does not come from the repair's extraction. On the worst path
+  `clk` reaches the link register 73 ps after `axi_clk` reaches the AXI block's register at FF, which
+  balancing `axi_clk` to `clk` at the links rather than at the AXI block would remove;
 - the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on the routed
   repair's working parasitics, which are exact only near the worst paths, not on a fresh extraction,
   so a swapped cell can cost more than it shows. Every level's slack is judged afresh by sign-off, and
