@@ -146,7 +146,7 @@ fault-vt: $(BUILD_DIR)/qle_stats/final.def
 # Static drop of the routed top with each partition's power spread over its area, at the power of the
 # partition's whole sign-off run in runs/signoff.csv. Sign-off's own drop analysis draws each
 # partition's current along its centre line, and this check shows the grid under the spread load.
-recorded_power = $(shell awk -F, '$$1 == "$(1)" && $$2 == "power_mw" {print $$3 / 1000}' $(REPO_DIR)/runs/signoff.csv)
+recorded_power = $(shell awk -F, '$$1 == "$(1)-base" && $$2 == "power_mw" {print $$3 / 1000}' $(REPO_DIR)/runs/signoff.csv)
 OWN_IR_DIR := $(OWN_SIGNOFF_DIR)/ir
 
 ir-qle_top: $(TOP_RESULTS)/6_final.odb $(REPO_DIR)/flow/qle_top/ir_estimate.tcl

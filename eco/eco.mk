@@ -12,7 +12,7 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check
+.PHONY: eco-final eco-check final-designs
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -24,6 +24,14 @@ $(FINAL_DIR)/applied: $(FINAL_PATCH) $(FINAL_SOURCES)
 	cd $(FINAL_DIR) && GIT_CEILING_DIRECTORIES=$(BUILD_DIR) git apply -p1 --whitespace=nowarn $(FINAL_PATCH)
 	touch $@
 
+# Design descriptions of the final revision for sign-off (-D rev=final), naming the copy's RTL
+FINAL_DESIGNS := $(foreach level,qle_lane qle_stats qle_top,$(FINAL_DIR)/json/$(level).json)
+
+$(FINAL_DIR)/json/%.json: $(FINAL_DIR)/applied $(REPO_DIR)/scripts/final_design.py
+	$(PYTHON) $(REPO_DIR)/scripts/final_design.py $* --final-dir $(FINAL_DIR) --repo $(REPO_DIR)
+
+final-designs: $(FINAL_DESIGNS)
+
 # Synthesis of the patched lane, with the flow's own settings
 $(FINAL_NETLIST): $(FINAL_DIR)/applied $(REPO_DIR)/tools/synth.tcl
 	mkdir -p $(FINAL_DIR)/qle_lane/synth
@@ -32,7 +40,7 @@ $(FINAL_NETLIST): $(FINAL_DIR)/applied $(REPO_DIR)/tools/synth.tcl
 		> $(FINAL_DIR)/qle_lane/synth/synth.log 2>&1 || (tail -20 $(FINAL_DIR)/qle_lane/synth/synth.log; exit 1)
 
 # Base and final cell count and standard-cell area of the lane, and the growth
-eco-final: $(BASE_NETLIST) $(FINAL_NETLIST)
+eco-final: $(BASE_NETLIST) $(FINAL_NETLIST) $(FINAL_DESIGNS)
 	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $(BASE_NETLIST) --level qle_lane.base > $(FINAL_DIR)/base_cells.txt
 	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $(FINAL_NETLIST) --level qle_lane.final > $(FINAL_DIR)/final_cells.txt
 	@head -1 $(FINAL_DIR)/base_cells.txt

@@ -1,10 +1,9 @@
-include = "signoff/qle_lane.limits.toml"
-design = "designs/qle_lane.json"
+include = ["signoff/qle_lane.limits.toml", "signoff/qle_lane.$rev.toml"]
+name = "qle_lane-$rev"
 
-[files]
-synth = "build/qle_lane/synth.v"
-def = "build/qle_lane/final.def"
-gds = "build/qle_lane/final.gds"
+# Revision: base (exact statement text) or final (literal normalization), chosen with -D rev=final
+[vars]
+rev = "base"
 
 [[mode]]
 name = "func"

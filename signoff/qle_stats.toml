@@ -1,10 +1,9 @@
-include = "signoff/qle_stats.limits.toml"
-design = "designs/qle_stats.json"
+include = ["signoff/qle_stats.limits.toml", "signoff/qle_stats.$rev.toml"]
+name = "qle_stats-$rev"
 
-[files]
-synth = "build/qle_stats/synth.v"
-def = "build/qle_stats/final.def"
-gds = "build/qle_stats/final.gds"
+# Revision: base (exact statement text) or final (literal normalization), chosen with -D rev=final
+[vars]
+rev = "base"
 
 [[mode]]
 name = "func"

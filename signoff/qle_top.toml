@@ -1,11 +1,10 @@
-include = "signoff/qle_top.limits.toml"
-design = "designs/qle_top.json"
+include = ["signoff/qle_top.limits.toml", "signoff/qle_top.$rev.toml"]
+name = "qle_top-$rev"
 related_clocks = [["clk", "axi_clk"]]
 
-[files]
-synth = "build/qle_top/synth.v"
-def = "build/qle_top/final.def"
-gds = "build/qle_top/final.gds"
+# Revision: base (exact statement text) or final (literal normalization), chosen with -D rev=final
+[vars]
+rev = "base"
 
 [[mode]]
 name = "func"
@@ -28,18 +27,6 @@ reason = "scan chains are stitched by location after the first global placement"
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "qle_lane"
-lef = "build/qle_lane/abstract/qle_lane.lef"
-gds = "build/qle_lane/final.gds"
-lib = { slow = "build/qle_lane/abstract/qle_lane_slow.lib", typical = "build/qle_lane/abstract/qle_lane_typical.lib", fast = "build/qle_lane/abstract/qle_lane_fast.lib" }
-
-[[macro]]
-name = "qle_stats"
-lef = "build/qle_stats/abstract/qle_stats.lef"
-gds = "build/qle_stats/final.gds"
-lib = { slow = "build/qle_stats/abstract/qle_stats_slow.lib", typical = "build/qle_stats/abstract/qle_stats_typical.lib", fast = "build/qle_stats/abstract/qle_stats_fast.lib" }
 
 # Ports the specification gives no budget: resets and scan on the core clock's
 # figure, the AXI reset on the AXI figure

@@ -1,0 +1,7 @@
+# The final revision's RTL is the base with eco/final.patch applied, in a copy that make eco-final writes
+design = "build/final/json/qle_lane.json"
+
+[files]
+synth = "build/final/qle_lane/synth.v"
+def = "build/final/qle_lane/final.def"
+gds = "build/final/qle_lane/final.gds"
