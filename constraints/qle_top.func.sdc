@@ -10,6 +10,14 @@ create_clock -name axi_clk -period 1418 -waveform {0 709} [get_ports axi_clk]
 set_clock_uncertainty -setup 21 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# Between the two clocks
+# The chip keeps each axi_clk edge within 25 ps of its clk edge at our pins, which adds to the clocks'
+# own uncertainty on every path from one to the other.
+set_clock_uncertainty -setup 46 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 46 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

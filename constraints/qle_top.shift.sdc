@@ -8,6 +8,13 @@ create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 21 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]
 
+# Between the two clocks
+# The tester's two clock pins are held to the same 25 ps alignment as the chip's in function.
+set_clock_uncertainty -setup 46 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 46 -from [get_clocks axi_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold 33 -from [get_clocks clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks axi_clk] -to [get_clocks clk]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

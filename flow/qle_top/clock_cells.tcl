@@ -227,3 +227,13 @@ proc balance_branches {branches corner insertion estimate} {
     }
     estimate_parasitics $estimate
 }
+
+# Hold margin from axi_clk into clk
+# Sign-off's extraction puts the far end of the clk trunk about 10 ps later at FF than the flow's does,
+# and the short paths from the AXI block into the register links take that in full. Their hold is
+# repaired against the constraints' 33 ps plus CROSSING_HOLD_MARGIN. ORFS writes it into each later
+# stage's SDC, and the routed ECO sets it again after reading the constraints.
+proc crossing_hold_margin {} {
+    set_clock_uncertainty -hold [expr {33 + $::env(CROSSING_HOLD_MARGIN)}] \
+        -from [get_clocks axi_clk] -to [get_clocks clk]
+}

@@ -16,6 +16,7 @@ proc read_constraints {} {
     read_sdc $::env(CONSTRAINTS_SDC)
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    crossing_hold_margin
 }
 read_constraints
 

@@ -16,10 +16,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/cts_finish.tcl
 # clock estimate is the least true (global_route_prepare.tcl), then 14 ps on extracted wires. With 8 ps
 # there, as in the partitions, sign-off read the AXI block's paths into the statistics link 7 ps worse
 # than the flow did (+1.3 ps of hold at FF on the layout of dfbb310). At 20 ps the routed repair found
-# 1,856 endpoints under the margin and undid both of its rounds, which left hold at -1.9 ps.
+# 1,856 endpoints under the margin and undid both of its rounds, which left hold at -1.9 ps. Paths from
+# axi_clk into clk get CROSSING_HOLD_MARGIN more from the tree on (clock_cells.tcl).
 export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -30
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_prepare.tcl
 export ROUTED_HOLD_SLACK_MARGIN = 14
+export CROSSING_HOLD_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 10
 
