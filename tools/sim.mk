@@ -3,3 +3,8 @@
 SIM_THREADS ?= 3
 export SIM_THREADS
 export SIMULATE := $(REPO_DIR)/tools/simulate.sh
+
+# Testbench on the RTL in the simulator, every run of tb/runs.txt
+.PHONY: bench-simulator
+bench-simulator:
+	$(REPO_DIR)/tools/bench.sh
