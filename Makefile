@@ -50,9 +50,9 @@ top-check: $(TOP_DIR)/placed.def
 checks: check-qle_lane check-qle_stats top-check
 
 # The project's own checks, each under its key in signoff/pending
-OWN_CHECKS := check-qle_lane check-qle_stats top-check \
-              equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-final-qle_lane equiv-final-qle_stats equiv-final-qle_top \
-              reset-rtl reset-netlist scan-qle_lane scan-qle_stats scan-qle_top
+PROJECT_CHECKS := equiv-qle_lane equiv-qle_stats equiv-qle_top equiv-final-qle_lane equiv-final-qle_stats equiv-final-qle_top \
+                  reset-rtl reset-netlist scan-qle_lane scan-qle_stats scan-qle_top
+OWN_CHECKS := check-qle_lane check-qle_stats top-check $(PROJECT_CHECKS)
 
 own-checks:
 	failed=0; for key in $(OWN_CHECKS); do \
@@ -67,19 +67,35 @@ mutants: $(addprefix mutants-,$(LEVELS))
 mutants-%:
 	$(SIGNOFF) run signoff/$*.toml --only mutants,coverage -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.mutants
 
-# Routing and slack of each routed level as sign-off judges them. A miss that signoff/pending lists
-# leaves the run open, and any other fails it.
-routed: $(addprefix routed-,$(LEVELS))
+# Placement, macros, supplies, routing and slack of each routed level as sign-off judges them, the three
+# levels side by side. A miss that signoff/pending lists leaves the run open, and any other fails it.
+ROUTED_CHECKS := placement,macros,grid,routing,slack
+ROUTED_THREADS ?= 4
+
+routed:
+	$(MAKE) -j3 --no-print-directory $(addprefix routed-,$(LEVELS))
 
 routed-%:
-	$(SIGNOFF) run signoff/$*.toml --only routing,slack -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/$*.routed
+	$(SIGNOFF) run signoff/$*.toml --only $(ROUTED_CHECKS) -j $(ROUTED_THREADS) --out $(SIGNOFF_OUT)/$*.routed
 
-ci-flow: layout early routed own-checks own-signoff
+# CI: the flow and its checks in order, with the mutants beside the flow
+ci-flow:
+	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory routed
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-signoff
 
-ci: model-check function mutants ci-flow
+ci: model-check function bench-simulator
+	$(MAKE) -j2 --no-print-directory ci-flow mutants
 
-# Sign-off of every level, one run at a time, then the project's own checks
+# Sign-off of every level, one run at a time, then the project's own checks: flat timing, clock trees,
+# utilization, SLVT share and the top's drop, then equivalence, the four-state reset and scan shift
 signoff: $(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/final.def) $(TOP_DIR)/final.def
 	failed=0; for level in $(LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || failed=1; \
-	done; $(MAKE) --no-print-directory own-signoff || failed=1; exit $$failed
+	done; \
+	$(MAKE) --no-print-directory own-signoff || failed=1; \
+	for key in $(PROJECT_CHECKS); do \
+		scripts/run_check.sh $$key $(MAKE) --no-print-directory $$key || failed=1; \
+	done; exit $$failed
