@@ -8,7 +8,7 @@ FAULTS := $(REPO_DIR)/tests/cases/faults
 
 .PHONY: equiv equiv-final reset-check scan-check project-checks check-faults
 .PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level) equiv-final-$(level))
-.PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan)
+.PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan floorplan)
 
 project-checks: equiv equiv-final reset-check scan-check
 
@@ -65,7 +65,7 @@ reset-netlist: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/synth/$(level).v)
 	$(REPO_DIR)/checks/reset.sh netlist
 
 # Each check once on a fault input, where it must fail
-check-faults: $(addprefix fault-,equiv reset scan)
+check-faults: $(addprefix fault-,equiv reset scan floorplan)
 
 fault-equiv: $(BUILD_DIR)/qle_stats/synth/qle_stats.v
 	mkdir -p $(CHECKS_DIR)/faults
@@ -79,3 +79,16 @@ fault-reset:
 
 fault-scan: $(FINAL_NETLISTS)/qle_lane.final.v $(call level_def,qle_lane)
 	$(REPO_DIR)/checks/expect_fail.sh "scan shift FAIL" $(scan_check) qle_lane $(FAULTS)/scan_swap.txt
+
+# The floorplan check on the lane's placed DEF with a ring SRAM turned a quarter, then with ing_valid
+# on the east edge. The check ends on its counts, so a failing run gets a verdict line added.
+floorplan_fault = sh -c '$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py qle_lane $(1) || { echo "CHECK FAIL floorplan qle_lane"; exit 1; }'
+
+fault-floorplan: $(BUILD_DIR)/qle_lane/placed.def
+	mkdir -p $(CHECKS_DIR)/faults
+	sed -f $(FAULTS)/floorplan_sram_turned.sed $< > $(CHECKS_DIR)/faults/qle_lane.turned.def
+	$(REPO_DIR)/checks/expect_fail.sh "is upright or mirrored (W)" \
+		$(call floorplan_fault,$(CHECKS_DIR)/faults/qle_lane.turned.def)
+	awk -f $(FAULTS)/floorplan_pin_east.awk $< > $(CHECKS_DIR)/faults/qle_lane.pin.def
+	$(REPO_DIR)/checks/expect_fail.sh "ing_valid (east, not west)" \
+		$(call floorplan_fault,$(CHECKS_DIR)/faults/qle_lane.pin.def)

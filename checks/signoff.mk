@@ -9,7 +9,7 @@ OWN_SIGNOFF_CHECKS := flat-timing-func flat-timing-shift clock-tree \
 
 .PHONY: own-signoff own-signoff-faults flat-timing-func flat-timing-shift clock-tree
 .PHONY: $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS)) ir-qle_top
-.PHONY: $(addprefix fault-,flat-timing flat-parasitics clock-tree utilization vt)
+.PHONY: $(addprefix fault-,flat-timing flat-parasitics clock-tree clock-skew utilization vt ir)
 
 own-signoff:
 	cd $(REPO_DIR) && failed=0; for key in $(OWN_SIGNOFF_CHECKS); do \
@@ -97,7 +97,7 @@ vt-qle_top:
 # Each check once on a fault input, where it must fail
 OWN_FAULTS := $(OWN_SIGNOFF_DIR)/faults
 
-own-signoff-faults: $(addprefix fault-,flat-timing flat-parasitics clock-tree utilization vt)
+own-signoff-faults: $(addprefix fault-,flat-timing flat-parasitics clock-tree clock-skew utilization vt ir)
 
 # The record stream loses its output delays, then the shift clock is cut to 300 ps. Shift mode meets
 # timing by far, so only the shorter period can make it fail setup.
@@ -128,6 +128,15 @@ fault-clock-tree: $(FLAT_INPUTS) $(REPO_DIR)/scripts/clock_tree.tcl
 	$(REPO_DIR)/checks/expect_fail.sh "clock slew over the limit" \
 		$(call flat_session,clock_tree.tcl,func,slow,FLAT_SDC=$(OWN_FAULTS)/clock_slew.sdc CLOCK_ARRIVALS=$(OWN_FAULTS)/arrivals.txt)
 
+# The tap buffer of lane 0 is made 100 ps slow, which puts that lane's flops far from the mean.
+fault-clock-skew: $(FLAT_INPUTS) $(REPO_DIR)/scripts/clock_tree.tcl
+	mkdir -p $(OWN_FAULTS)
+	cp $(REPO_DIR)/constraints/qle_top.func.sdc $(OWN_FAULTS)/late_tap.sdc
+	echo "set_assigned_delay 100 -cell -from [get_pins clk_tap_u_lane0/A] -to [get_pins clk_tap_u_lane0/Y]" \
+		>> $(OWN_FAULTS)/late_tap.sdc
+	$(REPO_DIR)/checks/expect_fail.sh "flops of all up to [0-9.]* ps from their mean" \
+		$(call flat_session,clock_tree.tcl,func,fast,FLAT_SDC=$(OWN_FAULTS)/late_tap.sdc CLOCK_ARRIVALS=$(OWN_FAULTS)/arrivals.txt)
+
 # The statistics partition against a maximum of 50%, then its DEF cut off halfway through the components
 fault-utilization: $(BUILD_DIR)/qle_stats/final.def
 	mkdir -p $(OWN_FAULTS)
@@ -157,3 +166,14 @@ ir-qle_top: $(TOP_RESULTS)/6_final.odb $(REPO_DIR)/flow/qle_top/ir_estimate.tcl
 		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/ir_estimate.tcl) > $(OWN_IR_DIR)/ir.log 2>&1; \
 		status=$$?; grep -E "^Partition power|Percentage|^CHECK" $(OWN_IR_DIR)/ir.log; \
 		grep -q "^CHECK PASS" $(OWN_IR_DIR)/ir.log && exit $$status; exit 1
+
+# The routed top fed only at the westernmost bump column of each rail, over the lanes' west edge, so
+# the statistics partition's current crosses the whole die
+fault-ir: $(TOP_RESULTS)/6_final.odb $(TOP_DIR)/bumps.txt $(REPO_DIR)/flow/qle_top/ir_estimate.tcl
+	mkdir -p $(OWN_FAULTS)/ir
+	awk -f $(FAULTS)/ir_west_bumps.awk $(TOP_DIR)/bumps.txt $(TOP_DIR)/bumps.txt > $(OWN_FAULTS)/ir/bumps.txt
+	cd $(OWN_FAULTS)/ir && $(REPO_DIR)/checks/expect_fail.sh "ir qle_top: [0-9.]*% on V[DS]*, over" \
+		env REPO_DIR=$(REPO_DIR) VIEW_DIR=$(TOP_VIEWS) PLACED_DB=$< BUMPS=$(OWN_FAULTS)/ir/bumps.txt \
+		IR_DIR=$(OWN_FAULTS)/ir DROP_LIMIT=$(TOP_DROP_LIMIT) \
+		PARTITION_POWER="qle_lane $(call recorded_power,qle_lane) qle_stats $(call recorded_power,qle_stats)" \
+		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/ir_estimate.tcl)

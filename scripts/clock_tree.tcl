@@ -105,18 +105,37 @@ proc spread {values} {
     format "count %d min %.1f mean %.1f max %.1f skew %.1f" [llength $values] $low $mean $high [expr {$high - $low}]
 }
 
+# off_mean VALUES: how far the earliest or latest arrival lies from the mean
+proc off_mean {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    expr {max([tcl::mathfunc::max {*}$values] - $mean, $mean - [tcl::mathfunc::min {*}$values])}
+}
+
 # Skew by clock and level, flops and macros apart
+# Every flop of a clock is clocked within 5% of its period of the mean arrival, across all levels and
+# inside each one, at every corner and mode. That is sign-off's bound on port registers, held here for all.
 dict for {clock entries} $sinks {
+    set bound [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    puts [format "limit skew clock %s flops within %.1f ps of their mean" $clock $bound]
     foreach kind {flop macro} {
         set all [lmap entry $entries {expr {[lindex $entry 1] eq $kind ? [lindex $entry 2] : [continue]}}]
         if {![llength $all]} continue
         puts "clock $clock ${kind}s all [spread $all]"
+        set groups [list all $all]
         foreach region $regions {
             set values [lmap entry $entries {
                 expr {[lindex $entry 0] eq $region && [lindex $entry 1] eq $kind ? [lindex $entry 2] : [continue]}
             }]
             if {[llength $values]} {
                 puts "clock $clock ${kind}s $region [spread $values]"
+                lappend groups $region $values
+            }
+        }
+        if {$kind ne "flop"} continue
+        foreach {name values} $groups {
+            if {[off_mean $values] > $bound} {
+                lappend failures [format "clock %s flops of %s up to %.1f ps from their mean, over %.1f" \
+                    $clock $name [off_mean $values] $bound]
             }
         }
     }
