@@ -1,7 +1,7 @@
 Integrating the query latency engine
 ====================================
 
-The engine is one hard macro, ``qle_top``, 303.12 x 451.44 um on ASAP7, with the four lane partitions and
+The engine is one hard macro, ``qle_top``, 303.12 x 546.48 um on ASAP7, with the four lane partitions and
 the statistics partition inside it. It abuts the TCP reassembly block on its west edge, talks to the
 AXI4-Lite fabric on its north edge and sends slow-query records from its east edge. This page gives what
 the chip must provide around it. Ports and registers are in the interface document, behaviour in the

@@ -672,7 +672,7 @@ Level      Plan (um)        Die as built (um)  Macros (um2)        Cell area um2
 =========  ===============  =================  ==================  ==============  =====================
 qle_lane   about 200 x 100  204.12 x 131.76    12, 6,741           6,500 planned   61% base, 66% final
 qle_stats  about 55 x 420   54.27 x 419.04     16, 4,494           10,200 planned  66%
-qle_top    about 300 x 450  303.12 x 451.44    partitions          2,600 planned   see below
+qle_top    about 300 x 450  303.12 x 546.48    partitions          2,600 planned   see below
 =========  ===============  =================  ==================  ==============  =====================
 
 The first synthesis came to 44,809 cells in the lane, 41,699 in the statistics partition and 10,281 in
@@ -736,16 +736,18 @@ Top
 Region                 x (um)                y (um)                Content
 =====================  ====================  ====================  ========================================
 west strip             1.08 to 6.48          whole height          ingress port buffers
-lanes 0 to 3           6.48 to 210.60        2.16 + 113.04 n       ``u_lane0`` south to ``u_lane3`` north
-top column             215.64 to 241.56      whole height          crossbar (y 143.7 to 260.7), record
-                                                                   merge (y 260.7 to 277.2), clock trunk
+lanes 0 to 3           6.48 to 210.60        2.16 + 136.80 n       ``u_lane0`` south to ``u_lane3`` north
+top column             215.64 to 241.56      whole height          crossbar (y 203.7 to 281.0), record
+                                                                   merge (y 308.2 to 324.7), clock trunk
 statistics             246.62 to 300.89      2.16 to 421.20        ``u_stats``
-north strip            246.62 to 302.02      426.24 to 450.36      AXI4-Lite slave, register bridge and
+north strip            246.62 to 302.02      426.24 to 545.40      AXI4-Lite slave, register bridge and
                                                                    statistics link
 =====================  ====================  ====================  ========================================
 
 The die is 1.08 + 5.40 + 204.12 + 5.04 + 25.92 + 5.06 + 54.27 + 1.15 + 1.08 = 303.12 um wide, and 2.16 +
-4 x 108 + 3 x 5.04 + 2.16 = 451.44 um tall. All channels are plain 5.04 um channels, within the 10 um
+4 x 131.76 + 3 x 5.04 + 2.16 = 546.48 um tall, set by the lane stack since the lane outline grew at RTL
+freeze. The crossbar and merge rows above are those of the layout at RTL freeze and later; they follow
+the pins that each region talks to. All channels are plain 5.04 um channels, within the 10 um
 allowed, with hard placement blockages so that they carry wires only. The ingress pins are on the west
 edge, each at exactly its lane pin's height, AXI4-Lite and ``axi_clk`` on the north edge over the north
 strip, the record stream on the east edge at its north end, and ``clk``, ``rst_n`` and scan on the south
@@ -767,6 +769,20 @@ statistics link.
 The top's own cells (2,152 um2 at the first placement) have the column and the two strips, about 15,000
 um2, so they stand at about 14%, which leaves the column's tracks to the crossbar. Partitions route M1 to
 M6. The top routes M1 to M7, and over the partitions on M7 only. M8 and M9 carry the top's power mesh.
+
+
+Port budgets of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every link between a partition and the top is registered on both sides, so a link path runs from a flop
+in one level to a flop in the other in one cycle. The 709 ps period less the 21 ps setup uncertainty
+leaves 688 ps. The partition keeps 275 ps between its flop and its pin, for the clock-to-output, a fan-out
+buffer and the wire to the pin edge, and gives 413 ps to the other side, which covers the channel, the
+column's wires and repeaters and the top's flop. Each partition's constraints therefore set 413 ps of
+input and output delay on its link, reset and scan pins, against the mean clock arrival at its
+registers. A lane's ingress pins pass the top's port buffer in the west strip first, so the lane sees the
+reassembly block's 285 ps plus 35 ps for that buffer and its wire, 320 ps. The least delay is 0 on every
+pin, because the flops and buffers on the other side give hold there.
 
 
 Power grid
@@ -831,6 +847,16 @@ placement. The top joins the four lanes and the statistics partition into eight 
 are stitched into them by location in the layout. In mode ``shift`` both ``clk`` and ``axi_clk`` carry
 the 5.0 ns shift clock, and ``scan_en`` gets a buffer tree. With about 57,000 flops planned in all, a
 chain is about 7,100 flops long, and a full shift takes about 36 us.
+
+No lockup latches are used. Every chain, with its joins between the levels and between ``axi_clk`` and
+``clk`` flops, is timed for hold in mode ``shift`` at every corner, with the two clocks' 25 ps alignment
+taken as uncertainty between them. Where a join from one tree to another needs more hold, the flow's
+repair buffers it like any other path, which a 5.0 ns shift period leaves ample room for.
+
+The trees are held to the bound that sign-off puts on port registers, for every flop: at each corner and
+mode, every flop of a clock is clocked within 5% of the period (35.5 ps for ``clk``) of the mean arrival
+of that clock's flops, both across all levels and inside each. The project's clock-tree check measures
+it on the flat layout. The tree builder's own skew target is 25 ps in each partition and at the top.
 
 
 Revisions

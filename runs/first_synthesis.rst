@@ -27,3 +27,10 @@ level was padded or cut.
 The lane's SLVT share (26.5%) came close to the 28% cap, because synthesis chased a clock it could
 not meet (the T3 loop then missed by about 350 ps). The synthesis script now prices the leakiest
 variant of each cell higher; the next lane synthesis gave 11.5% SLVT at the same estimated slack.
+
+With ``SLOTS`` at 4, the levels stay off their planned sizes, so the planned sizes are corrected to what
+synthesis of the frozen RTL gives (``build/flow/cells.txt``, RTL freeze): the lane about 64,000 cells
+(planned 50,000), the statistics partition about 41,000 (planned 68,000) and the top's own logic about
+10,000 (planned 20,000). The lane grew past its plan when its pipeline was restructured for the clock,
+with more logic computed ahead of the late selects. All three stay under the 110,000 cells that one
+sign-off run fits.

@@ -28,7 +28,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # Partition port budgets: the link keeps 275 ps inside the partition and gives
-# 413 ps to the other side (doc/spec.rst, Floorplan)
+# 413 ps to the other side (specification, Port budgets of the partitions)
 [[timing.port]]
 name = "ing_*"
 input_ns = [0.0, 0.320]

@@ -98,7 +98,7 @@ Open:
 | mutants | 85% of 30, 70% of 20 control | lane 87% / 80%, statistics 93% / 90% (046fba8), top 87% / 95% (4ee8d33) | whole sign-off runs |
 | bench run time | twelve runs under 40 s in all | 32.2 s (lane run), 32.9 s (statistics run), 27.0 s (top run) in sign-off's own build; 12.7 s with `make bench` (046fba8) | whole sign-off runs, `make bench` |
 | coverage | 90% lines and branches | 99.6% / 99.0% (lane), 100% / 100% (statistics), 99.6% / 99.1% (top) (046fba8, 4ee8d33) | whole sign-off runs |
-| cells (synthesized) | 50,000 / 68,000 / 20,000 planned | 64,296 / 41,317 / 9,857 | `build/flow/cells.txt` |
+| cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 64,296 / 41,317 / 9,857 | `build/flow/cells.txt` |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
 
