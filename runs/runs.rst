@@ -1,0 +1,132 @@
+Runs
+====
+
+Each run that decided something has a row for each level it covered, in time order, with the
+figures that its run record, the README or its commit message gives, and "not recorded" or "not
+reached" where no figure was written down or the run stopped before that stage.
+
+===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
+Run (commit)         Level      Stage reached       WNS (ps,      TNS (ps)      Hold (ps,     Overflow        DRC             Area (um2 or    Decided
+                                                    setup, SS)                  FF)           (global route)                  utilization)
+===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
+trial RTL (df6f405)  qle_lane   synthesis           about -350    not recorded  not recorded  not reached     not reached     6,145 um2       SLOTS stays at 4, since every level is under
+                                                    (T3 loop)                                                                                 the 110,000 cells a run fits; synthesis
+                                                                                                                                              prices the leakiest cells higher (SLVT was
+                                                                                                                                              26.5%)
+
+trial RTL (df6f405)  qle_stats  synthesis           not recorded  not recorded  not recorded  not reached     not reached     7,461 um2       outline set by cell area, not by the count
+                                                                                                                                              of 41,699 cells
+
+trial RTL (df6f405)  qle_top    synthesis           not recorded  not recorded  not recorded  not reached     not reached     1,541 um2       own logic kept at 10,281 cells, half its
+                                                                                                                                              estimate, neither padded nor cut
+
+trial RTL, 07:42     qle_lane   placement           -343.4        not recorded  not recorded  not reached     not reached     61.5%           the fixes go into the RTL: C2 split into C2
+                                                    (1,800                                                                                    and C3, the T3 to W4 and R5 cones moved into
+                                                    endpoints)                                                                                earlier stages
+
+trial (52d2092)      qle_top    placement           -196          not recorded  not recorded  not reached     not reached     not recorded    crossbar spread over 60% of the column rows
+                                                    (arbiter to                                                                               (77 um) in place of 40%
+                                                    pop loop)
+
+trial (52d2092)      qle_top    trial global        not recorded  not recorded  not recorded  1,448 nets      not reached     not recorded    record merge moved from the north strip into
+                                route, failed                                                 through a gap                                   the column
+                                                                                              of 1,257
+                                                                                              tracks
+
+52d2092              qle_top    placement, trial    +16.8         not recorded  +0.99         4 edges over,   not reached     not recorded    the column layout of the two trials stands;
+                                global route                                                  worst 112%                                      IR estimate 1.50% VDD, 1.57% VSS on assumed
+                                                                                                                                              partition power
+
+trial RTL, 08:30     qle_lane   routed, sign-off    -266 placed,  not recorded  not recorded  not recorded    not recorded    not recorded    the C3 split alone leaves -266 ps, so the
+                                                    -260 at                                                                                   back half is restructured next (b0c548f)
+                                                    sign-off
+
+71b88b0              qle_stats  routed              not recorded  not recorded  not recorded  not recorded    not recorded    not recorded    slew repaired 10% under the limit (682f064)
+                                                                                                                                              after routed slews of 324 and 321 ps against
+                                                                                                                                              320
+
+b0c548f              qle_lane   placement           -100.1 (800   not recorded  not recorded  not reached     not reached     not recorded    pop, hash and tracker cones rewritten
+                                                    endpoints)                                                                                (1a46554)
+
+c98f9a8              qle_stats  whole sign-off,     +28.4         not recorded  +8.2          not recorded    pass (51 of     9,062 um2       bench strengthened for the six surviving
+                                FAIL (mutants,                                                                252 windows)                    mutants (45ebce7)
+                                record)
+
+1a46554              qle_lane   placement           +6.1          not recorded  not recorded  not reached     not reached     not recorded    RTL freeze (62.9k synthesized cells)
+
+ebfe5e6              qle_lane   placement           -44 (-20 at   not recorded  not recorded  not reached     not reached     not recorded    the wider core (244.73 x 103.68 um) is
+                                                    a denser                                                                                  dropped, since it lengthens the framer to
+                                                    target)                                                                                   back half wires
+
+9fbf867              qle_lane   placement           +10.2         not recorded  +9.5          not reached     not reached     not recorded    lane core fixed at 199.8 x 127.44 um
+
+a8c3e9c              qle_lane   synthesis           not recorded  not recorded  not recorded  not reached     not reached     +4.7% over the  lane outline sized for the final revision's
+                     (final)                                                                                                  base            growth (+7.0% cells)
+
+d4f7f8d              qle_lane   routed              +2.3          not recorded  not recorded  not recorded    not recorded    not recorded    threshold recovery after routing: SLVT from
+                                                                                                                                              33.9% to 26.9% at the same setup slack
+
+ac9df04              qle_lane   whole sign-off,     not recorded  not recorded  not recorded  not recorded    not recorded    not recorded    each scan chain's last flop stays last in
+                                FAIL (equiv,                                                                                                  the reorder (0367fc5)
+                                gatesim)
+
+0367fc5              qle_lane   whole sign-off,     +3.0          not recorded  +9.7          not recorded    pass            63.1%           sweep registers declared as packed arrays
+                                FAIL (slack row),                                                                                             (6bf24d1)
+                                rtl could not run
+
+2b01b6e              qle_top    routed              +26.5 (flow)  not recorded  +5.9 (flow)   not recorded    not recorded    not recorded    die 303.12 x 546.48 um from the partitions'
+                                                                                                                                              abstracts; hold repair at global route to a
+                                                                                                                                              negative margin
+
+6bf24d1              qle_lane   routed, own checks  -22.5         not recorded  not recorded  not recorded    not recorded    10,283 um2,     lane layout at high effort (36a7cbd,
+                                                                                                                              64.2%           3c49d98)
+
+74c94e6              qle_top    whole sign-off,     -25.4 (scan   not recorded  -3.6          not recorded    not judged,     not recorded    AXI address bits 1:0 allowed as unread,
+                                FAIL (structure,    join)                       (ing3_valid)                  unfinished                      reserved record bits a static crossing, scan
+                                crossings, slack,                                                             after 80                        joins kept at the partition pins (dd0d9f9)
+                                equiv, lvs, rtl)                                                              minutes
+
+1196f72              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2       statistics partition signed off
+                                SIGNOFF PASS
+                                (layout of
+                                0367fc5)
+
+3c49d98              qle_lane   routed              +11.86        not recorded  +12.04        not recorded    not recorded    62.7%           lane at high effort, and each level's flow
+                                                                                                                                              at the thread count of its recorded layout
+
+3c49d98              qle_lane   whole sign-off,     +11.5         not recorded  +11.8         not recorded    pass            10,140 um2,     pending rows for slack, record and
+                                FAIL (slack and                                                                               62.7%           utilization removed; mutants open at 23 of
+                                record rows),                                                                                                 30
+                                mutants open
+
+8a98e8c              qle_lane   whole sign-off,     +11.5         not recorded  +11.8         not recorded    pass            10,140 um2,     lane signed off, mutants 26 of 30 with the
+                                SIGNOFF PASS                                                                                  62.7%           bench of 4860485
+                                (layout of
+                                3c49d98)
+
+f42ca23              qle_top    whole sign-off,     +13.7         not recorded  +9.6          not recorded    pass (341 of    not recorded    drop of 5.90% VDD and 7.10% VSS: own check
+                                FAIL (ir; top of                                                              1,705 windows)                  with spread partition power (4682232) and M8
+                                dd0d9f9)                                                                                                      and M9 straps of 1.92 um every 6.25 um
+                                                                                                                                              (fb1607a)
+
+fb1607a              qle_top    whole sign-off,     +20.1         not recorded  +9.7          not recorded    pass            not recorded    drop of 3.42% VDD and 4.15% VSS listed as a
+                                OPEN (ir)                                                                                                     fault of the tool, own check (0.84%, 0.61%)
+                                                                                                                                              standing in
+
+dc63307              qle_top    whole sign-off,     -16.0 (scan   not recorded  not recorded  not recorded    pass            not recorded    drop closed by the M7 pair and bump columns
+                                FAIL (slack)        join)                                                                                     (1.56% VDD, 1.47% VSS); scan join repeaters
+                                                                                                                                              held dont_touch (dfbb310)
+
+dfbb310              qle_top    sign-off slack      not recorded  not recorded  +1.3          not recorded    not recorded    not recorded    routed hold margin 14 ps (4ee8d33); 20 ps
+                                only                                                                                                          made the repair undo its rounds (-1.9 ps)
+
+046fba8              qle_lane   whole sign-off,     +11.5         not recorded  +11.8         not recorded    pass            10,140 um2,     lane signed off with the shorter bench (32.2
+                                SIGNOFF PASS                                                                                  62.7%           s)
+
+046fba8              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      statistics partition signed off with the
+                                SIGNOFF PASS                                                                                  66.5%           shorter bench (32.9 s)
+
+4ee8d33              qle_top    whole sign-off,     +15.5         not recorded  +3.9          not recorded    pass (341 of    2,278 um2 (own  top signed off; hold stays thin, and why
+                                SIGNOFF PASS                                                                  1,705 windows)  cells)          sign-off reads it 7 to 10 ps below the flow
+                                                                                                                                              is open
+===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
