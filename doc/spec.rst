@@ -746,8 +746,8 @@ north strip            246.62 to 302.02      426.24 to 545.40      AXI4-Lite sla
 
 The die is 1.08 + 5.40 + 204.12 + 5.04 + 25.92 + 5.06 + 54.27 + 1.15 + 1.08 = 303.12 um wide, and 2.16 +
 4 x 131.76 + 3 x 5.04 + 2.16 = 546.48 um tall, set by the lane stack since the lane outline grew at RTL
-freeze. The crossbar and merge rows above are those of the layout at RTL freeze and later; they follow
-the pins that each region talks to. All channels are plain 5.04 um channels, within the 10 um
+freeze. The crossbar and merge ranges in the table are the ones that the placement scripts derive from
+the pins each region talks to and from its cell area. All channels are plain 5.04 um channels, within the 10 um
 allowed, with hard placement blockages so that they carry wires only. The ingress pins are on the west
 edge, each at exactly its lane pin's height, AXI4-Lite and ``axi_clk`` on the north edge over the north
 strip, the record stream on the east edge at its north end, and ``clk``, ``rst_n`` and scan on the south
