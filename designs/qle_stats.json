@@ -79,8 +79,8 @@
       "+test=banks",
       "+test=latency",
       "+test=axi +axi_phase=1",
-      "+test=reset_core",
-      "+test=reset_axi",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },

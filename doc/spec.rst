@@ -107,9 +107,10 @@ session, and anything else is a fault) makes the connection lost, because we can
 traffic. A frontend message that arrives before the answer byte is taken as untyped. After CancelRequest
 the connection becomes lost, but it is not counted as a lost connection.
 
-Every message of the startup exchange is a TCP segment of its own, and the reassembly starts a beat at
-every segment, which the framer relies on. An untyped message always starts at byte 0 of a beat, and its
-length and code must both lie in that first beat (at least 8 bytes), or it is a fault. SSLRequest and
+Clients send every message of the startup exchange as a TCP segment of its own, and the reassembly
+starts a beat at every segment. An untyped message therefore always starts at byte 0 of a beat. TCP may
+still cut a message over several segments, so the length and code of an untyped message may span beats,
+as the header of a typed message may, and the framer follows them. SSLRequest and
 GSSENCRequest are recognized only in a beat of exactly 8 bytes that holds the whole request. Elsewhere
 their codes are faults, because the framer has framed them by their length and does not expect an answer
 byte. The answer must come alone in a beat of one byte.
@@ -123,16 +124,19 @@ followed by ``52 00 00 00`` ('R' of the following Authentication message) as a l
 Lengths and lost connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A length field below 4 (below 8 for an untyped message) or at or above 2^30 is a fault. PostgreSQL never
-sends a message of 1 GB or more, so the limit costs nothing and keeps the remaining-length count at 30
-bits. It also catches a TLS record sent without SSLRequest, whose first four bytes read as a length above
-2^30.
+A length field below 4 (below 8 for an untyped message) or at or above 2^30 is a fault. An untyped
+message whose code is not complete in the beat that completes its length must also be shorter than 2^24
+bytes, or it is a fault. PostgreSQL refuses a startup packet of more than 10,000 bytes in any case, and
+it never sends a message of 1 GB or more, so the limit costs nothing and keeps the remaining-length count
+at 30 bits. It also catches a TLS record sent without SSLRequest, whose first four bytes read as a length
+above 2^30.
 
 A connection is lost after a core reset, after a fault, and after Terminate or CancelRequest. A lost
 connection makes no message starts, pushes or pops until a beat with ``ing_first`` arrives for it. The
 faults are:
 
-- a length below the minimum or at or above 2^30;
+- a length below the minimum or at or above 2^30, or an untyped length of 2^24 or more whose code comes
+  in a later beat than the length;
 - a message type that the tracker does not know in that direction (the table below);
 - an answer other than a lone ``'N'`` after SSLRequest or GSSENCRequest, or an unknown untyped code;
 - a Query or FunctionCall sent while an extended-protocol batch is open (after a Parse, Bind or Execute
@@ -907,7 +911,8 @@ Run             What it covers
 ``framing``     headers that span beats; four starts a beat on back-to-back beats of one connection;
                 partial beats; lengths below 4 and of 2^30; unknown types; StartupMessage, SSLRequest and
                 GSSENCRequest answered 'N', 'S' and 'G'; CancelRequest; Terminate; a first beat on the
-                backend; reopening with ``ing_first``
+                backend; reopening with ``ing_first``; untyped messages whose length and code span beats,
+                at every cut of their first 8 bytes
 ``ring_full``   ten Bind and Execute pairs before a Sync; refused Syncs up to the fourth; an Execute
                 refused after a refused Sync; frontend beats one, two and three cycles after a freeing
                 backend beat
@@ -921,10 +926,10 @@ Run             What it covers
 ``latency``     single completions measured through readout; prints ``FIGURE update_latency_cycles``
 ``axi``         strobes, DECERR, SLVERR, reads of every register, a read and a write of one register in
                 the same cycle, back-to-back accesses, SCRATCH
-``reset_core``  core reset in mid-traffic and in mid-read at the minimum length; accesses and beats in the
-                first cycle after it ends
-``reset_axi``   AXI reset in mid-read and mid-write at the minimum length; the stale link response
-                dropped; an access in the first cycle after it ends
+``reset_core``  core reset in mid-traffic and in mid-read at the minimum length, from a random start state;
+                accesses and beats in the first cycle after it ends
+``reset_axi``   AXI reset in mid-read and mid-write at the minimum length, from a random start state; the
+                stale link response dropped; an access in the first cycle after it ends
 ``reset_both``  both resets at their minimum lengths, together and overlapping, started in each cycle of an
                 access crossing between ``clk`` and ``axi_clk``
 ==============  ==========================================================================================

@@ -888,6 +888,73 @@ def make_framing_startup() -> Case:
     return case
 
 
+def make_framing_untyped_spans() -> Case:
+    case = Case("framing_untyped_spans", ts_shift=2)
+    select = command_complete("SELECT 1") + ready("I")
+
+    # Every way to cut the first 8 bytes (length and code) over beats, one cut a bit
+    cuts = []
+    for mask in range(128):
+        sizes = []
+        size = 0
+        for place in range(8):
+            size += 1
+            if place == 7 or mask >> place & 1:
+                sizes.append(size)
+                size = 0
+        cuts.append(sizes)
+
+    def query_behind(lane: int, t: int, conn: int) -> int:
+        """A Query behind a message that ends the connection, or that has not ended, must do nothing."""
+        end = case.send(lane, t + 2, conn, 0, query("SELECT behind"))
+        return case.send(lane, end + 6, conn, 1, select)
+
+    # CancelRequest ends its connection uncounted, and StartupMessage opens it, at every cut. A short
+    # StartupMessage shares its last beat with a Flush, so the next start falls in the beat that
+    # completes the code or the one after it.
+    times = [START + lane for lane in range(4)]
+    for index, sizes in enumerate(cuts):
+        lane = index % 4
+        t = times[lane]
+        conn = 2 * (index // 4)
+        cancel = cancel_request(4000 + index, 11 * index)
+        t = case.schedule.segment(lane, t, conn, 0, cancel, sizes=sizes + [16], first=1)
+        t = query_behind(lane, t, conn)
+
+        conn += 1
+        if index // 4 % 2 == 0:
+            front = startup(f"user{index}")
+        else:
+            front = untyped(int32(0x00030000) + b"user\x00x\x00\x00") + flush()
+        t = case.schedule.segment(lane, t + 4, conn, 0, front, sizes=sizes + [16], first=1)
+        t = case.send(lane, t + 4, conn, 1, login_response(5000 + index, index)) + 2
+        times[lane] = exchange(case, lane, conn, t, query("SELECT span"), select, 8) + 2
+
+    # Faulty untyped messages cut after each of their first 7 bytes: unknown codes, a code that is one
+    # byte off a CancelRequest or a StartupMessage at each place, an SSLRequest or GSSENCRequest over
+    # two beats, and lengths of 7 and of 2^30
+    body = b"user\x00x\x00\x00"
+    faulty = [untyped(int32(code) + body) for code in (0x00020000, 0x00130000, 0x01030000, 0x00040000)]
+    faulty += [untyped(int32(code) + int32(7) + int32(9)) for code in (0x05D2162E, 0x04D3162E, 0x04D2172E,
+                                                                       0x04D2162D)]
+    faulty += [ssl_request(), gssenc_request(), int32(7) + b"\x00\x03\x00", int32(1 << 30) + int32(0x00030000)]
+    items = [(message_bytes, [first, 16]) for message_bytes in faulty for first in range(1, 8)
+             if first < len(message_bytes)]
+
+    # A length of 2^24 or more is a fault when the code is not complete in the beat that completes the
+    # length, and is followed when it is
+    for length in ((1 << 24) + 16, (1 << 24) - 8):
+        for sizes in ([1, 16], [2, 16], [3, 16], [4, 16], [5, 16], [7, 16], [2, 3, 16], [1, 1, 1, 1, 16]):
+            items.append((int32(length) + int32(0x00030000) + body, sizes))
+
+    for index, (message_bytes, sizes) in enumerate(items):
+        lane = index % 4
+        conn = 200 + index // 4
+        t = case.schedule.segment(lane, times[lane], conn, 0, message_bytes, sizes=sizes, first=1)
+        times[lane] = query_behind(lane, t, conn) + 2
+    return case
+
+
 def make_framing_write_read() -> Case:
     """Murphi pipeline: beats of one connection one to six cycles apart, the fourth reading its
     context in the cycle the word is written."""
@@ -1099,7 +1166,7 @@ def make_protocol_batches() -> Case:
 def make_framing_starts() -> Case:
     return in_turn("framing_starts", [make_framing_four_starts(), make_framing_random_packed(),
                                       make_framing_reopen_push(), make_framing_write_read(),
-                                      make_framing_startup()])
+                                      make_framing_startup(), make_framing_untyped_spans()])
 
 
 @register

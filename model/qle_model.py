@@ -21,6 +21,7 @@ PUSH_HEAD_LAG = 3
 COUNTER_MAX = (1 << 32) - 1
 RESERVED_FINGERPRINT = 0xFFFFFFFF
 LENGTH_LIMIT = 1 << 30
+SPLIT_CODE_LIMIT = 1 << 24
 
 # lane register word addresses
 TS_SHIFT = 0x00
@@ -354,6 +355,8 @@ class Lane:
                 length = int.from_bytes(framer.header, "big")
                 if length < 8 or length >= LENGTH_LIMIT:
                     raise Fault(f"untyped length {length:#x}")
+                if position + 4 >= beat_bytes and length >= SPLIT_CODE_LIMIT:
+                    raise Fault(f"untyped length {length:#x} with the code in a later beat")
                 framer.remaining = length - 4
                 framer.body = bytearray()
             return

@@ -27,9 +27,17 @@ bench check, not a failed item).
 
 Survivors of that bench, as far as they were traced: three in the logic for untyped messages whose
 length or code spans beats (mutants 9, 25 and 30). The specification's section on startup and untyped
-messages calls an untyped message whose first beat holds under 8 bytes a fault, while the RTL and the
-model follow such a message across beats (the workload case holds 104 of them), so no check taken from
-the specification catches these without failing the RTL. Mutant 27 (a count that never reaches the
+messages then called an untyped message whose first beat holds under 8 bytes a fault, while the RTL and
+the model follow such a message across beats (the workload case holds 104 of them). PostgreSQL reads a
+startup packet from the byte stream whatever the segmentation, so the specification was the side in
+error: it now says the framer follows such a message, with the RTL's limit of 2^24 bytes where the code
+comes in a later beat than the length, which the model now holds too. The ``framing`` run gained a part
+that cuts the first 8 bytes of CancelRequest and StartupMessage in all 128 ways, with bad codes, split
+SSLRequest and GSSENCRequest, lengths of 7 and 2^30, and lengths either side of 2^24. With it,
+``signoff run --only mutants`` on the lane caught 28 of 30 (2 of them by a hang) and 16 of 20 control,
+and mutants 9, 25 and 30 are caught by that run. The survivors left are 27, 94, 96, 106 and 108 below,
+and mutant 4 (``body_starts_nul`` in the tracker), whose proof ran out of its time under load in that
+run where it had been set aside before. Mutant 27 (a count that never reaches the
 bit it changes), 94 (an idle cycle that the forced hold makes, cleared before it is seen), 96 and 106
 (clock-gate enables whose extra loads feed nothing) change nothing at the ports, and mutant 108 needs a
 fourth message to end in the beat it starts in, which can not happen. The interface document said
