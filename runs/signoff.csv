@@ -32,15 +32,15 @@ qle_stats-base,wire_length_um,397512
 qle_top-base,bench_cycles,31115
 qle_top-base,bench_lane_bytes_per_ns,22.57
 qle_top-base,bench_update_latency_cycles,17
-qle_top-base,cell_area_um2,2277.98
+qle_top-base,cell_area_um2,2413.03
 qle_top-base,core_area_um2,163809
 qle_top-base,die_area_um2,165649
 qle_top-base,excepted_endpoints,0
 qle_top-base,exceptions,2
-qle_top-base,hold_slack_ns,0.003858
+qle_top-base,hold_slack_ns,0.00906
 qle_top-base,period_ns,0.709
-qle_top-base,power_mw,604.631
-qle_top-base,setup_slack_ns,0.015474
-qle_top-base,synth_cells,9857
+qle_top-base,power_mw,604.48
+qle_top-base,setup_slack_ns,0.008094
+qle_top-base,synth_cells,9893
 qle_top-base,timed_endpoints,13540
-qle_top-base,wire_length_um,433686
+qle_top-base,wire_length_um,431170
