@@ -1,6 +1,25 @@
 Lane, whole sign-off runs
 =========================
 
+Sixth run: untyped headers cut at every byte
+--------------------------------------------
+
+The sixth whole run (eight threads, 25 minutes, ``--record``) ran at commit 89eee19, whose
+configuration is named ``qle_lane-base`` for the revision variable, on the same routed layout. Its
+bench cuts the first 8 bytes of untyped messages in every way and starts ``reset_core`` and
+``reset_axi`` from random states. The twelve runs took 35.7 s in the sign-off build::
+
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed         (lines 99.75%, branches 99.39%)
+   PASS  mutants      2 of 2 items passed         (29 of 30, control 16 of 20)
+   PASS  power        3 of 3 items passed         (110.67 mW)
+   PASS  ir           2 of 2 items passed         (0.65%)
+   PASS  slack        36 of 36 items passed       (setup +11.5 ps, hold +11.8 ps)
+   SIGNOFF PASS qle_lane-base: 27 passed
+
+The survivors are 27, 94, 96, 106 and 108 of the control draw, traced below; mutants 9, 25 and 30 of
+the earlier runs are caught. The figures in ``runs/signoff.csv`` did not move.
+
 Fifth run: the shorter bench
 ----------------------------
 

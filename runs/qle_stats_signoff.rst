@@ -1,6 +1,22 @@
 Statistics partition, whole sign-off runs
 =========================================
 
+Fourth run: the revision variable and the longer framing run
+------------------------------------------------------------
+
+The fourth whole run (eight threads, 20 minutes, ``--record``) ran at commit 89eee19, named
+``qle_stats-base`` for the revision variable, on the same routed layout and with the bench that cuts
+untyped headers at every byte and starts each reset from a random state. The twelve runs took 33.4 s::
+
+   PASS  coverage     3 of 3 items passed         (lines 100%, branches 100%)
+   PASS  mutants      2 of 2 items passed         (28 of 30, control 18 of 20)
+   PASS  power        3 of 3 items passed         (160.28 mW)
+   PASS  ir           2 of 2 items passed         (0.50% VDD and VSS)
+   PASS  slack        36 of 36 items passed       (setup +29.3 ps, hold +8.2 ps)
+   SIGNOFF PASS qle_stats-base: 27 passed
+
+The figures in ``runs/signoff.csv`` did not move.
+
 Third run: the shorter bench
 ----------------------------
 

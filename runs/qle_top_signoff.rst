@@ -1,6 +1,68 @@
 Top, whole sign-off runs
 ========================
 
+Sixth run: the clock alignment timed
+------------------------------------
+
+The integration notes promise that paths between ``clk`` and ``axi_clk`` are timed with the chip's
+25 ps edge alignment added to each clock's own uncertainty (46 ps for setup, 33 ps for hold), but the
+constraints held only the 21 and 8 ps of each clock. With the alignment set between the two clocks in
+both modes (fbdab85), ``signoff run --only slack`` on the fifth run's layout read::
+
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.021142 ns (at least 0), u_axi.write_data[12]$_DFF_P_/QN to
+                g_lane_link[3].u_link.reg_req_wdata[12]$_DFF_P_/D; 109 of 6588 endpoints miss
+
+The 7 to 10 ps by which sign-off read these paths worse than the flow turned out to lie in the capture
+clock. Stage by stage at FF, the flow's extraction and sign-off's agree on the ``axi_clk`` side (239.9
+and 238.9 ps at ``u_axi.write_data[12]``) but part along the ``clk`` trunk, whose long nets carry more
+load in sign-off's extraction (``clk_trunk_1`` drives 16.8 fF in the flow and 19.5 fF in sign-off):
+
+==============================================  ============  ============
+Arrival of ``clk`` at FF                        Flow (ps)     Sign-off (ps)
+==============================================  ============  ============
+``clk_trunk_1/Y``                               42.9          44.0
+``clk_trunk_3/Y``                               107.9         115.5
+``clkbuf_leaf_6_clk/Y``                         247.2         257.4
+``g_lane_link[3].u_link.reg_req_wdata[12]``     302.3         312.0
+==============================================  ============  ============
+
+Via resistance is the same in both (the platform's 17.2 ohm on V1 to V3 and so on, which a trial with
+the values set by hand confirmed). The partitions, with short clock nets, agree within 1 ps. Rather
+than raise the routed hold margin everywhere, which at 20 ps had made the repair undo its rounds, the
+flow repairs hold from ``axi_clk`` into ``clk`` against 33 + 12 ps from the clock tree on
+(``CROSSING_HOLD_MARGIN`` in ``flow/qle_top/route.mk``). The rebuilt top added about 135 um2 of hold
+buffers on those paths:
+
+=============================================  ===============  ===============  ===============
+                                               Layout of        Same layout,     Rebuilt
+                                               4ee8d33          alignment timed  (fbdab85)
+=============================================  ===============  ===============  ===============
+setup, SS (ps)                                 +15.5            +9.1             +8.1
+hold, FF (ps)                                  +3.9             -21.1            +9.1
+cell area (um2)                                2,278            2,278            2,413
+=============================================  ===============  ===============  ===============
+
+The worst hold is now a port path (``ing3_conn[6]`` into ``u_lane3``) and the worst setup a crossbar
+path inside the top. The sixth whole run (``--record``, eight threads, 37 minutes) ran at commit
+89eee19, after the partitions' own whole runs at the same commit, with the bench that now cuts untyped
+messages at every byte of their header::
+
+   PASS  slack        36 of 36 items passed       (setup +8.1 ps at SS, hold +9.1 ps at FF)
+   PASS  ir           2 of 2 items passed         (1.57% VDD at u_lane2, 1.48% VSS at u_lane0)
+   PASS  power        4 of 4 items passed         (604.5 mW)
+   PASS  drc          3 of 3 items passed         (341 of 1,705 windows)
+   PASS  lvs          7 of 7 items passed
+   PASS  coverage     3 of 3 items passed         (lines 99.79%, branches 99.37%)
+   PASS  mutants      2 of 2 items passed         (26 of 30, control 19 of 20)
+   PASS  levels       2 of 2 items passed
+   SIGNOFF PASS qle_top-base: 29 passed
+
+The bench's twelve runs took 33.6 s. The project's own checks on this layout (``make own-signoff``,
+``make signoff``'s project checks): flat setup +5.2 ps at SS and hold +8.2 ps at FF in both modes,
+every ``clk`` flop within 30.7 ps of the mean at FF (35.5 ps allowed), SLVT 27.0%, the drop with spread
+partition power 0.56% on VDD and 0.96% on VSS, and equivalence, reset and scan shift all pass.
+
 Fifth run: signed off
 ---------------------
 

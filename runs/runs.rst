@@ -129,4 +129,21 @@ dfbb310              qle_top    sign-off slack      not recorded  not recorded  
 4ee8d33              qle_top    whole sign-off,     +15.5         not recorded  +3.9          not recorded    pass (341 of    2,278 um2 (own  top signed off; hold stays thin, and why
                                 SIGNOFF PASS                                                                  1,705 windows)  cells)          sign-off reads it 7 to 10 ps below the flow
                                                                                                                                               is open
+
+4ee8d33 layout       qle_top    sign-off slack      +9.1          not recorded  -21.1 (109    not recorded    not recorded    2,278 um2 (own  the 25 ps clock alignment timed (fbdab85);
+                                only                                            endpoints)                                    cells)          sign-off reads the clk trunk 10 ps later
+                                                                                                                                              than the flow, so the flow repairs axi_clk
+                                                                                                                                              to clk hold 12 ps deeper
+
+fbdab85              qle_top    sign-off slack      +8.1          not recorded  +9.1          not recorded    not recorded    2,413 um2 (own  the rebuilt top meets the alignment
+                                only                                                                                          cells)
+
+89eee19              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      signed off with the revision variable and
+                                SIGNOFF PASS                                                                                  66.5%           the longer framing run (33.4 s)
+
+89eee19              qle_lane   whole sign-off,     +11.5         not recorded  +11.8         not recorded    pass            10,140 um2,     signed off; the untyped-header mutants are
+                                SIGNOFF PASS                                                                                  62.7%           caught (29 of 30)
+
+89eee19              qle_top    whole sign-off,     +8.1          not recorded  +9.1          not recorded    pass (341 of    2,413 um2 (own  top signed off with the clock alignment
+                                SIGNOFF PASS                                                                  1,705 windows)  cells)          timed
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
