@@ -63,7 +63,10 @@ Closed (whole runs at 89eee19, one at a time on eight threads):
   each of these checks is seen to fail on a fault input (`make check-faults`, `make own-signoff-faults`);
 - hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
   LEF, Liberty at three corners and pin files;
-- every level is built from the committed files alone, each level's flow at a fixed thread count.
+- every level is built from the committed files alone, each level's flow at a fixed thread count: a
+  clean clone of d5652bf ran `.ci/run` to exit 0 in 34 minutes with an empty HOME (58 before the
+  mutants ran beside the flow), and built the three layouts byte-identical to those signed off above
+  (same DEF checksums).
 
 Open:
 - the flow's extraction reads the top's `clk` trunk faster than sign-off's (10 ps at its far end at FF),
