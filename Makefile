@@ -28,11 +28,12 @@ model-check:
 bench:
 	tb/run.sh
 
-# Lock, design description and bench, at each level
+# Lock, design description and bench, at each level; CI runs the three levels side by side
+FUNCTION_THREADS ?= 4
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(FUNCTION_THREADS) --out $(SIGNOFF_OUT)/$*.function
 
 # Flow through detailed routing: the partitions side by side, then the top on their views
 layout:
@@ -81,12 +82,13 @@ routed-%:
 # CI: the flow and its checks in order, with the mutants beside the flow
 ci-flow:
 	$(MAKE) --no-print-directory layout
-	$(MAKE) --no-print-directory early
+	$(MAKE) -j3 --no-print-directory early
 	$(MAKE) --no-print-directory routed
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-signoff
 
-ci: model-check function bench-simulator
+ci:
+	$(MAKE) -j4 --no-print-directory model-check function bench-simulator
 	$(MAKE) -j2 --no-print-directory ci-flow mutants
 
 # Sign-off of every level, one run at a time, then the project's own checks: flat timing, clock trees,

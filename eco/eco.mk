@@ -12,7 +12,7 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check final-designs
+.PHONY: eco-final eco-check final-designs final-layout
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -32,12 +32,18 @@ $(FINAL_DIR)/json/%.json: $(FINAL_DIR)/applied $(REPO_DIR)/scripts/final_design.
 
 final-designs: $(FINAL_DESIGNS)
 
+# The flow on the patched copy: the same rules as the base, in a build folder of its own. A sub-make runs
+# them with BUILD_DIR and RTL_DIR set to the copy.
+final_flow = $(MAKE) --no-print-directory BUILD_DIR=$(FINAL_DIR) RTL_DIR=$(FINAL_DIR) $(1)
+
 # Synthesis of the patched lane, with the flow's own settings
 $(FINAL_NETLIST): $(FINAL_DIR)/applied $(REPO_DIR)/tools/synth.tcl
-	mkdir -p $(FINAL_DIR)/qle_lane/synth
-	rm -rf $(FINAL_DIR)/qle_lane/synth/stages
-	cd $(FINAL_DIR) && $(call synthesize,qle_lane,$(FINAL_DIR)/qle_lane/synth,$(SYNTH_THREADS),constraints/qle_lane.func.sdc,$$($(PYTHON) scripts/design_files.py qle_lane)) \
-		> $(FINAL_DIR)/qle_lane/synth/synth.log 2>&1 || (tail -20 $(FINAL_DIR)/qle_lane/synth/synth.log; exit 1)
+	$(call final_flow,synth-qle_lane)
+
+# The final revision's layouts: partitions to GDS side by side, their views, then the top. The base's
+# layouts come first, since the final revision is held to their outlines, pins and macros.
+final-layout: $(FINAL_DIR)/applied $(FINAL_DESIGNS) $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def)
+	$(call final_flow,layout)
 
 # Base and final cell count and standard-cell area of the lane, and the growth
 eco-final: $(BASE_NETLIST) $(FINAL_NETLIST) $(FINAL_DESIGNS)
@@ -60,3 +66,21 @@ eco-check: $(FINAL_DIR)/applied $(REPO_DIR)/eco/literal_tb/literal_tb.sv
 		> $(LITERAL_TB_DIR)/build.log 2>&1 || (tail -20 $(LITERAL_TB_DIR)/build.log; exit 1)
 	$(LITERAL_TB_DIR)/obj/Vliteral_tb | tee $(LITERAL_TB_DIR)/run.log
 	grep -q '^LITERAL PASS$$' $(LITERAL_TB_DIR)/run.log
+
+# The final revision's die and macro placement against the base's, each level, and the check once on a
+# fault: the final lane with its first ring SRAM turned
+FROZEN_CHECKS := $(addprefix frozen-,qle_lane qle_stats qle_top)
+.PHONY: frozen-checks fault-frozen $(FROZEN_CHECKS)
+
+frozen-checks: $(FROZEN_CHECKS)
+
+$(FROZEN_CHECKS): frozen-%: final-layout
+	$(PYTHON) $(REPO_DIR)/scripts/frozen_macros.py $* $(BUILD_DIR)/$*/final.def $(FINAL_DIR)/$*/final.def
+
+fault-frozen: final-layout
+	mkdir -p $(BUILD_DIR)/checks/faults
+	sed -f $(REPO_DIR)/tests/cases/faults/floorplan_sram_turned.sed $(FINAL_DIR)/qle_lane/final.def \
+		> $(BUILD_DIR)/checks/faults/qle_lane.final_turned.def
+	$(REPO_DIR)/checks/expect_fail.sh "fakeram_256x64" \
+		$(PYTHON) $(REPO_DIR)/scripts/frozen_macros.py qle_lane $(BUILD_DIR)/qle_lane/final.def \
+		$(BUILD_DIR)/checks/faults/qle_lane.final_turned.def

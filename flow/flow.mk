@@ -7,6 +7,9 @@ PYTHON ?= python3
 LEVELS := qle_lane qle_stats qle_top
 BUILD_DIR := $(REPO_DIR)/build
 
+# Threads of each early sign-off run; CI runs the three levels side by side
+EARLY_THREADS ?= 4
+
 # Routed pictures, microns a pixel
 PICTURE_RESOLUTION ?= 0.4
 
@@ -33,8 +36,12 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQ
 FLOW_HOOKS := $(addprefix $(REPO_DIR)/flow/,dont_use.tcl pin_rows.tcl partition_pdn.tcl scan_swap.tcl scan_stitch.tcl)
 CTS_HOOKS := $(addprefix $(REPO_DIR)/flow/,cts_prepare.tcl cts_finish.tcl scan_reorder.tcl)
 
-# level_files LEVEL: the RTL of one level, as its design description lists it
-level_files = $(shell $(PYTHON) $(REPO_DIR)/scripts/design_files.py $(1))
+# RTL_DIR holds the RTL and design descriptions that synthesis reads: the repository itself, or the final
+# revision's patched copy (eco/eco.mk).
+RTL_DIR ?= $(REPO_DIR)
+
+# level_files LEVEL: the RTL of one level, as its design description lists it, relative to RTL_DIR
+level_files = $(shell $(PYTHON) $(RTL_DIR)/scripts/design_files.py $(1))
 results_dir = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
 placed_db = $(call results_dir,$(1))/3_6_place_repair_timing.odb
 cts_db = $(call results_dir,$(1))/4_cts.odb
@@ -53,6 +60,7 @@ abstract_lefs_qle_top = $(BUILD_DIR)/qle_lane/abstract/qle_lane.lef $(BUILD_DIR)
 orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(REPO_DIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1)/orfs \
+	CLOCK_REPORT=$(BUILD_DIR)/$(1)/clock.txt \
 	NUM_CORES=$(FLOW_THREADS_$(1)) \
 	SYNTH_NETLIST_FILES=$(BUILD_DIR)/$(1)/synth/$(1).v \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
@@ -63,10 +71,10 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 define level_rules
 
 # Synthesis
-$(BUILD_DIR)/$(1)/synth/$(1).v: $(call level_files,$(1)) $(REPO_DIR)/constraints/$(1).func.sdc $(REPO_DIR)/tools/synth.tcl $(views_$(1))
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(addprefix $(RTL_DIR)/,$(call level_files,$(1))) $(REPO_DIR)/constraints/$(1).func.sdc $(REPO_DIR)/tools/synth.tcl $(views_$(1))
 	mkdir -p $(BUILD_DIR)/$(1)/synth $(BUILD_DIR)/flow
 	rm -rf $(BUILD_DIR)/$(1)/synth/stages
-	cd $(REPO_DIR) && $(call synthesize,$(1),$(BUILD_DIR)/$(1)/synth,$(SYNTH_THREADS),constraints/$(1).func.sdc,$(blackboxes_$(1)) $(call level_files,$(1))) \
+	cd $(RTL_DIR) && $(call synthesize,$(1),$(BUILD_DIR)/$(1)/synth,$(SYNTH_THREADS),constraints/$(1).func.sdc,$(blackboxes_$(1)) $(call level_files,$(1))) \
 		> $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1)
 	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $$@ --level $(1) --record $(BUILD_DIR)/flow/cells.txt
 	cp $$@ $(BUILD_DIR)/$(1)/synth.v
@@ -190,7 +198,7 @@ check-$(1): $(BUILD_DIR)/$(1)/placed.def
 
 # Constraints and taps before routing
 early-$(1): $(BUILD_DIR)/$(1)/placed.def
-	cd $(REPO_DIR) && signoff run signoff/$(1).toml --early build/$(1)/placed.def
+	cd $(REPO_DIR) && signoff run signoff/$(1).toml -j $(EARLY_THREADS) --early build/$(1)/placed.def
 
 endef
 
@@ -201,4 +209,4 @@ PARTITIONS := qle_lane qle_stats
 $(foreach level,$(PARTITIONS),$(eval $(call layout_rules,$(level))))
 
 early-qle_top:
-	cd $(REPO_DIR) && signoff run signoff/qle_top.toml --early build/qle_top/placed.def
+	cd $(REPO_DIR) && signoff run signoff/qle_top.toml -j $(EARLY_THREADS) --early build/qle_top/placed.def

@@ -6,6 +6,13 @@ synth = "build/final/qle_top/synth.v"
 def = "build/final/qle_top/final.def"
 gds = "build/final/qle_top/final.gds"
 
+# The final revision keeps the base's outline and pins; the top's own cells are laid out again around
+# the final lanes' views
+[frozen]
+start = "build/qle_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the outlines, pin placement and top floorplan are frozen with the base revision (specification, Revisions)"
+
 [[macro]]
 name = "qle_lane"
 lef = "build/final/qle_lane/abstract/qle_lane.lef"
