@@ -12,7 +12,7 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check final-designs final-layout
+.PHONY: eco-final eco-check final-designs final-layout final-handoff signoff-final
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -66,6 +66,17 @@ eco-check: $(FINAL_DIR)/applied $(REPO_DIR)/eco/literal_tb/literal_tb.sv
 		> $(LITERAL_TB_DIR)/build.log 2>&1 || (tail -20 $(LITERAL_TB_DIR)/build.log; exit 1)
 	$(LITERAL_TB_DIR)/obj/Vliteral_tb | tee $(LITERAL_TB_DIR)/run.log
 	grep -q '^LITERAL PASS$$' $(LITERAL_TB_DIR)/run.log
+
+# Hand-off views of the final revision, as for the base, in build/handoff/final
+final-handoff: final-layout
+	$(call final_flow,handoff HANDOFF_DIR=$(BUILD_DIR)/handoff/final)
+
+# Whole sign-off runs of the final revision, one level at a time; the top's run reads the partitions'
+# reports from their output folders
+signoff-final: final-layout
+	failed=0; for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -D rev=final --out $(BUILD_DIR)/signoff/$$level-final || failed=1; \
+	done; exit $$failed
 
 # The final revision's die and macro placement against the base's, each level, and the check once on a
 # fault: the final lane with its first ring SRAM turned

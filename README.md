@@ -69,10 +69,14 @@ Closed (whole runs at 89eee19, one at a time on eight threads):
   (same DEF checksums).
 
 Open:
-- the flow's extraction reads the top's `clk` trunk faster than sign-off's (10 ps at its far end at FF),
-  so the flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
-  (`CROSSING_HOLD_MARGIN`); the difference inside the two extractions is not pinned down, and the
-  partitions agree within 1 ps;
+- the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so the
+  flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
+  (`CROSSING_HOLD_MARGIN`). On the routed top of 89eee19 at FF, the lane-3 clock pin arrives at
+  184.3 ps with the router's extraction and at 191.3 ps with sign-off's parasitics read into the same
+  timing session (`runs/qle_top_extraction.rst`). Both extractions take the same rules file and via resistances, and the router's
+  options for coupling reach, context depth and block obstructions changed nothing; the trunk's
+  100 um segments carry 3 to 11% more capacitance in sign-off's parasitics, and some long top-level
+  signal nets up to 21% more, while the sum over all nets is 5% lower. The partitions agree within 1 ps;
 - the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on the routed
   repair's working parasitics, which are exact only near the worst paths, not on a fresh extraction,
   so a swapped cell can cost more than it shows. Every level's slack is judged afresh by sign-off, and
