@@ -12,7 +12,7 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check final-designs final-layout final-handoff signoff-final
+.PHONY: eco-final eco-check final-designs final-layout final-handoff signoff-final final-own-signoff
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -33,8 +33,10 @@ $(FINAL_DIR)/json/%.json: $(FINAL_DIR)/applied $(REPO_DIR)/scripts/final_design.
 final-designs: $(FINAL_DESIGNS)
 
 # The flow on the patched copy: the same rules as the base, in a build folder of its own. A sub-make runs
-# them with BUILD_DIR and RTL_DIR set to the copy.
-final_flow = $(MAKE) --no-print-directory BUILD_DIR=$(FINAL_DIR) RTL_DIR=$(FINAL_DIR) $(1)
+# them with BUILD_DIR and RTL_DIR set to the copy. The partitions are laid out again inside their frozen
+# outlines, pins and macros; the top is the base's routed top, taken through its routed ECO with the
+# final partitions' views (TOP_BASE_DIR).
+final_flow = $(MAKE) --no-print-directory BUILD_DIR=$(FINAL_DIR) RTL_DIR=$(FINAL_DIR) TOP_BASE_DIR=$(TOP_DIR) $(1)
 
 # Synthesis of the patched lane, with the flow's own settings
 $(FINAL_NETLIST): $(FINAL_DIR)/applied $(REPO_DIR)/tools/synth.tcl
@@ -70,6 +72,10 @@ eco-check: $(FINAL_DIR)/applied $(REPO_DIR)/eco/literal_tb/literal_tb.sv
 # Hand-off views of the final revision, as for the base, in build/handoff/final
 final-handoff: final-layout
 	$(call final_flow,handoff HANDOFF_DIR=$(BUILD_DIR)/handoff/final)
+
+# The project's own sign-off checks on the final revision's layouts
+final-own-signoff: final-layout
+	$(call final_flow,own-signoff REV=final)
 
 # Whole sign-off runs of the final revision, one level at a time; the top's run reads the partitions'
 # reports from their output folders

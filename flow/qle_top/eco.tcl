@@ -151,7 +151,20 @@ proc branch_nets {tap} {
     return $nets
 }
 
-if {[dict size $changes]} {
+# A partition pin that still misses after the moves, as a lane's inputs do when its views change under a
+# routed top, gets the routed repair alone.
+set missed 0
+dict for {name corners} $slack {
+    if {[dict exists $changes $name]} continue
+    lassign [dict get $corners slow] into_setup out_setup
+    lassign [dict get $corners fast] - - into_hold out_hold
+    if {min($into_setup, $out_setup, $into_hold, $out_hold) < 0} {
+        puts [format "ECO %-8s misses at its pins: the routed repair runs" $name]
+        set missed 1
+    }
+}
+
+if {[dict size $changes] || $missed} {
     # The flow's routing layers and the platform's global-route adjustment
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25

@@ -94,9 +94,26 @@ $(TOP_GLOBAL_ROUTE): $(TOP_CTS)
 
 top-global-route: $(TOP_GLOBAL_ROUTE)
 
-# Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells
+# Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells.
+# With TOP_BASE_DIR set, as for the final revision, the top is not laid out again: the routed top of that
+# build, netlist and all, goes to the routed ECO below with this build's partition views.
+ifeq ($(TOP_BASE_DIR),)
 $(TOP_FILLED): $(TOP_GLOBAL_ROUTE) $(ROUTED_REPAIR_HOOK)
 	$(call top_orfs,POST_DETAIL_ROUTE_TCL=$(ROUTED_REPAIR_HOOK) do-5_2_route do-5_3_fillcell)
+else
+TOP_BASE_RESULTS := $(TOP_BASE_DIR)/layout/results/asap7/qle_top/base
+
+$(TOP_FILLED): $(TOP_BASE_DIR)/final.def $(TOP_VIEWS)/copied
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BASE_RESULTS)/1_* $(TOP_BASE_RESULTS)/2_floorplan.* $(TOP_BASE_RESULTS)/3_place.* \
+		$(TOP_BASE_RESULTS)/4_cts.* $(TOP_BASE_RESULTS)/5_1_grt.* $(TOP_BASE_RESULTS)/route.guide $(TOP_RESULTS)/
+	cp $(TOP_BASE_RESULTS)/5_route.odb $@
+	mkdir -p $(TOP_DIR)/synth
+	cp $(TOP_BASE_DIR)/synth/qle_top.v $(TOP_DIR)/synth/qle_top.v
+	cp $(TOP_BASE_DIR)/synth.v $(TOP_DIR)/synth.v
+	cp $(TOP_BASE_DIR)/bumps.txt $(TOP_BASE_DIR)/power_sources.toml $(TOP_DIR)/
+endif
 
 top-route: $(TOP_FILLED)
 
