@@ -6,12 +6,12 @@ synth = "build/final/qle_top/synth.v"
 def = "build/final/qle_top/final.def"
 gds = "build/final/qle_top/final.gds"
 
-# The final revision keeps the base's outline and pins; the top's own cells are laid out again around
-# the final lanes' views
+# The final revision's top is the base's routed top, to which the routed ECO adds hold buffers and
+# resizes cells for the final lanes' views
 [frozen]
 start = "build/qle_top/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the outlines, pin placement and top floorplan are frozen with the base revision (specification, Revisions)"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the outlines, pin placement and top floorplan are frozen with the base revision, and the final revision changes only the lanes (specification, Revisions)"
 
 [[macro]]
 name = "qle_lane"

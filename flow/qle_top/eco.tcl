@@ -214,8 +214,15 @@ if {[dict size $changes] || $missed} {
     global_route -end_incremental
     detailed_route -output_drc $::env(ECO_DRC_REPORT) -verbose 1
 
-    # Timing repair on the extracted wires, as after the flow's detailed route
+    # Timing repair on the extracted wires, as after the flow's detailed route. Inside each lane,
+    # ing_valid also enables the ingress slot clock gates, a setup check that the lanes' timing views do
+    # not carry, so a hold buffer on the top's side of ing_valid would take it from there unseen (6.6 ps
+    # flat on the final revision). Those nets keep their cells.
     set_dont_use $::env(DONT_USE_CELLS)
+    foreach lane {0 1 2 3} {
+        set_dont_touch [get_nets -of_objects [get_pins u_lane$lane/ing_valid]]
+        set_dont_touch [get_nets -of_objects [get_ports ing${lane}_valid]]
+    }
     source $::env(ECO_REPAIR_TCL)
 
     filler_placement $fillers
