@@ -17,8 +17,9 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane`,
 `qle_stats` and `qle_top` at commit 89eee19, on the layouts that the flow of that commit builds. The
-project's own checks pass on those layouts. The final revision (literal normalization) exists as a
-patch, a synthesis trial and its sign-off configuration (`-D rev=final`), and has no layout yet. Figures
+project's own checks pass on those layouts. The final revision (literal normalization) is laid out at
+every level on the frozen outlines, pins and macros (commit 1e74307) and passes sign-off's placement,
+routing and slack checks there, but has no whole sign-off run yet (see Final revision below). Figures
 below name the commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
@@ -35,8 +36,33 @@ Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived fr
 
 The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
 copy and synthesizes the lane (+7.0% cells, +4.7% cell area at 709 ps), and `make eco-check` runs its
-unit testbench. The lane outline was set from that growth, so the final revision should land near
-65% after routing.
+unit testbench. The lane outline was set from that growth for about 65% after routing; the routed final
+lane measures 64.8% (below).
+
+### Final revision
+
+`make final-layout` runs the same flow on the patched copy in `build/final`. The lane is laid out again
+inside its frozen outline, pins and macros. The statistics partition, whose RTL does not change, comes
+out byte-identical to the base. The top is not laid out again: the base's routed top goes through the
+routed ECO with the final lanes' views, which adds hold buffers where a lane's inputs now need data
+later. Each final configuration has a `[frozen]` section against the base's routed DEF, and
+`make frozen-checks` holds die and macro placement of every level to the base.
+
+| Level | Final layout (commit 1e74307) | Sign-off, `-D rev=final --only` |
+| --- | --- | --- |
+| `qle_lane` | 76,039 cells, 10,484 um2, utilization 64.8% (base 62.7%), SLVT 26.9% | setup +1.3 ps, hold +9.6 ps; placement, macros, grid, routing, frozen (ports, pins, pin order, outline) pass |
+| `qle_stats` | the base's layout, DEF identical | as the base |
+| `qle_top` | base top plus 210 hold buffers, 9 cells resized, none moved or removed | setup +8.1 ps, hold +8.5 ps; placement, routing, frozen (ports, logic, placement, clock tree, pins, pin order, outline) pass |
+
+The project's own checks on the final layouts (`make final-own-signoff`) pass utilization, SLVT share
+(top 26.7%) and the top's drop (0.96%), and miss two: flat timing in the functional mode at SS is
+-2.8 ps at one endpoint, the enable of lane 3's ingress slot clock gate, reached from `ing3_valid`
+through a hold buffer that the base top already has; and the clock-tree check puts lane 3's latest
+flops 36.1 ps from the clock's mean at FF, over the 35.5 ps bound, because the final lane's own tree
+spreads 37.6 ps where the base's spread 29.8 ps. Hand-off views of the final revision come from
+`make final-handoff`. The final lane's 64.8% is under the 66% aim of the outline, which the plan
+derived from a growth of about 8% from base to final; the patch grows the routed lane's standard-cell area by
+3.4% (10,284 to 10,629 um2, as the utilization check counts it), so the outline lies between the plan's base (about 61%) and final (66%) figures.
 
 Closed (whole runs at 89eee19, one at a time on eight threads):
 - lane: `SIGNOFF PASS qle_lane-base` (27 checks, 25 minutes), layout unchanged since 3c49d98: setup
@@ -64,17 +90,19 @@ Closed (whole runs at 89eee19, one at a time on eight threads):
 - hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
   LEF, Liberty at three corners and pin files;
 - every level is built from the committed files alone, each level's flow at a fixed thread count: a
-  clean clone of d5652bf ran `.ci/run` to exit 0 in 34 minutes with an empty HOME (58 before the
-  mutants ran beside the flow), and built the three layouts byte-identical to those signed off above
-  (same DEF checksums).
+  clean clone of a38617f ran `.ci/run` to exit 0 in 32 minutes with an empty HOME, beside a bench
+  build on four threads (34 minutes at d5652bf, before the three levels' function and early checks
+  ran side by side), and built the three layouts byte-identical to those signed off above (same DEF
+  checksums).
 
 Open:
 - the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so the
   flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
   (`CROSSING_HOLD_MARGIN`). On the routed top of 89eee19 at FF, the lane-3 clock pin arrives at
   184.3 ps with the router's extraction and at 191.3 ps with sign-off's parasitics read into the same
-  timing session (`runs/qle_top_extraction.rst`). Both extractions take the same rules file and via resistances, and the router's
-  options for coupling reach, context depth and block obstructions changed nothing; the trunk's
+  timing session (`runs/qle_top_extraction.rst`). Both extractions take the same rules file and via
+  resistances, and the router's options for coupling reach, context depth and block obstructions
+  changed nothing; the trunk's
   100 um segments carry 3 to 11% more capacitance in sign-off's parasitics, and some long top-level
   signal nets up to 21% more, while the sum over all nets is 5% lower. The partitions agree within 1 ps;
 - the threshold recovery after routing (`flow/vt_recovery.tcl`) judges its swaps on the routed
@@ -84,8 +112,12 @@ Open:
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the final revision has no layout, sign-off or hand-off views yet, and the bench does not pass on it,
-  since normalization merges fingerprints that the cases expect apart.
+- the final revision has no whole sign-off run, and the bench does not yet pass on it, since
+  normalization merges fingerprints that the cases expect apart; its own flat timing (-2.8 ps) and
+  clock-tree bound (36.1 ps against 35.5 ps) miss as described under Final revision;
+- the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
+  see the setup of a lane's slot clock gates from `ing_valid`; only flat timing does. The routed ECO
+  keeps the `ing_valid` nets free of new buffers for that reason.
 
 ## Targets and measured results
 
@@ -121,6 +153,9 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 | `make handoff` | the hand-off views of every level in `build/handoff/base/` (database, DEF, GDS, netlist, SPEF, SDC, LEF, Liberty, pin file) |
 | `make project-checks` | equivalence, four-state reset and scan shift checks |
 | `make eco-final`, `make eco-check` | the final revision's patch on a copy: synthesis and growth, its design descriptions for sign-off, and its unit testbench |
+| `make final-layout`, `make final-own-signoff`, `make final-handoff` | the final revision's layouts in `build/final`, the project's own sign-off checks on them, and their hand-off views in `build/handoff/final` |
+| `make frozen-checks`, `make fault-frozen` | die and macro placement of each final level against the base, and that check once on a turned SRAM |
+| `make signoff-final` | whole sign-off runs of the final revision, one level at a time |
 | `make check-faults`, `make own-signoff-faults` | each project check once on a fault input (`tests/cases/faults/`), where it must fail |
 | `signoff run signoff/LEVEL.toml [-D rev=final]` | sign-off of one level; `rev` picks the revision (base by default), whose files `signoff/LEVEL.REV.toml` names |
 
