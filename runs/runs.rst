@@ -146,4 +146,19 @@ fbdab85              qle_top    sign-off slack      +8.1          not recorded  
 
 89eee19              qle_top    whole sign-off,     +8.1          not recorded  +9.1          not recorded    pass (341 of    2,413 um2 (own  top signed off with the clock alignment
                                 SIGNOFF PASS                                                                  1,705 windows)  cells)          timed
+
+a38617f (final)      qle_lane   sign-off, --only    +1.3          not recorded  +9.6          not recorded    not run         10,629 um2,     the final lane fits its frozen outline at
+                                layout and slack                                                                              64.8%           64.8%, under the 66% aim
+
+a38617f (final)      qle_top    sign-off slack      +2.7          not recorded  +9.5          not recorded    not recorded    not recorded    laid out again, the top moved two lane
+                                only                                                                                                          branches and broke the skew bound (44.0
+                                                                                                                                              ps); the final top becomes an ECO of the
+                                                                                                                                              base
+
+2d51958 (final)      qle_top    sign-off, --only    +8.1          not recorded  +8.5          not recorded    not run         2,430 um2 (own  211 hold buffers on the base top; flat
+                                layout and slack                                                                              cells)          timing -6.6 ps at two lane slot gates
+
+1e74307 (final)      qle_top    sign-off, --only    +8.1          not recorded  +8.5          not recorded    not run         2,430 um2 (own  ing_valid nets kept free of buffers; flat
+                                layout and slack                                                                              cells)          -2.8 ps at one gate, skew bound 36.1 ps,
+                                                                                                                                              both open (runs/final_revision.rst)
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
