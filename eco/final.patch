@@ -1,5 +1,5 @@
 diff --git a/designs/qle_lane.json b/designs/qle_lane.json
-index 8a0e692..ad8c415 100644
+index 0623c96..dc6c99a 100644
 --- a/designs/qle_lane.json
 +++ b/designs/qle_lane.json
 @@ -22,6 +22,7 @@
@@ -11,7 +11,7 @@ index 8a0e692..ad8c415 100644
      "rtl/lane/qle_lane_regs.sv",
      "rtl/lane/qle_lane_ring.sv",
 diff --git a/designs/qle_stats.json b/designs/qle_stats.json
-index b9cce70..644a4c1 100644
+index 4f717fc..0d5ed13 100644
 --- a/designs/qle_stats.json
 +++ b/designs/qle_stats.json
 @@ -45,6 +45,7 @@
@@ -23,7 +23,7 @@ index b9cce70..644a4c1 100644
        "rtl/lane/qle_lane_regs.sv",
        "rtl/lane/qle_lane_ring.sv",
 diff --git a/designs/qle_top.json b/designs/qle_top.json
-index 5476d25..17aa7f0 100644
+index efe0c28..afe91d3 100644
 --- a/designs/qle_top.json
 +++ b/designs/qle_top.json
 @@ -23,6 +23,7 @@
@@ -273,13 +273,13 @@ index 1150efb..c0b075f 100644
    // masked sums
 diff --git a/rtl/lane/qle_lane_literal.sv b/rtl/lane/qle_lane_literal.sv
 new file mode 100644
-index 0000000..7fd9894
+index 0000000..5066af6
 --- /dev/null
 +++ b/rtl/lane/qle_lane_literal.sv
-@@ -0,0 +1,312 @@
+@@ -0,0 +1,318 @@
 +// Literal normalization of the final revision (stage C3). A quoted string or a numeric literal in a
 +// Query or Parse body keeps its first byte, as '?', and loses the rest, so the hasher in T3 only has to
-+// close up the removed bytes. The scan state before every byte is a prefix of per-byte steps over the
++// close up the removed bytes. A double-quoted identifier passes as written. The scan state before every byte is a prefix of per-byte steps over the
 +// state as it was at the last beat, which is applied last, so the loop through the T3 beat is one select.
 +// Header bytes leave the state alone and a type byte sets it, plain for Query and Parse, raw otherwise.
 +// The byte roles come from the chain that the carry loop registered, not from the unpacked slots, which
@@ -326,6 +326,7 @@ index 0000000..7fd9894
 +  localparam logic [1:0] OUTSIDE = 2'd0;
 +  localparam logic [1:0] INSIDE = 2'd1;
 +  localparam logic [1:0] CLOSING = 2'd2;
++  localparam logic [1:0] IDENT = 2'd3;
 +
 +  // what the last byte outside a string was
 +  localparam logic [1:0] PLAIN = 2'd0;
@@ -335,26 +336,23 @@ index 0000000..7fd9894
 +  // One step maps each string position and each last-byte kind to the next; the raw flag is either
 +  // kept or set.
 +  typedef struct packed {
-+    logic [2:0][1:0] string_map;
-+    logic [2:0][1:0] word_map;
++    logic [3:0][1:0] string_map;
++    logic [3:0][1:0] word_map;
 +    logic            raw_set;
 +    logic            raw_value;
 +  } step_t;
 +
-+  localparam step_t IDENTITY = '{string_map: {CLOSING, INSIDE, OUTSIDE}, word_map: {NUMBER, WORD, PLAIN},
-+                                 raw_set: 1'b0, raw_value: 1'b0};
++  // The word map's last entry is never looked up.
++  localparam step_t IDENTITY = '{string_map: {IDENT, CLOSING, INSIDE, OUTSIDE},
++                                 word_map: {PLAIN, NUMBER, WORD, PLAIN}, raw_set: 1'b0, raw_value: 1'b0};
 +
-+  function automatic logic [1:0] look_up(input logic [2:0][1:0] map, input logic [1:0] index);
-+    case (index)
-+      2'd1: return map[1];
-+      2'd2: return map[2];
-+      default: return map[0];
-+    endcase
++  function automatic logic [1:0] look_up(input logic [3:0][1:0] map, input logic [1:0] index);
++    return map[index];
 +  endfunction
 +
 +  function automatic step_t compose(input step_t earlier, input step_t later);
 +    step_t result;
-+    for (int i = 0; i < 3; i++) begin
++    for (int i = 0; i < 4; i++) begin
 +      result.string_map[i] = look_up(later.string_map, earlier.string_map[i]);
 +      result.word_map[i] = look_up(later.word_map, earlier.word_map[i]);
 +    end
@@ -424,6 +422,7 @@ index 0000000..7fd9894
 +      LITERAL_NUMBER: word_in = NUMBER;
 +      LITERAL_STRING: string_in = INSIDE;
 +      LITERAL_QUOTE: string_in = CLOSING;
++      LITERAL_IDENT: string_in = IDENT;
 +      LITERAL_RAW: raw_in = 1'b1;
 +      default: begin
 +      end
@@ -479,24 +478,27 @@ index 0000000..7fd9894
 +               || character == "_" || character == "$";
 +      step[j] = IDENTITY;
 +      if (!dir && 5'(j) < pass_end && type_byte[j]) begin
-+        step[j] = '{string_map: {3{OUTSIDE}}, word_map: {3{PLAIN}}, raw_set: 1'b1, raw_value: type_raw[j]};
++        step[j] = '{string_map: {4{OUTSIDE}}, word_map: {4{PLAIN}}, raw_set: 1'b1, raw_value: type_raw[j]};
 +      end else if (body[j]) begin
 +        if (character == 8'h27) begin
-+          step[j].string_map = {INSIDE, CLOSING, INSIDE};
-+          step[j].word_map = {3{PLAIN}};
++          step[j].string_map = {IDENT, INSIDE, CLOSING, INSIDE};
++          step[j].word_map = {4{PLAIN}};
++        end else if (character == 8'h22) begin
++          step[j].string_map = {OUTSIDE, IDENT, INSIDE, IDENT};
++          step[j].word_map = {4{PLAIN}};
 +        end else if (character == 8'h00) begin
-+          step[j].string_map = {3{OUTSIDE}};
-+          step[j].word_map = {3{PLAIN}};
++          step[j].string_map = {4{OUTSIDE}};
++          step[j].word_map = {4{PLAIN}};
 +        end else begin
-+          step[j].string_map = {OUTSIDE, INSIDE, OUTSIDE};
++          step[j].string_map = {IDENT, OUTSIDE, INSIDE, OUTSIDE};
 +          if (digit) begin
-+            step[j].word_map = {NUMBER, WORD, NUMBER};
++            step[j].word_map = {PLAIN, NUMBER, WORD, NUMBER};
 +          end else if (character == ".") begin
-+            step[j].word_map = {NUMBER, PLAIN, PLAIN};
++            step[j].word_map = {PLAIN, NUMBER, PLAIN, PLAIN};
 +          end else if (letter) begin
-+            step[j].word_map = {3{WORD}};
++            step[j].word_map = {4{WORD}};
 +          end else begin
-+            step[j].word_map = {3{PLAIN}};
++            step[j].word_map = {4{PLAIN}};
 +          end
 +        end
 +      end
@@ -536,6 +538,8 @@ index 0000000..7fd9894
 +      state_out = LITERAL_STRING;
 +    end else if (string_before[16] == CLOSING) begin
 +      state_out = LITERAL_QUOTE;
++    end else if (string_before[16] == IDENT) begin
++      state_out = LITERAL_IDENT;
 +    end else if (word_before[16] == WORD) begin
 +      state_out = LITERAL_WORD;
 +    end else if (word_before[16] == NUMBER) begin
@@ -545,7 +549,8 @@ index 0000000..7fd9894
 +    end
 +  end
 +
-+  // A quote that follows a closing quote is a doubled one and stays inside the string.
++  // A quote that follows a closing quote is a doubled one and stays inside the string. Inside an
++  // identifier nothing is removed.
 +  always_comb begin
 +    for (int j = 0; j < 16; j++) begin
 +      logic [7:0] character;
@@ -558,10 +563,11 @@ index 0000000..7fd9894
 +      normal = body[j] && !raw_before[j] && character != 8'h00;
 +      removed[j] = normal && (string_before[j] == INSIDE
 +                              || quote && string_before[j] == CLOSING
-+                              || (digit || character == ".") && string_before[j] != INSIDE
-+                                 && word_before[j] == NUMBER);
-+      placeholder[j] = normal && string_before[j] != INSIDE
-+                       && (quote && string_before[j] == OUTSIDE || digit && word_before[j] == PLAIN);
++                              || (digit || character == ".") && (string_before[j] == OUTSIDE
++                                 || string_before[j] == CLOSING) && word_before[j] == NUMBER);
++      placeholder[j] = normal && (quote && string_before[j] == OUTSIDE
++                                  || digit && (string_before[j] == OUTSIDE || string_before[j] == CLOSING)
++                                     && word_before[j] == PLAIN);
 +      kept[j] = 5'(j) < beat_end && !removed[j];
 +      data_out[8*j +: 8] = placeholder[j] ? "?" : character;
 +    end
@@ -590,10 +596,10 @@ index 0000000..7fd9894
 +
 +endmodule
 diff --git a/rtl/lane/qle_lane_pkg.sv b/rtl/lane/qle_lane_pkg.sv
-index cc672dc..d833d8d 100644
+index cc672dc..ced7b96 100644
 --- a/rtl/lane/qle_lane_pkg.sv
 +++ b/rtl/lane/qle_lane_pkg.sv
-@@ -135,6 +135,18 @@ package qle_lane_pkg;
+@@ -135,6 +135,19 @@ package qle_lane_pkg;
    // After a core reset every word is written to this value.
    localparam context_t CONTEXT_CLEAR = '{lost: 1'b1, default: '0};
  
@@ -608,11 +614,12 @@ index cc672dc..d833d8d 100644
 +  localparam logic [2:0] LITERAL_STRING = 3'd3;
 +  localparam logic [2:0] LITERAL_QUOTE = 3'd4;
 +  localparam logic [2:0] LITERAL_RAW = 3'd5;
++  localparam logic [2:0] LITERAL_IDENT = 3'd6;
 +
    // Result of the carry loop (C2) for the bundle stage (C3)
    typedef struct packed {
      logic                 valid;
-@@ -188,8 +200,10 @@ package qle_lane_pkg;
+@@ -188,8 +201,10 @@ package qle_lane_pkg;
      logic [CONN_BITS-1:0]  conn;
      logic                  dir;
      logic                  first;

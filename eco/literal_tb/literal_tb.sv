@@ -266,6 +266,11 @@ module literal_tb;
                       "SELECT a12.?, .?, ?, ? FROM x WHERE y=? AND z=?"});
     cases.push_back('{"SELECT 'a much longer string that runs '' over two beats', 3",
                       "SELECT ?, ?"});
+    cases.push_back('{"SELECT \"20\", 'x\"1', \"it's 3\" FROM t WHERE id = 20",
+                      "SELECT \"20\", ?, \"it's 3\" FROM t WHERE id = ?"});
+    cases.push_back('{"4o5og\"20", "?o5og\"20"});
+    cases.push_back('{"SELECT \"a\"\"b\" 5, \"an identifier 12345 quoted over two beats\" 6, \"open 7",
+                      "SELECT \"a\"\"b\" ?, \"an identifier 12345 quoted over two beats\" ?, \"open 7"});
 
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
