@@ -1,10 +1,23 @@
 #!/bin/sh
 # Build the testbench in poppy and run every entry of tb/runs.txt from the project root.
-# Usage: tools/bench.sh [RUN ...]
+# Usage: tools/bench.sh [--final] [RUN ...]
+# With --final it runs the final revision, on the patched copy that make final-designs writes.
 set -u
 cd "$(dirname "$0")/.." || exit 1
 
 out=build/bench_simulator
+rtl=rtl
+revision=""
+if [ "${1:-}" = "--final" ]; then
+  shift
+  out=build/bench_simulator_final
+  rtl=build/final/rtl
+  revision="+revision=final"
+  if [ ! -f build/final/applied ]; then
+    echo "no patched copy in build/final: run make final-designs first"
+    exit 1
+  fi
+fi
 threads=4
 period=0.709
 design=qle_top
@@ -14,10 +27,10 @@ mkdir -p "$out/logs"
 
 # design sources: models, packages, then modules
 : > "$out/design.f"
-for file in sim/*.sv rtl/qle_pkg.sv rtl/*/*_pkg.sv; do
+for file in sim/*.sv $rtl/qle_pkg.sv $rtl/*/*_pkg.sv; do
   echo "$file" >> "$out/design.f"
 done
-for file in rtl/*/*.sv; do
+for file in $rtl/*/*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     *) echo "$file" >> "$out/design.f" ;;
@@ -76,7 +89,7 @@ while read -r plusargs; do
     status=2
   else
     timeout 600 poppy sim -f "$out/all.f" --top qle_tb --threads "$threads" --build-threads "$threads" \
-      --cache "$out/cache" $options $plusargs +period_ns=$period > "$log" 2> "$messages"
+      --cache "$out/cache" $options $plusargs $revision +period_ns=$period > "$log" 2> "$messages"
     status=$?
   fi
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
