@@ -12,7 +12,7 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check final-designs final-layout final-handoff signoff-final final-own-signoff
+.PHONY: eco-final eco-check final-designs bench-final final-layout final-handoff signoff-final final-own-signoff
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -31,6 +31,10 @@ $(FINAL_DIR)/json/%.json: $(FINAL_DIR)/applied $(REPO_DIR)/scripts/final_design.
 	$(PYTHON) $(REPO_DIR)/scripts/final_design.py $* --final-dir $(FINAL_DIR) --repo $(REPO_DIR)
 
 final-designs: $(FINAL_DESIGNS)
+
+# Testbench on the final revision, every run
+bench-final: $(FINAL_DESIGNS)
+	$(REPO_DIR)/tb/run.sh --final
 
 # The flow on the patched copy: the same rules as the base, in a build folder of its own. A sub-make runs
 # them with BUILD_DIR and RTL_DIR set to the copy. The partitions are laid out again inside their frozen

@@ -107,6 +107,16 @@ def normalize(text: bytes) -> bytes:
             out.append(0x3F)
             previous = 0x27
             continue
+
+        # a double-quoted identifier is hashed as written, digits and single quotes included
+        if byte == 0x22:
+            end = text.find(b'"', i + 1)
+            end = len(text) if end < 0 else end + 1
+            out += text[i:end]
+            previous = text[end - 1]
+            i = end
+            continue
+
         if 0x30 <= byte <= 0x39 and (previous is None or not _is_word_byte(previous)):
             while i < len(text) and (0x30 <= text[i] <= 0x39 or text[i] == 0x2E):
                 previous = text[i]

@@ -49,6 +49,10 @@ class Hashing(unittest.TestCase):
         self.assertEqual(first, b"SELECT * FROM t WHERE id = ? AND name = ?")
         self.assertEqual(first, second)
         self.assertEqual(model.normalize(b"SELECT t1, $1 FROM t2"), b"SELECT t1, $1 FROM t2")
+        self.assertEqual(model.normalize(b"SELECT \"a 5\", \"it's\" FROM t WHERE x = 5"),
+                         b"SELECT \"a 5\", \"it's\" FROM t WHERE x = ?")
+        self.assertEqual(model.normalize(b"SELECT E'it\\'s' FROM t"), b"SELECT E?s?")
+        self.assertEqual(model.normalize(b"SELECT 1.5.2, .5, x.25, 1e5, 'a''b'7"), b"SELECT ?, .?, x.?, ?e5, ??")
 
     def test_bins(self):
         self.assertEqual([model.latency_bin(x) for x in (0, 1, 2, 3, 4, 32767, 32768, 1 << 29)],

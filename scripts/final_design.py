@@ -25,6 +25,15 @@ design["files"] = relocate(design["files"], prefix)
 design["inc"] = relocate(design["inc"], prefix)
 design["bench"]["files"] = relocate(design["bench"]["files"], prefix)
 
+# The bench takes its expected fingerprints and its cases from the revision it is told.
+plusargs = []
+for entry in design["bench"]["plusargs"]:
+    words = [word for word in entry.split() if not word.startswith("+revision=")]
+    plusargs.append(" ".join(words + ["+revision=final"]))
+design["bench"]["plusargs"] = plusargs
+if "tests/cases" not in design["bench"]["data"]:
+    raise SystemExit(f"{args.level}: the bench's data does not hold tests/cases, where the final cases are")
+
 os.makedirs(os.path.join(args.final_dir, "json"), exist_ok=True)
 with open(os.path.join(args.final_dir, "json", args.level + ".json"), "w") as target:
     json.dump(design, target, indent=2)

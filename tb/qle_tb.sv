@@ -9,6 +9,8 @@ module qle_tb;
   // Run settings
   string test_name;
   string case_dir;
+  string revision;
+  logic final_revision;
   real period_ns;
   int axi_phase;
   int unsigned seed;
@@ -879,6 +881,11 @@ module qle_tb;
     if (error) expected_errors[bank] = saturate(longint'(expected_errors[bank]) + 1);
   endfunction
 
+  // Every expected fingerprint of the bench's own traffic comes from here.
+  function automatic logic [31:0] fingerprint_of(string text, logic statement_name = 1'b0);
+    return statement_fingerprint(text, final_revision && !statement_name);
+  endfunction
+
   // Beats of the bench's own connections
   function automatic int open_connection(int lane, logic [7:0] conn, int gap = 0);
     byte_queue_t stream;
@@ -895,7 +902,7 @@ module qle_tb;
     put_query(stream, text);
     statement.lane = lane;
     statement.conn = conn;
-    statement.fingerprint = crc32c(string_bytes(text));
+    statement.fingerprint = fingerprint_of(text);
     statement.start_tag = queue_stream(lane, conn, DIR_FRONTEND, stream, sizes, 1'b0, gap);
     statement.end_tag = 0;
     statement.error = 1'b0;
@@ -1078,7 +1085,7 @@ module qle_tb;
     longint unsigned read_edge;
     int end_tag;
     int bank;
-    fingerprint = crc32c(string_bytes(text));
+    fingerprint = fingerprint_of(text);
     bank = int'(fingerprint[2:0]);
     put_query(query_stream, text);
     put_ready_for_query(ready_stream, "I");
@@ -1119,8 +1126,8 @@ module qle_tb;
     int row;
     int unsigned count;
     int largest_unseen;
-    text = bank_text(bank, 0, "lat ");
-    fingerprint = crc32c(string_bytes(text));
+    text = bank_text(bank, 0, "7 AS l", final_revision);
+    fingerprint = fingerprint_of(text);
 
     // first completion allocates the row
     void'(send_query(lane, conn, text, 2));
@@ -1169,7 +1176,7 @@ module qle_tb;
     put_sync(stream);
     statement.lane = lane;
     statement.conn = conn;
-    statement.fingerprint = crc32c(string_bytes(text));
+    statement.fingerprint = fingerprint_of(text);
     statement.start_tag = queue_stream(lane, conn, DIR_FRONTEND, stream, sizes, 1'b0, gap);
     statement.end_tag = 0;
     statement.error = 1'b0;
@@ -1626,7 +1633,8 @@ module qle_tb;
       queue_counter_bump(l, 8'(first_conn + 8));
       for (int c = 0; c < 4; c++) void'(open_connection(l, 8'(first_conn + c)));
       for (int r = 0; r < rounds; r++) begin
-        for (int c = 0; c < 4; c++) void'(send_query(l, 8'(first_conn + c), $sformatf("SELECT %0d", r % 5)));
+        for (int c = 0; c < 4; c++)
+          void'(send_query(l, 8'(first_conn + c), $sformatf("SELECT %0d AS c%0d", r % 5, r % 5)));
         for (int c = 0; c < 4; c++) send_ready(l, 8'(first_conn + c));
       end
     end
@@ -1677,7 +1685,7 @@ module qle_tb;
   task automatic check_traffic_works(int first_conn, int all_overflow = 0);
     for (int l = 0; l < 4; l++) begin
       void'(open_connection(l, 8'(first_conn + l)));
-      void'(send_query(l, 8'(first_conn + l), $sformatf("SELECT after %0d", l)));
+      void'(send_query(l, 8'(first_conn + l), $sformatf("SELECT %0d AS after%0d", l, l)));
       send_ready(l, 8'(first_conn + l), 2);
     end
     check_everything(32, 8'hFF, all_overflow);
@@ -2095,7 +2103,7 @@ module qle_tb;
     put_sync(batch);
     statement.lane = lane;
     statement.conn = conn;
-    statement.fingerprint = crc32c(string_bytes("SELECT bump"));
+    statement.fingerprint = fingerprint_of("SELECT bump");
     statement.start_tag = queue_stream(lane, conn, DIR_FRONTEND, batch);
     statement.end_tag = 0;
     statement.error = 1'b0;
@@ -2208,7 +2216,7 @@ module qle_tb;
     for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < 64; i++) void'(open_connection(l, 8'(128 + i)));
     end
-    bank_texts(table_texts, 34, "row ");
+    bank_texts(table_texts, 34, "1 AS r", final_revision);
     strict_rows = '1;
     for (int l = 0; l < 4; l++) begin
       for (int i = 0; i < 64; i++) void'(send_query(l, 8'(128 + i), table_texts[2 * l + i % 2][i / 2]));
@@ -2257,7 +2265,7 @@ module qle_tb;
     // saturation of a counter, an overflow counter and ERRORS
     for (int b = 0; b < 8; b++) begin
       logic [31:0] row_print;
-      row_print = crc32c(string_bytes(table_texts[b][5]));
+      row_print = fingerprint_of(table_texts[b][5]);
       write_reg(counter_address(b, 5, 0), 32'hFFFF_FFFE);
       expected_counts[{row_print, 4'd0}] = 32'hFFFF_FFFE;
       write_reg(bank_address(b, BANK_OVERFLOW + b), 32'hFFFF_FFFF);
@@ -2311,8 +2319,8 @@ module qle_tb;
       logic [31:0] y_print;
       x_text = table_texts[b][0];
       y_text = table_texts[b][1];
-      x_print = crc32c(string_bytes(x_text));
-      y_print = crc32c(string_bytes(y_text));
+      x_print = fingerprint_of(x_text);
+      y_print = fingerprint_of(y_text);
       write_reg(counter_address(b, 0, 4), presets[b % 3] ^ 32'(b << 8));
       expected_counts[{x_print, 4'd4}] = presets[b % 3] ^ 32'(b << 8);
       write_reg(counter_address(b, 0, 5), presets[(b + 1) % 3]);
@@ -2361,7 +2369,7 @@ module qle_tb;
     int unsigned sent;
     string text;
     text = table_texts[bank][2];
-    fingerprint = crc32c(string_bytes(text));
+    fingerprint = fingerprint_of(text);
     for (int l = 0; l < 4; l++) begin
       for (int c = 0; c < 16; c++) begin
         byte_queue_t queries;
@@ -2435,7 +2443,7 @@ module qle_tb;
     core_reset(8);
     forget_traffic();
     strict_rows = '0;
-    bank_texts(names, 32, "S ");
+    bank_texts(names, 32, "S_", 1'b0);
     for (int l = 0; l < 4; l++) begin
       for (int c = 0; c < 8; c++) begin
         byte_queue_t batch;
@@ -2445,7 +2453,7 @@ module qle_tb;
           index = (8 * l + c) * 4 + k;
           put_bind(batch, names[index % 4][index / 4]);
           put_execute(batch);
-          sent_fingerprints[crc32c(string_bytes(names[index % 4][index / 4]))] = 1'b1;
+          sent_fingerprints[fingerprint_of(names[index % 4][index / 4], 1'b1)] = 1'b1;
         end
         put_sync(batch);
         void'(queue_stream(l, 8'(64 + c), DIR_FRONTEND, batch));
@@ -2546,9 +2554,9 @@ module qle_tb;
     int between;
     longint unsigned base;
     set_lane_register(2, LANE_TS_SHIFT, 32'd0);
-    x_text = bank_text(3, 0, "pat ");
-    y_text = bank_text(3, 1, "pat ");
-    x_print = crc32c(string_bytes(x_text));
+    x_text = bank_text(3, 0, "7 AS p", final_revision);
+    y_text = bank_text(3, 1, "7 AS p", final_revision);
+    x_print = fingerprint_of(x_text);
 
     // X, Y, X with Y in bin 5 beside X in bin 4, then with Y in another row
     for (int variant = 0; variant < 2; variant++) begin
@@ -2602,7 +2610,7 @@ module qle_tb;
     put_query(stream, text);
     statement.lane = lane;
     statement.conn = conn;
-    statement.fingerprint = crc32c(string_bytes(text));
+    statement.fingerprint = fingerprint_of(text);
     statement.start_tag = queue_due(lane, conn, DIR_FRONTEND, stream, due);
     statement.end_tag = 0;
     statement.error = 1'b0;
@@ -2638,9 +2646,9 @@ module qle_tb;
     longint unsigned clear_cycle;
     int row;
     logic [31:0] seen;
-    one_text = bank_text(1, 0, "SELECT clear ");
-    two_text = bank_text(2, 0, "SELECT clear ");
-    one_print = crc32c(string_bytes(one_text));
+    one_text = bank_text(1, 0, "SELECT 'clear' AS c", final_revision);
+    two_text = bank_text(2, 0, "SELECT 'clear' AS c", final_revision);
+    one_print = fingerprint_of(one_text);
     for (int round = 0; round < 6; round++) begin
       for (int l = 0; l < 4; l++) begin
         for (int c = 0; c < 4; c++) begin
@@ -2752,7 +2760,7 @@ module qle_tb;
     // rec_ready high, at most one slow completion in four cycles a lane
     for (int i = 0; i < 24; i++) begin
       for (int l = 0; l < 4; l++) begin
-        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT slow %0d", i % 6)));
+        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT %0d AS slow%0d", i % 6, i % 6)));
         if (i >= 2) send_ready(l, 8'(8 * l + (i - 2) % 8), 1 + (i + l) % 4, (i + l) % 7 == 0);
       end
     end
@@ -2770,7 +2778,7 @@ module qle_tb;
     end
     for (int i = 0; i < 10; i++) begin
       for (int l = 0; l < 4; l++) begin
-        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT held %0d", i)));
+        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT '%0d' AS held%0d", i, i)));
         send_ready(l, 8'(8 * l + i % 8), 14);
       end
     end
@@ -2793,7 +2801,7 @@ module qle_tb;
     record_stall_percent = 60;
     for (int i = 0; i < 20; i++) begin
       for (int l = 0; l < 4; l++) begin
-        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT busy %0d", i % 3)));
+        void'(send_query(l, 8'(8 * l + i % 8), $sformatf("SELECT %0d.5 AS busy%0d", i % 3, i % 3)));
         send_ready(l, 8'(8 * l + i % 8), 14);
       end
     end
@@ -2814,7 +2822,7 @@ module qle_tb;
                                  logic [29:0] finish, logic [29:0] latency);
     int index;
     logic [31:0] fingerprint;
-    fingerprint = crc32c(string_bytes(text));
+    fingerprint = fingerprint_of(text);
     set_lane_register(lane, LANE_TIMESTAMP, 32'(start));
     index = send_query(lane, conn, text);
     wait_lanes_idle(4);
@@ -2887,7 +2895,7 @@ module qle_tb;
     void'(open_connection(2, 8'd67));
     start = 30'd5000;
     set_lane_register(2, LANE_TIMESTAMP, 32'(start));
-    fingerprint = crc32c(string_bytes("SELECT sweep"));
+    fingerprint = fingerprint_of("SELECT sweep");
     index = send_query(2, 8'(66), "SELECT sweep");
     wait_lanes_idle(4);
 
@@ -2952,7 +2960,8 @@ module qle_tb;
       wait_cycles(16);
       for (int l = 0; l < 4; l++) begin
         for (int i = 0; i < 8; i++)
-          indexes.push_back(send_query(l, 8'(68 + conns[n]), $sformatf("SELECT %0d", conns[n])));
+          indexes.push_back(send_query(l, 8'(68 + conns[n]),
+                                       $sformatf("SELECT %0d AS c%0d", conns[n], conns[n])));
       end
       wait_lanes_idle(4);
     end
@@ -2970,7 +2979,7 @@ module qle_tb;
       foreach (conns[n]) begin
         logic [31:0] fingerprint;
         logic [29:0] start;
-        fingerprint = crc32c(string_bytes($sformatf("SELECT %0d", conns[n])));
+        fingerprint = fingerprint_of($sformatf("SELECT %0d AS c%0d", conns[n], conns[n]));
         start = (conns[n] == 0 || conns[n] >= 16) ? origin : boundary_start(origin, conns[n]);
         for (int i = 0; i < 8; i++) begin
           note_completion(fingerprint, 4'd15, 1'b0);
@@ -3000,7 +3009,7 @@ module qle_tb;
     foreach (latencies[i]) begin
       align_clk();
       base = cycle + 8;
-      void'(queue_due_statement(0, 8'(64), $sformatf("edge %0d", i % 3), base));
+      void'(queue_due_statement(0, 8'(64), $sformatf("%0d AS e%0d", i % 3, i % 3), base));
       void'(queue_due_ready(0, 8'(64), base + latencies[i]));
       wait_lanes_idle(2);
     end
@@ -3022,8 +3031,9 @@ module qle_tb;
   // Cases of the reference model
   // A case starts from a core reset; its cycle 0 is the edge at which the
   // lanes raise ing_ready. Statistics rows are compared by fingerprint,
-  // because the order among slots is free.
-  string revision;
+  // because the order among slots is free. The final revision plays the
+  // variant in the final folder, and a case written for it alone from the
+  // folder of the cases.
   logic [31:0] case_settings [0:31];
   logic [191:0] case_beats [0:32767];
   logic [31:0] case_stats [0:8191];
@@ -3047,16 +3057,25 @@ module qle_tb;
   task automatic play_case_traffic(string name, output logic played, input int read_bank = -1);
     string folder;
     longint unsigned origin;
+    int handle;
     played = 1'b0;
     folder = {case_dir, "/", name};
+    if (final_revision) begin
+      handle = $fopen({case_dir, "/final/", name, "/settings.hex"}, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        folder = {case_dir, "/final/", name};
+      end
+    end
     foreach (case_settings[i]) case_settings[i] = '0;
     $readmemh({folder, "/settings.hex"}, case_settings);
     if (case_settings[0] !== 32'd1) begin
       mismatch($sformatf("case %s: no settings of format 1 in %s", name, folder));
       return;
     end
-    if ((case_settings[18] == 1) != (revision == "final")) begin
-      $display("case %s: revision %0d, not played on revision %s", name, case_settings[18], revision);
+    if (case_settings[18] != 32'(final_revision)) begin
+      if (final_revision) mismatch($sformatf("case %s: no variant for the final revision in %s", name, folder));
+      else $display("case %s: revision %0d, not played on revision %s", name, case_settings[18], revision);
       return;
     end
     played = 1'b1;
@@ -3262,6 +3281,9 @@ module qle_tb;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("revision=%s", revision)) revision = "base";
+    final_revision = (revision == "final");
+    if (revision != "base" && !final_revision) mismatch($sformatf("unknown revision %s", revision));
+    $display("revision %s, cases from %s", revision, case_dir);
     void'($urandom(seed));
     clear_expectations();
     watchdog_cycles = 100000;

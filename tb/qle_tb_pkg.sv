@@ -55,6 +55,77 @@ package qle_tb_pkg;
     return result;
   endfunction
 
+  function automatic logic word_byte(byte unsigned value);
+    /*verilator no_inline_task*/
+    return (value >= "0" && value <= "9") || (value >= "A" && value <= "Z") || (value >= "a" && value <= "z")
+           || value == "_" || value == "$";
+  endfunction
+
+  // Literal normalization of the final revision
+  // A single-quoted string and a run of digits and dots that starts with a
+  // digit not preceded by a word byte each become one '?'. The '?' goes out
+  // at the first byte, so an unterminated string still leaves one. A quote
+  // inside a string is only known to close it at the next byte, which is not
+  // a second quote. Double-quoted identifiers pass as written.
+  function automatic byte_queue_t normalize_literals(byte_queue_t text);
+    /*verilator no_inline_task*/
+    byte_queue_t result;
+    logic in_string;
+    logic quote_seen;
+    logic in_identifier;
+    logic in_number;
+    logic after_word;
+    in_string = 1'b0;
+    quote_seen = 1'b0;
+    in_identifier = 1'b0;
+    in_number = 1'b0;
+    after_word = 1'b0;
+    foreach (text[i]) begin
+      byte unsigned value;
+      value = text[i];
+      if (in_string) begin
+        if (!quote_seen) begin
+          quote_seen = (value == "'");
+          continue;
+        end
+        quote_seen = 1'b0;
+        if (value == "'") continue;
+        in_string = 1'b0;
+        after_word = 1'b0;
+      end
+      if (in_identifier) begin
+        result.push_back(value);
+        in_identifier = (value != "\"");
+        after_word = word_byte(value);
+        continue;
+      end
+      if (in_number) begin
+        if ((value >= "0" && value <= "9") || value == ".") continue;
+        in_number = 1'b0;
+      end
+      if (value == "'") begin
+        result.push_back("?");
+        in_string = 1'b1;
+        after_word = 1'b0;
+      end else if (value >= "0" && value <= "9" && !after_word) begin
+        result.push_back("?");
+        in_number = 1'b1;
+      end else begin
+        result.push_back(value);
+        in_identifier = (value == "\"");
+        after_word = word_byte(value);
+      end
+    end
+    return result;
+  endfunction
+
+  // Fingerprint of a statement text, normalized for the final revision.
+  // Statement names are hashed as written in both revisions.
+  function automatic logic [31:0] statement_fingerprint(string text, logic normalized);
+    /*verilator no_inline_task*/
+    return normalized ? crc32c(normalize_literals(string_bytes(text))) : crc32c(string_bytes(text));
+  endfunction
+
   // message framing
   function automatic void put_int32(ref byte_queue_t stream, input int unsigned value);
     /*verilator no_inline_task*/
@@ -289,14 +360,14 @@ package qle_tb_pkg;
   } statement_t;
 
   // The index-th statement text whose fingerprint falls into bank
-  function automatic string bank_text(int bank, int index, string stem = "SELECT ");
+  function automatic string bank_text(int bank, int index, string stem, logic normalized);
     /*verilator no_inline_task*/
     int found;
     found = 0;
     for (int n = 0; n < 100000; n++) begin
       string text;
       text = $sformatf("%s%0d", stem, n);
-      if (crc32c(string_bytes(text)) % 8 == bank) begin
+      if (statement_fingerprint(text, normalized) % 8 == bank) begin
         if (found == index) return text;
         found++;
       end
@@ -305,7 +376,8 @@ package qle_tb_pkg;
   endfunction
 
   // The first count statement texts of every bank, in one pass
-  function automatic void bank_texts(ref string texts [8][$], input int count, input string stem);
+  function automatic void bank_texts(ref string texts [8][$], input int count, input string stem,
+                                     input logic normalized);
     /*verilator no_inline_task*/
     int filled;
     for (int b = 0; b < 8; b++) texts[b].delete();
@@ -314,7 +386,7 @@ package qle_tb_pkg;
       string text;
       int bank;
       text = $sformatf("%s%0d", stem, n);
-      bank = int'(crc32c(string_bytes(text)) % 8);
+      bank = int'(statement_fingerprint(text, normalized) % 8);
       if (texts[bank].size() < count) begin
         texts[bank].push_back(text);
         if (texts[bank].size() == count) filled++;

@@ -1,10 +1,23 @@
 #!/bin/sh
 # Build the testbench in Verilator and run every entry of tb/runs.txt from the project root.
-# Usage: tb/run.sh [RUN ...]
+# Usage: tb/run.sh [--final] [RUN ...]
+# With --final it runs the final revision, on the patched copy that make final-designs writes.
 set -u
 cd "$(dirname "$0")/.."
 
 out=build/bench
+rtl=rtl
+revision=""
+if [ "${1:-}" = "--final" ]; then
+  shift
+  out=build/bench_final
+  rtl=build/final/rtl
+  revision="+revision=final"
+  if [ ! -f build/final/applied ]; then
+    echo "no patched copy in build/final: run make final-designs first"
+    exit 1
+  fi
+fi
 threads=4
 period=0.709
 only="$*"
@@ -12,10 +25,10 @@ mkdir -p "$out/logs"
 
 # design sources: models, packages, then modules
 : > "$out/design.f"
-for file in sim/*.sv rtl/qle_pkg.sv rtl/*/*_pkg.sv; do
+for file in sim/*.sv $rtl/qle_pkg.sv $rtl/*/*_pkg.sv; do
   echo "$file" >> "$out/design.f"
 done
-for file in rtl/*/*.sv; do
+for file in $rtl/*/*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     *) echo "$file" >> "$out/design.f" ;;
@@ -53,7 +66,7 @@ if [ ! -x "$model" ] || [ tb/run.sh -nt "$model" ] || [ -n "$(find "$out/obj" -n
     exit 1
   fi
   for plusargs in "+test=latency" "+test=ring_full" "+test=axi"; do
-    "$model" $plusargs +period_ns=$period
+    "$model" $plusargs $revision +period_ns=$period
   done > "$out/training.log" 2>&1
   if ! compile "-fprofile-use -fprofile-partial-training -Wno-missing-profile" ""; then
     tail -20 "$out/build.log"
@@ -73,7 +86,7 @@ while read -r plusargs; do
   fi
   log="$out/logs/$name.log"
   run_start=$(date +%s.%N)
-  "$out/obj/Vqle_tb" $plusargs +period_ns=$period > "$log" 2>&1
+  "$out/obj/Vqle_tb" $plusargs $revision +period_ns=$period > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   # Verilator's own closing lines and the figures are not the verdict

@@ -148,6 +148,7 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 | `make signoff` | a whole sign-off run of every level, one at a time, then the own sign-off checks, equivalence, the four-state reset and scan shift |
 | `make own-signoff` | flat timing, clock tree, utilization, SLVT share and the top's static drop on the final layouts |
 | `make bench`, `make bench-simulator` | every bench run on the RTL, in Verilator and in the simulator of `tools/README.rst` |
+| `make bench-final` | every bench run on the final revision's RTL in Verilator (`tb/run.sh --final`; `tools/bench.sh --final` in the simulator) |
 | `make model` | the Murphi models (outside CI; needs the Debian package rumur) |
 | `make layout` | the partitions to GDS side by side, their views, then the top to GDS |
 | `make handoff` | the hand-off views of every level in `build/handoff/base/` (database, DEF, GDS, netlist, SPEF, SDC, LEF, Liberty, pin file) |
