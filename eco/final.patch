@@ -273,10 +273,10 @@ index 1150efb..c0b075f 100644
    // masked sums
 diff --git a/rtl/lane/qle_lane_literal.sv b/rtl/lane/qle_lane_literal.sv
 new file mode 100644
-index 0000000..5066af6
+index 0000000..c6ce45c
 --- /dev/null
 +++ b/rtl/lane/qle_lane_literal.sv
-@@ -0,0 +1,318 @@
+@@ -0,0 +1,360 @@
 +// Literal normalization of the final revision (stage C3). A quoted string or a numeric literal in a
 +// Query or Parse body keeps its first byte, as '?', and loses the rest, so the hasher in T3 only has to
 +// close up the removed bytes. A double-quoted identifier passes as written. The scan state before every byte is a prefix of per-byte steps over the
@@ -322,11 +322,11 @@ index 0000000..5066af6
 +  output logic [LITERAL_BITS-1:0]   state_out
 +);
 +
-+  // string position
++  // String position. A quote inside a string may close it or be the first of a doubled quote, and
++  // both go on alike, so the scan takes it as closing and looks back one byte where the two differ.
 +  localparam logic [1:0] OUTSIDE = 2'd0;
 +  localparam logic [1:0] INSIDE = 2'd1;
-+  localparam logic [1:0] CLOSING = 2'd2;
-+  localparam logic [1:0] IDENT = 2'd3;
++  localparam logic [1:0] IDENT = 2'd2;
 +
 +  // what the last byte outside a string was
 +  localparam logic [1:0] PLAIN = 2'd0;
@@ -336,23 +336,26 @@ index 0000000..5066af6
 +  // One step maps each string position and each last-byte kind to the next; the raw flag is either
 +  // kept or set.
 +  typedef struct packed {
-+    logic [3:0][1:0] string_map;
-+    logic [3:0][1:0] word_map;
++    logic [2:0][1:0] string_map;
++    logic [2:0][1:0] word_map;
 +    logic            raw_set;
 +    logic            raw_value;
 +  } step_t;
 +
-+  // The word map's last entry is never looked up.
-+  localparam step_t IDENTITY = '{string_map: {IDENT, CLOSING, INSIDE, OUTSIDE},
-+                                 word_map: {PLAIN, NUMBER, WORD, PLAIN}, raw_set: 1'b0, raw_value: 1'b0};
++  localparam step_t IDENTITY = '{string_map: {IDENT, INSIDE, OUTSIDE}, word_map: {NUMBER, WORD, PLAIN},
++                                 raw_set: 1'b0, raw_value: 1'b0};
 +
-+  function automatic logic [1:0] look_up(input logic [3:0][1:0] map, input logic [1:0] index);
-+    return map[index];
++  function automatic logic [1:0] look_up(input logic [2:0][1:0] map, input logic [1:0] index);
++    case (index)
++      2'd1: return map[1];
++      2'd2: return map[2];
++      default: return map[0];
++    endcase
 +  endfunction
 +
 +  function automatic step_t compose(input step_t earlier, input step_t later);
 +    step_t result;
-+    for (int i = 0; i < 4; i++) begin
++    for (int i = 0; i < 3; i++) begin
 +      result.string_map[i] = look_up(later.string_map, earlier.string_map[i]);
 +      result.word_map[i] = look_up(later.word_map, earlier.word_map[i]);
 +    end
@@ -368,6 +371,7 @@ index 0000000..5066af6
 +  logic [LITERAL_BITS-1:0]          state_in;
 +  logic                             raw_in;
 +  logic [1:0]                       string_in;
++  logic                             closing_in;
 +  logic [1:0]                       word_in;
 +
 +  logic [4:0]                       beat_end;
@@ -380,6 +384,13 @@ index 0000000..5066af6
 +  logic [16:0]                      raw_before;
 +  logic [16:0][1:0]                 string_before;
 +  logic [16:0][1:0]                 word_before;
++  logic [15:0]                      closing;
++  logic [15:0]                      step_taken;
++  logic                             any_step;
++  logic [3:0]                       last_step;
++  logic                             last_quote;
++  logic [2:0]                       inside_before_last;
++  logic                             closing_end;
 +  logic [15:0]                      removed;
 +  logic [15:0]                      placeholder;
 +
@@ -416,12 +427,13 @@ index 0000000..5066af6
 +  always_comb begin
 +    raw_in = 1'b0;
 +    string_in = OUTSIDE;
++    closing_in = 1'b0;
 +    word_in = PLAIN;
 +    case (state_in)
 +      LITERAL_WORD: word_in = WORD;
 +      LITERAL_NUMBER: word_in = NUMBER;
 +      LITERAL_STRING: string_in = INSIDE;
-+      LITERAL_QUOTE: string_in = CLOSING;
++      LITERAL_QUOTE: closing_in = 1'b1;
 +      LITERAL_IDENT: string_in = IDENT;
 +      LITERAL_RAW: raw_in = 1'b1;
 +      default: begin
@@ -478,28 +490,25 @@ index 0000000..5066af6
 +               || character == "_" || character == "$";
 +      step[j] = IDENTITY;
 +      if (!dir && 5'(j) < pass_end && type_byte[j]) begin
-+        step[j] = '{string_map: {4{OUTSIDE}}, word_map: {4{PLAIN}}, raw_set: 1'b1, raw_value: type_raw[j]};
++        step[j] = '{string_map: {3{OUTSIDE}}, word_map: {3{PLAIN}}, raw_set: 1'b1, raw_value: type_raw[j]};
 +      end else if (body[j]) begin
 +        if (character == 8'h27) begin
-+          step[j].string_map = {IDENT, INSIDE, CLOSING, INSIDE};
-+          step[j].word_map = {4{PLAIN}};
++          step[j].string_map = {IDENT, OUTSIDE, INSIDE};
++          step[j].word_map = {3{PLAIN}};
 +        end else if (character == 8'h22) begin
-+          step[j].string_map = {OUTSIDE, IDENT, INSIDE, IDENT};
-+          step[j].word_map = {4{PLAIN}};
++          step[j].string_map = {OUTSIDE, INSIDE, IDENT};
++          step[j].word_map = {3{PLAIN}};
 +        end else if (character == 8'h00) begin
-+          step[j].string_map = {4{OUTSIDE}};
-+          step[j].word_map = {4{PLAIN}};
++          step[j].string_map = {3{OUTSIDE}};
++          step[j].word_map = {3{PLAIN}};
++        end else if (digit) begin
++          step[j].word_map = {NUMBER, WORD, NUMBER};
++        end else if (character == ".") begin
++          step[j].word_map = {NUMBER, PLAIN, PLAIN};
++        end else if (letter) begin
++          step[j].word_map = {3{WORD}};
 +        end else begin
-+          step[j].string_map = {IDENT, OUTSIDE, INSIDE, OUTSIDE};
-+          if (digit) begin
-+            step[j].word_map = {PLAIN, NUMBER, WORD, NUMBER};
-+          end else if (character == ".") begin
-+            step[j].word_map = {PLAIN, NUMBER, PLAIN, PLAIN};
-+          end else if (letter) begin
-+            step[j].word_map = {4{WORD}};
-+          end else begin
-+            step[j].word_map = {4{PLAIN}};
-+          end
++          step[j].word_map = {3{PLAIN}};
 +        end
 +      end
 +    end
@@ -531,15 +540,49 @@ index 0000000..5066af6
 +    end
 +  end
 +
++  // A byte follows a closing quote when the body byte before it was a quote inside a string.
++  always_comb begin
++    closing[0] = closing_in;
++    for (int j = 1; j < 16; j++) begin
++      closing[j] = body[j - 1] && data[8*(j - 1) +: 8] == 8'h27 && string_before[j - 1] == INSIDE;
++    end
++  end
++
++  // Whether the beat ends just after a closing quote depends on the last byte that stepped the scan.
++  // Which byte that was, and the string position before it for each position at the beat's start, come
++  // from the data alone, so the state reaches the end through one select.
++  always_comb begin
++    for (int j = 0; j < 16; j++) begin
++      step_taken[j] = body[j] || !dir && 5'(j) < pass_end && type_byte[j];
++    end
++    any_step = 1'b0;
++    last_step = '0;
++    for (int j = 0; j < 16; j++) begin
++      if (step_taken[j]) begin
++        any_step = 1'b1;
++        last_step = 4'(j);
++      end
++    end
++    last_quote = body[last_step] && data[8*last_step +: 8] == 8'h27;
++    for (int position = 0; position < 3; position++) begin
++      if (last_step == 4'd0) begin
++        inside_before_last[position] = 2'(position) == INSIDE;
++      end else begin
++        inside_before_last[position] = look_up(prefix[4][last_step - 4'd1].string_map, 2'(position)) == INSIDE;
++      end
++    end
++    closing_end = any_step ? last_quote && inside_before_last[string_in] : closing_in;
++  end
++
 +  always_comb begin
 +    if (raw_before[16]) begin
 +      state_out = LITERAL_RAW;
 +    end else if (string_before[16] == INSIDE) begin
 +      state_out = LITERAL_STRING;
-+    end else if (string_before[16] == CLOSING) begin
-+      state_out = LITERAL_QUOTE;
 +    end else if (string_before[16] == IDENT) begin
 +      state_out = LITERAL_IDENT;
++    end else if (closing_end) begin
++      state_out = LITERAL_QUOTE;
 +    end else if (word_before[16] == WORD) begin
 +      state_out = LITERAL_WORD;
 +    end else if (word_before[16] == NUMBER) begin
@@ -562,12 +605,11 @@ index 0000000..5066af6
 +      digit = character >= "0" && character <= "9";
 +      normal = body[j] && !raw_before[j] && character != 8'h00;
 +      removed[j] = normal && (string_before[j] == INSIDE
-+                              || quote && string_before[j] == CLOSING
-+                              || (digit || character == ".") && (string_before[j] == OUTSIDE
-+                                 || string_before[j] == CLOSING) && word_before[j] == NUMBER);
-+      placeholder[j] = normal && (quote && string_before[j] == OUTSIDE
-+                                  || digit && (string_before[j] == OUTSIDE || string_before[j] == CLOSING)
-+                                     && word_before[j] == PLAIN);
++                              || quote && closing[j]
++                              || (digit || character == ".") && string_before[j] == OUTSIDE
++                                 && word_before[j] == NUMBER);
++      placeholder[j] = normal && string_before[j] == OUTSIDE
++                       && (quote && !closing[j] || digit && word_before[j] == PLAIN);
 +      kept[j] = 5'(j) < beat_end && !removed[j];
 +      data_out[8*j +: 8] = placeholder[j] ? "?" : character;
 +    end

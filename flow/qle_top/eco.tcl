@@ -151,9 +151,12 @@ proc branch_nets {tap} {
     return $nets
 }
 
-# A partition pin that still misses after the moves, as a lane's inputs do when its views change under a
-# routed top, gets the routed repair alone.
-set missed 0
+# A partition pin that still misses after the moves gets the routed repair alone. So does a routed top
+# that takes partition views other than those it was routed with (ECO_NEW_VIEWS, the final revision).
+set missed $::env(ECO_NEW_VIEWS)
+if {$missed} {
+    puts "ECO new partition views: the routed repair runs"
+}
 dict for {name corners} $slack {
     if {[dict exists $changes $name]} continue
     lassign [dict get $corners slow] into_setup out_setup
