@@ -63,12 +63,39 @@ The frozen check of the ECO'd top passes on ports, logic, placement, clock tree,
 outline. The frozen macro check (`make frozen-checks`) passes at every level and fails on a turned
 SRAM (`make fault-frozen`).
 
+Double-quoted identifiers
+-------------------------
+
+The bench on the final revision, with fingerprints written from the specification, then failed its
+framing run (11 mismatches): the normalizer replaced digits inside double-quoted identifiers, which
+the specification hashes as written, so `4o5og"20` hashed as `?o5og"?`. The scan got an identifier
+position (commit 47b3c38), and with four positions its step maps grew enough to put the C3 path 122 ps
+over the clock in synthesis and -81.7 ps at placement. Since a quote that closes a string and the
+first of a doubled quote lead on alike, the scan now keeps three positions and tells the two apart by
+the byte before (commit 827494b); synthesis misses by 50 ps, near the base's 41. The top's ECO now
+always runs its repair when the top takes new partition views.
+
+==========================================  ===================  ===================
+Figure                                      final (1e74307)      final (827494b)
+==========================================  ===================  ===================
+lane utilization                            64.8%                65.1%
+lane sign-off setup / hold (ps)             +1.3 / +9.6          +5.4 / +9.9
+top sign-off setup / hold (ps)              +8.1 / +8.5          +5.7 / +2.9
+top cells added / resized / moved           210 / 9 / 0          87 / 8 / 0
+flat setup, functional, SS (ps)             -2.8 (1 endpoint)    -6.5 (2 endpoints)
+flat hold, functional, FF (ps)              +7.7                 -5.0 (4 endpoints)
+latest `clk` flop from the mean, FF (ps)    36.1                 29.8
+bench on the final revision                 framing run fails    12 of 12 pass
+==========================================  ===================  ===================
+
 What is open
 ------------
 
-The remaining flat miss runs from `ing3_valid` through a hold buffer that the base's top already has
-(28.7 ps) into lane 3's slot gate, whose enable logic is deeper in the final lane. Between the top's
-port budget (285 ps), that buffer and the input buffer, the signal reaches lane 3 about 18 ps later
-than the lane's own 320 ps input budget allows, which the base lane absorbed and the final lane does
-not. The clock-tree miss (36.1 ps against 35.5 ps) comes from the final lane's own tree. Neither was
-worked on further: the bench for the final revision comes first.
+Every flat miss runs from `ing_valid`: setup into lane 3's ingress slot clock gates and hold into the
+ingress counters of lanes 2 and 3. Between the top's port budget (285 ps), the hold buffers on the
+top's side and the input buffers, the signal reaches the lanes outside the window that the lanes' own
+`ing_*` budgets (0 to 320 ps from the clock's mean) assume: later at SS and earlier at FF. The base
+lanes absorb that; the final lanes, whose synthesized ingress enables are deeper, do not. The lanes'
+timing views carry the hold side only, so the top's repair cannot balance the two. Deriving the lanes'
+ingress budgets from the top's, or holding the lane's ingress enable logic shallow, would close it;
+neither was done in these runs.

@@ -161,4 +161,10 @@ a38617f (final)      qle_top    sign-off slack      +2.7          not recorded  
 1e74307 (final)      qle_top    sign-off, --only    +8.1          not recorded  +8.5          not recorded    not run         2,430 um2 (own  ing_valid nets kept free of buffers; flat
                                 layout and slack                                                                              cells)          -2.8 ps at one gate, skew bound 36.1 ps,
                                                                                                                                               both open (runs/final_revision.rst)
+
+827494b (final)      qle_lane   sign-off, --only    +5.4          not recorded  +9.9          not recorded    not run         10,690 um2,     identifiers kept as written, scan on three
+                                layout and slack                                                                              65.1%           string positions: synthesis back to -50 ps
+
+827494b (final)      qle_top    sign-off slack      +5.7          not recorded  +2.9          not recorded    not run         not recorded    87 hold buffers; flat misses on ing_valid
+                                only                                                                                                          (-6.5 ps setup, -5.0 ps hold) stay open
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================

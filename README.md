@@ -18,8 +18,9 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane`,
 `qle_stats` and `qle_top` at commit 89eee19, on the layouts that the flow of that commit builds. The
 project's own checks pass on those layouts. The final revision (literal normalization) is laid out at
-every level on the frozen outlines, pins and macros (commit 1e74307) and passes sign-off's placement,
-routing and slack checks there, but has no whole sign-off run yet (see Final revision below). Figures
+every level on the frozen outlines, pins and macros (commit 827494b), passes the bench and sign-off's
+placement, routing and slack checks there, and misses the project's flat timing check (see Final
+revision below). Figures
 below name the commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
@@ -37,32 +38,36 @@ Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived fr
 The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
 copy and synthesizes the lane (+7.0% cells, +4.7% cell area at 709 ps), and `make eco-check` runs its
 unit testbench. The lane outline was set from that growth for about 65% after routing; the routed final
-lane measures 64.8% (below).
+lane measures 65.1% (below).
 
 ### Final revision
 
 `make final-layout` runs the same flow on the patched copy in `build/final`. The lane is laid out again
 inside its frozen outline, pins and macros. The statistics partition, whose RTL does not change, comes
 out byte-identical to the base. The top is not laid out again: the base's routed top goes through the
-routed ECO with the final lanes' views, which adds hold buffers where a lane's inputs now need data
-later. Each final configuration has a `[frozen]` section against the base's routed DEF, and
-`make frozen-checks` holds die and macro placement of every level to the base.
+routed ECO with the final lanes' views, which adds hold buffers and resizes cells but moves and removes
+none. Each final configuration has a `[frozen]` section against the base's routed DEF, and
+`make frozen-checks` holds die and macro placement of every level to the base. The bench passes all
+twelve runs on the final revision (`make bench-final`, 14.3 s), with every expected fingerprint
+normalized as the specification's Revisions section says and a final variant of every case.
 
-| Level | Final layout (commit 1e74307) | Sign-off, `-D rev=final --only` |
+| Level | Final layout (commit 827494b) | Sign-off, `-D rev=final --only` |
 | --- | --- | --- |
-| `qle_lane` | 76,039 cells, 10,484 um2, utilization 64.8% (base 62.7%), SLVT 26.9% | setup +1.3 ps, hold +9.6 ps; placement, macros, grid, routing, frozen (ports, pins, pin order, outline) pass |
+| `qle_lane` | 77,152 cells, utilization 65.1% (base 62.7%), SLVT 26.9% | setup +5.4 ps, hold +9.9 ps; placement, macros, grid, routing, frozen (ports, pins, pin order, outline) pass |
 | `qle_stats` | the base's layout, DEF identical | as the base |
-| `qle_top` | base top plus 210 hold buffers, 9 cells resized, none moved or removed | setup +8.1 ps, hold +8.5 ps; placement, routing, frozen (ports, logic, placement, clock tree, pins, pin order, outline) pass |
+| `qle_top` | base top plus 87 hold buffers, 8 cells resized, none moved or removed | setup +5.7 ps, hold +2.9 ps; frozen (ports, logic, placement, clock tree, pins, pin order, outline) passes |
 
 The project's own checks on the final layouts (`make final-own-signoff`) pass utilization, SLVT share
-(top 26.7%) and the top's drop (0.96%), and miss two: flat timing in the functional mode at SS is
--2.8 ps at one endpoint, the enable of lane 3's ingress slot clock gate, reached from `ing3_valid`
-through a hold buffer that the base top already has; and the clock-tree check puts lane 3's latest
-flops 36.1 ps from the clock's mean at FF, over the 35.5 ps bound, because the final lane's own tree
-spreads 37.6 ps where the base's spread 29.8 ps. Hand-off views of the final revision come from
-`make final-handoff`. The final lane's 64.8% is under the 66% aim of the outline, which the plan
-derived from a growth of about 8% from base to final; the patch grows the routed lane's standard-cell area by
-3.4% (10,284 to 10,629 um2, as the utilization check counts it), so the outline lies between the plan's base (about 61%) and final (66%) figures.
+(top 26.9%), the clock-tree bound (29.8 ps from the mean at most) and the top's drop (0.96%), and flat
+timing misses: -6.5 ps of setup at SS into lane 3's ingress slot clock gates and -5.0 ps of hold at FF
+into the ingress counters of lanes 2 and 3, all from `ing_valid`. Between the top's port budget and
+its buffers, `ing_valid` reaches lanes 2 and 3 in a window that the final lanes' ingress logic, deeper
+than the base's after synthesis, no longer fits on both sides; the lanes' timing views show only the
+hold side. Hand-off views of the final revision come from `make final-handoff`. The final lane's 65.1%
+is under the 66% aim of the outline, which the plan derived from a growth of about 8% from base to
+final; the patch grows the routed lane's standard-cell area by 3.9% (10,284 to 10,690 um2, as the
+utilization check counts it), so the outline lies between the plan's base (about 61%) and final (66%)
+figures.
 
 Closed (whole runs at 89eee19, one at a time on eight threads):
 - lane: `SIGNOFF PASS qle_lane-base` (27 checks, 25 minutes), layout unchanged since 3c49d98: setup
@@ -112,9 +117,9 @@ Open:
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the final revision has no whole sign-off run, and the bench does not yet pass on it, since
-  normalization merges fingerprints that the cases expect apart; its own flat timing (-2.8 ps) and
-  clock-tree bound (36.1 ps against 35.5 ps) miss as described under Final revision;
+- the final revision misses flat timing on `ing_valid` into lanes 2 and 3 (setup -6.5 ps, hold
+  -5.0 ps), as described under Final revision; the budgets of the top's ingress ports and of the
+  lanes' `ing_*` inputs are not derived from each other, and the base lanes absorb the difference;
 - the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
   see the setup of a lane's slot clock gates from `ing_valid`; only flat timing does. The routed ECO
   keeps the `ing_valid` nets free of new buffers for that reason.
