@@ -11,7 +11,7 @@ include eco/eco.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD_DIR)/signoff
 
-.PHONY: all ci ci-flow model model-check bench function mutants layout early routed checks own-checks signoff
+.PHONY: all ci ci-flow model model-check bench function function-final mutants layout early routed checks own-checks signoff
 
 all: layout handoff
 
@@ -34,6 +34,12 @@ function: $(addprefix function-,$(LEVELS))
 
 function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(FUNCTION_THREADS) --out $(SIGNOFF_OUT)/$*.function
+
+# The final revision's bench and the normalizer's unit testbench. The bench is the top's, so one level
+# serves.
+function-final: final-designs eco-check
+	$(SIGNOFF) run signoff/qle_lane.toml -D rev=final --only lock,design,bench -j $(FUNCTION_THREADS) \
+		--out $(SIGNOFF_OUT)/qle_lane-final.function
 
 # Flow through detailed routing: the partitions side by side, then the top on their views
 layout:
@@ -88,7 +94,7 @@ ci-flow:
 	$(MAKE) --no-print-directory own-signoff
 
 ci:
-	$(MAKE) -j4 --no-print-directory model-check function bench-simulator
+	$(MAKE) -j4 --no-print-directory model-check function function-final bench-simulator
 	$(MAKE) -j2 --no-print-directory ci-flow mutants
 
 # Sign-off of every level, one run at a time, then the project's own checks: flat timing, clock trees,
