@@ -6,8 +6,6 @@ synth = "build/final/qle_stats/synth.v"
 def = "build/final/qle_stats/final.def"
 gds = "build/final/qle_stats/final.gds"
 
-# The statistics partition is the same in both revisions
-[frozen]
-start = "build/qle_stats/final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
-reason = "the final revision changes only the lanes (specification, Revisions)"
+# The statistics partition is the same in both revisions: its final layout is the base's, byte for
+# byte, so sign-off has no frozen start to compare it with (it takes an identical DEF for the layout
+# itself). make frozen-checks holds its die and macros to the base.
