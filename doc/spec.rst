@@ -878,9 +878,12 @@ The normalization rules are:
   doubled quote inside the string belongs to the string.
 - A numeric literal hashes as one ``?`` byte. It is a run of digits and dots that starts with a digit not
   preceded by a letter, digit, ``_`` or ``$``, so ``t1`` and ``$1`` stay as written.
-- Double-quoted identifiers, dollar-quoted strings, comments and everything else hash as written.
-  Backslash escapes are not recognized, so ``E'it\'s'`` ends its string early. The hash is still the same
-  for the same text, only the grouping is coarser.
+- A double-quoted identifier, from its opening to its closing double quote, hashes as written, digits
+  and single quotes inside it included. A double quote inside a string belongs to the string.
+- Everything else hashes as written. Dollar-quoted strings, comments and backslash escapes are not
+  recognized, so a single quote or a number inside a comment or between ``$$`` marks is normalized like
+  any other, and ``E'it\'s'`` ends its string early. The hash is still the same for the same text, only
+  the grouping is coarser.
 
 So ``SELECT * FROM t WHERE id = 42 AND name = 'O''Brien'`` and ``SELECT * FROM t WHERE id = 7 AND name =
 'x'`` both hash as ``SELECT * FROM t WHERE id = ? AND name = ?``. The state that a string, a number or an
