@@ -11,9 +11,12 @@ OWN_SIGNOFF_CHECKS := flat-timing-func flat-timing-shift clock-tree \
 .PHONY: $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS)) ir-qle_top
 .PHONY: $(addprefix fault-,flat-timing flat-parasitics clock-tree clock-skew utilization vt ir)
 
+# A revision other than the base lists its misses in signoff/pending under keys with its prefix.
+OWN_CHECK_PREFIX ?=
+
 own-signoff:
 	cd $(REPO_DIR) && failed=0; for key in $(OWN_SIGNOFF_CHECKS); do \
-		scripts/run_check.sh $$key $(MAKE) --no-print-directory $$key || failed=1; \
+		scripts/run_check.sh $(OWN_CHECK_PREFIX)$$key $(MAKE) --no-print-directory $$key || failed=1; \
 	done; exit $$failed
 
 # Top layout for the flat view

@@ -79,7 +79,7 @@ final-handoff: final-layout
 
 # The project's own sign-off checks on the final revision's layouts
 final-own-signoff: final-layout
-	$(call final_flow,own-signoff REV=final)
+	$(call final_flow,own-signoff REV=final OWN_CHECK_PREFIX=final-)
 
 # Whole sign-off runs of the final revision, one level at a time; the top's run reads the partitions'
 # reports from their output folders

@@ -17,11 +17,11 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane`,
 `qle_stats` and `qle_top` at commit 89eee19, on the layouts that the flow of that commit builds. The
-project's own checks pass on those layouts. The final revision (literal normalization) is laid out at
-every level on the frozen outlines, pins and macros (commit 827494b), passes the bench and sign-off's
-placement, routing and slack checks there, and misses the project's flat timing check (see Final
-revision below). Figures
-below name the commit and run that made each.
+project's own checks pass on those layouts. The final revision (literal normalization) is signed off
+at every level too: `SIGNOFF PASS` in whole runs of `qle_lane-final`, `qle_stats-final` and
+`qle_top-final` at commit eea3201, on layouts built on the frozen outlines, pins and macros (commit
+827494b). Of the project's own checks, flat timing misses on the final layouts (see Final revision
+below). Figures below name the commit and run that made each.
 
 RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
 declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
@@ -51,11 +51,14 @@ none. Each final configuration has a `[frozen]` section against the base's route
 twelve runs on the final revision (`make bench-final`, 14.3 s), with every expected fingerprint
 normalized as the specification's Revisions section says and a final variant of every case.
 
-| Level | Final layout (commit 827494b) | Sign-off, `-D rev=final --only` |
+Whole sign-off runs of the final revision (`-D rev=final`, commit eea3201, layouts of 827494b, one at a
+time on eight threads):
+
+| Level | Final layout | Sign-off |
 | --- | --- | --- |
-| `qle_lane` | 77,152 cells, utilization 65.1% (base 62.7%), SLVT 26.9% | setup +5.4 ps, hold +9.9 ps; placement, macros, grid, routing, frozen (ports, pins, pin order, outline) pass |
-| `qle_stats` | the base's layout, DEF identical | as the base |
-| `qle_top` | base top plus 87 hold buffers, 8 cells resized, none moved or removed | setup +5.7 ps, hold +2.9 ps; frozen (ports, logic, placement, clock tree, pins, pin order, outline) passes |
+| `qle_lane` | 77,152 cells, utilization 65.1% (base 62.7%), SLVT 26.9% | `SIGNOFF PASS qle_lane-final` (28 checks, 17 minutes): setup +5.4 ps, hold +9.9 ps, IR 0.62%, power 112.3 mW, mutants 29 of 30 and 16 of 20, coverage 99.78% and 99.30%; frozen ports, pins, pin order and outline |
+| `qle_stats` | the base's layout, DEF identical | `SIGNOFF PASS qle_stats-final` (27 checks, 11 minutes): setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, mutants 28 of 30 and 18 of 20, coverage 100% |
+| `qle_top` | base top plus 87 hold buffers, 8 cells resized, none moved or removed | `SIGNOFF PASS qle_top-final` (30 checks, 24 minutes): setup +5.7 ps, hold +2.9 ps, IR 1.59%, power 611.0 mW, DRC on 341 of 1,705 windows, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels; frozen ports, logic, placement, clock tree, pins, pin order and outline; 318,160 cells in all levels |
 
 The project's own checks on the final layouts (`make final-own-signoff`) pass utilization, SLVT share
 (top 26.9%), the clock-tree bound (29.8 ps from the mean at most) and the top's drop (0.96%), and flat
@@ -117,9 +120,11 @@ Open:
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the final revision misses flat timing on `ing_valid` into lanes 2 and 3 (setup -6.5 ps, hold
-  -5.0 ps), as described under Final revision; the budgets of the top's ingress ports and of the
-  lanes' `ing_*` inputs are not derived from each other, and the base lanes absorb the difference;
+- the final revision misses the project's flat timing check on `ing_valid` into lanes 2 and 3 (setup
+  -6.5 ps, hold -5.0 ps), which sign-off, timing the top by the lanes' views, does not see; the
+  budgets of the top's ingress ports and of the lanes' `ing_*` inputs are not derived from each other,
+  and the base lanes absorb the difference (`runs/final_revision.rst`). It stands in
+  `signoff/pending` as `flat-timing-final`;
 - the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
   see the setup of a lane's slot clock gates from `ing_valid`; only flat timing does. The routed ECO
   keeps the `ing_valid` nets free of new buffers for that reason.
@@ -168,5 +173,6 @@ Power, IR and timing that touch the SRAM macros rest on their typical-only views
 Tools the project needs: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions and the step each runs.
-Sign-off items that fail would stand in `signoff/pending`, which is empty; the open weaknesses are listed
-under Status. Run records are in `runs/`.
+Sign-off items that fail would stand in `signoff/pending`, which holds none. It lists the project's own
+checks that miss, by key: the final revision's flat timing in both modes (`final-flat-timing-func`,
+`final-flat-timing-shift`). The open weaknesses are listed under Status. Run records are in `runs/`.
