@@ -167,4 +167,13 @@ a38617f (final)      qle_top    sign-off slack      +2.7          not recorded  
 
 827494b (final)      qle_top    sign-off slack      +5.7          not recorded  +2.9          not recorded    not run         not recorded    87 hold buffers; flat misses on ing_valid
                                 only                                                                                                          (-6.5 ps setup, -5.0 ps hold) stay open
+
+eea3201 (final)      qle_lane   whole sign-off,     +5.4          not recorded  +9.9          not recorded    pass            10,546 um2,     final lane signed off on its frozen
+                                SIGNOFF PASS                                                                                  65.1%           outline
+
+eea3201 (final)      qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      the base layout, signed off with the
+                                SIGNOFF PASS                                                                                  66.5%           final bench
+
+eea3201 (final)      qle_top    whole sign-off,     +5.7          not recorded  +2.9          not recorded    pass (341 of    2,420 um2 (own  final revision signed off; flat timing
+                                SIGNOFF PASS                                                                  1,705 windows)  cells)          on ing_valid open
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
