@@ -9,7 +9,7 @@ qle_lane-base,excepted_endpoints,0
 qle_lane-base,exceptions,2
 qle_lane-base,hold_slack_ns,0.011842
 qle_lane-base,period_ns,0.709
-qle_lane-base,power_mw,110.672
+qle_lane-base,power_mw,110.673
 qle_lane-base,setup_slack_ns,0.011532
 qle_lane-base,synth_cells,64296
 qle_lane-base,timed_endpoints,37710
@@ -69,7 +69,7 @@ qle_top-base,excepted_endpoints,0
 qle_top-base,exceptions,2
 qle_top-base,hold_slack_ns,0.00906
 qle_top-base,period_ns,0.709
-qle_top-base,power_mw,604.48
+qle_top-base,power_mw,604.483
 qle_top-base,setup_slack_ns,0.008094
 qle_top-base,synth_cells,9893
 qle_top-base,timed_endpoints,13540

@@ -16,7 +16,8 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 ## Status
 
 Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane`,
-`qle_stats` and `qle_top` at commit 89eee19, on the layouts that the flow of that commit builds. The
+`qle_stats` and `qle_top` at commit 060be8a, on the layouts that the flow builds (unchanged since
+89eee19, whose whole runs gave the same figures). The
 project's own checks pass on those layouts. The final revision (literal normalization) is signed off
 at every level too: `SIGNOFF PASS` in whole runs of `qle_lane-final`, `qle_stats-final` and
 `qle_top-final` at commit eea3201, on layouts built on the frozen outlines, pins and macros (commit
@@ -36,9 +37,9 @@ Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived fr
 | `qle_top` | 303.12 x 546.48 | 165,649 | 300.96 x 544.32 |
 
 The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
-copy and synthesizes the lane (+7.0% cells, +4.7% cell area at 709 ps), and `make eco-check` runs its
-unit testbench. The lane outline was set from that growth for about 65% after routing; the routed final
-lane measures 65.1% (below).
+copy and synthesizes the lane (+4.6% cells, +3.3% cell area at 709 ps with the patch of 827494b; the
+first patch, from which the lane outline was set for about 65% after routing, gave +7.0% and +4.7%),
+and `make eco-check` runs its unit testbench. The routed final lane measures 65.1% (below).
 
 ### Final revision
 
@@ -52,7 +53,7 @@ twelve runs on the final revision (`make bench-final`, 14.3 s), with every expec
 normalized as the specification's Revisions section says and a final variant of every case.
 
 Whole sign-off runs of the final revision (`-D rev=final`, commit eea3201, layouts of 827494b, one at a
-time on eight threads):
+time):
 
 | Level | Final layout | Sign-off |
 | --- | --- | --- |
@@ -72,20 +73,24 @@ final; the patch grows the routed lane's standard-cell area by 3.9% (10,284 to 1
 utilization check counts it), so the outline lies between the plan's base (about 61%) and final (66%)
 figures.
 
-Closed (whole runs at 89eee19, one at a time on eight threads):
-- lane: `SIGNOFF PASS qle_lane-base` (27 checks, 25 minutes), layout unchanged since 3c49d98: setup
+Closed (whole runs of the base at 060be8a, one at a time, with the bench that plays both revisions;
+the later commits up to 50f2e3d change only documents, records and the final revision's make rules):
+- lane: `SIGNOFF PASS qle_lane-base` (27 checks, 19 minutes), layout unchanged since 3c49d98: setup
   +11.5 ps, hold +11.8 ps, IR 0.65%, power 110.7 mW, mutants 29 of 30 and 16 of 20 control, coverage
   99.75% of lines and 99.39% of branches; see `runs/qle_lane_signoff.rst`;
-- statistics partition: `SIGNOFF PASS qle_stats-base` (27 checks, 20 minutes), layout unchanged since
+- statistics partition: `SIGNOFF PASS qle_stats-base` (27 checks, 21 minutes), layout unchanged since
   3c49d98: setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, mutants 28 of 30 and 18 of 20,
   coverage 100%;
-- top: `SIGNOFF PASS qle_top-base` (29 checks, 37 minutes): setup +8.1 ps, hold +9.1 ps, both with the
+- top: `SIGNOFF PASS qle_top-base` (29 checks, 23 minutes): setup +8.1 ps, hold +9.1 ps, both with the
   chip's 25 ps alignment of `axi_clk` to `clk` timed between the clocks, IR 1.57% on VDD and 1.48% on
   VSS, power 604.5 mW, DRC on 341 of 1,705 windows, LVS, equivalence, mutants 26 of 30 and 19 of 20,
   coverage 99.79% and 99.37%, and levels (both partitions' runs pass on the GDS that the top holds); see
   `runs/qle_top_signoff.rst`;
-- the bench's twelve runs take 33.4 to 35.7 s in the sign-off command's own build (the three whole runs
-  above), 13.0 s with `make bench`, and 23.1 s in the simulator (`make bench-simulator`); the lane's
+- the bench's twelve runs took 28.4 s in the top's whole run above and 31.0 to 33.1 s in the final
+  revision's three, in the sign-off command's own build (sums of the runs' wall times), 48.7 s and
+  55.4 s in the lane's and the statistics partition's base runs, which had a whole CI run beside them,
+  13.3 s with `make bench`, 14.3 s with `make bench-final`, and 26.8 s in the simulator
+  (`make bench-simulator`); the lane's
   mutants in the logic for untyped messages whose header spans beats are caught since the framing run
   cuts those headers at every byte;
 - the project's own checks on the final layouts (layouts of 89eee19, `make own-signoff` and the checks
@@ -98,10 +103,10 @@ Closed (whole runs at 89eee19, one at a time on eight threads):
 - hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
   LEF, Liberty at three corners and pin files;
 - every level is built from the committed files alone, each level's flow at a fixed thread count: a
-  clean clone of a38617f ran `.ci/run` to exit 0 in 32 minutes with an empty HOME, beside a bench
-  build on four threads (34 minutes at d5652bf, before the three levels' function and early checks
-  ran side by side), and built the three layouts byte-identical to those signed off above (same DEF
-  checksums).
+  clean clone of 50f2e3d ran `.ci/run` to exit 0 with an empty HOME in 44 minutes beside two whole
+  sign-off runs (a38617f took 32 minutes beside one bench build), and built the three layouts
+  byte-identical to those signed off above (same DEF checksums). The test command now also runs the
+  final revision's bench through sign-off and the normalizer's unit testbench.
 
 Open:
 - the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so the
@@ -135,17 +140,17 @@ Open:
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | lane +11.5 ps, statistics +29.3 ps, top +8.1 ps; flat +5.2 ps (89eee19) | whole sign-off runs; `make own-signoff` |
-| hold | 0 ps | lane +11.8 ps, statistics +8.2 ps, top +9.1 ps; flat +8.2 ps (89eee19) | whole sign-off runs; `make own-signoff` |
-| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 27.0% (final layouts of 89eee19) | `make own-signoff` |
-| utilization | lane base about 61% (66% final), statistics 66% | lane 62.7%, statistics 66.5% (89eee19) | `make own-signoff` |
+| core clock, setup | 709 ps, slack 0 | base: lane +11.5 ps, statistics +29.3 ps, top +8.1 ps, flat +5.2 ps (060be8a); final: lane +5.4 ps, top +5.7 ps, flat -6.5 ps, listed in `signoff/pending` (eea3201) | whole sign-off runs; `make own-signoff` |
+| hold | 0 ps | base: lane +11.8 ps, statistics +8.2 ps, top +9.1 ps, flat +8.2 ps (060be8a); final: lane +9.9 ps, top +2.9 ps, flat -5.0 ps, listed (eea3201) | whole sign-off runs; `make own-signoff` |
+| SLVT share | at most 28% | lane 26.9%, statistics 12.8%, top 27.0% (base layouts); final lane 26.9%, final top 26.9% (827494b) | `make own-signoff` |
+| utilization | lane base about 61% (66% final), statistics 66% | lane 62.7%, statistics 66.5% (base); final lane 65.1%, under the 66% aim (827494b) | `make own-signoff` |
 | static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 1.57% VDD and 1.48% VSS; top with spread partition power 0.56%, 0.96% (89eee19) | whole sign-off runs; `make own-signoff` |
 | clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | 49.3 ps slow, 60.5 ps fast over 52,162 flops; at most 30.7 ps from the mean (89eee19) | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (89eee19) | whole sign-off runs |
-| bench run time | twelve runs under 40 s in all | 35.7 s (lane run), 33.4 s (statistics run), 33.6 s (top run) in sign-off's own build; 13.0 s with `make bench`, 23.1 s with `make bench-simulator` (89eee19) | whole sign-off runs, `make bench`, `make bench-simulator` |
-| coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (89eee19) | whole sign-off runs |
-| cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 64,296 / 41,317 / 9,893 (89eee19) | `build/flow/cells.txt` |
+| mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95%, the same in both revisions (060be8a, eea3201) | whole sign-off runs |
+| bench run time | twelve runs under 40 s in all | 28.4 s (base top run), 31.0 to 33.1 s (final runs) in sign-off's own build; 48.7 s and 55.4 s in the base lane and statistics runs with a CI run beside them; 13.3 s with `make bench`, 14.3 s with `make bench-final`, 26.8 s with `make bench-simulator` | whole sign-off runs, `make bench`, `make bench-final`, `make bench-simulator` |
+| coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (base, 060be8a); final lane 99.8% / 99.3%, final top 99.8% / 99.3% (eea3201) | whole sign-off runs |
+| cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 64,296 / 41,317 / 9,893 (base); final lane 67,243; 306,240 in all levels of the base, 318,160 of the final (sign-off's all_levels_cells) | `build/flow/cells.txt` |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
 
