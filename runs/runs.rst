@@ -176,4 +176,13 @@ eea3201 (final)      qle_stats  whole sign-off,     +29.3         not recorded  
 
 eea3201 (final)      qle_top    whole sign-off,     +5.7          not recorded  +2.9          not recorded    pass (341 of    2,420 um2 (own  final revision signed off; flat timing
                                 SIGNOFF PASS                                                                  1,705 windows)  cells)          on ing_valid open
+
+060be8a              qle_lane   whole sign-off,     +11.5         not recorded  +11.8         not recorded    pass            10,140 um2,     base signed off with the bench that plays
+                                SIGNOFF PASS                                                                                  62.7%           both revisions
+
+060be8a              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      as above
+                                SIGNOFF PASS                                                                                  66.5%
+
+060be8a              qle_top    whole sign-off,     +8.1          not recorded  +9.1          not recorded    pass (341 of    2,413 um2 (own  as above; figures equal those of 89eee19
+                                SIGNOFF PASS                                                                  1,705 windows)  cells)
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
