@@ -68,6 +68,17 @@ $(FLAT_DIR)/timing_%.txt: $(FLAT_INPUTS) $(REPO_DIR)/scripts/flat_timing.tcl
 $(FLAT_DIR)/clock_%.txt: $(FLAT_INPUTS) $(REPO_DIR)/scripts/clock_tree.tcl
 	$(call flat_report,clock tree,clock_tree.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@,CLOCK_ARRIVALS=$(FLAT_DIR)/arrivals_$*.txt)
 
+# Ingress window: the slack at every endpoint that a lane's ingress ports reach, in the flat view and in
+# the lane alone under its own constraints, at both corners, and the differences that the lane's ingress
+# budgets are derived from (specification, Port budgets of the partitions). A derivation, not a check.
+$(FLAT_DIR)/window_%.txt: $(FLAT_INPUTS) $(REPO_DIR)/scripts/ingress_window.tcl
+	cd $(FLAT_DIR) && $(call flat_session,ingress_window.tcl,func,$(word 2,$(subst _, ,$*)),WINDOW_SIDE=$(word 1,$(subst _, ,$*))) > $@ 2>&1 \
+		|| (tail -5 $@; exit 1)
+
+.PHONY: ingress-window
+ingress-window: $(foreach side,flat lane,$(foreach corner,slow fast,$(FLAT_DIR)/window_$(side)_$(corner).txt)) $(REPO_DIR)/scripts/ingress_window.py
+	$(PYTHON) $(REPO_DIR)/scripts/ingress_window.py $(foreach side,flat lane,$(foreach corner,slow fast,$(FLAT_DIR)/window_$(side)_$(corner).txt))
+
 # verdict KEY, REPORTS: the figures of every report, passing only where each report passed
 verdict = grep -h -e "^level " -e "^flat " -e "^clock " -e "^insertion " -e "^slew " -e "^limit " -e "^CHECK " $(2); \
 	if [ "$$(grep -l "^CHECK PASS" $(2) | wc -l)" = "$(words $(2))" ]; then echo "CHECK PASS $(1)"; \
