@@ -3,7 +3,12 @@
 # off. This pass times the routed wires, repairs what still misses the routed margin, and routes the
 # change. It reroutes and extracts by itself, and takes back a round that makes things worse.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin 0 \
+# A level may ask for setup slack past zero (ROUTED_SETUP_SLACK_MARGIN, ps; 0 if unset).
+set setup_margin 0
+if {[info exists ::env(ROUTED_SETUP_SLACK_MARGIN)]} {
+    set setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN)
+}
+repair_routed_timing -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
     -extract_args [list -ext_model_file $rules]
 source $::env(REPO_DIR)/flow/vt_recovery.tcl
 report_worst_slack -max
