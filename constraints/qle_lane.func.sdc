@@ -32,9 +32,18 @@ set core_clock [at_mean_arrival clk]
 
 # Ingress, west edge
 # The top adds a port buffer in its west strip to the 285 ps of the reassembly block, so the lane sees 320 ps.
-set ingress_inputs [get_ports {ing_valid ing_first ing_dir ing_conn[*] ing_bytes[*] ing_data[*]}]
+# The top's timing reads these inputs through the lane's timing views, so its repair holds them to the
+# window in which it delivers them.
+set ingress_inputs [get_ports {ing_first ing_dir ing_conn[*] ing_bytes[*] ing_data[*]}]
 set_input_delay {*}$core_clock -max 320 $ingress_inputs
 set_input_delay {*}$core_clock -min 0 $ingress_inputs
+# ing_valid also enables the ingress slot clock gates, a check that the lane's timing views do not carry
+# to the top, so the lane takes the window in which the top delivers it, as measured on the flat view
+# against the lane alone: up to 37 ps later than 320 ps at SS and up to 31 ps earlier than the clock's
+# mean at FF, with 13 ps more for the top's hold buffer that it no longer needs (specification, Port
+# budgets of the partitions).
+set_input_delay {*}$core_clock -max 360 [get_ports ing_valid]
+set_input_delay {*}$core_clock -min -50 [get_ports ing_valid]
 set_output_delay {*}$core_clock -max 320 [get_ports ing_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ing_ready]
 

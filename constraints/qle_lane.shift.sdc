@@ -32,9 +32,11 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
 # Ingress, west edge
-set ingress_inputs [get_ports {ing_valid ing_first ing_dir ing_conn[*] ing_bytes[*] ing_data[*]}]
+set ingress_inputs [get_ports {ing_first ing_dir ing_conn[*] ing_bytes[*] ing_data[*]}]
 set_input_delay {*}$core_clock -max 320 $ingress_inputs
 set_input_delay {*}$core_clock -min 0 $ingress_inputs
+set_input_delay {*}$core_clock -max 360 [get_ports ing_valid]
+set_input_delay {*}$core_clock -min -50 [get_ports ing_valid]
 set_output_delay {*}$core_clock -max 320 [get_ports ing_ready]
 set_output_delay {*}$core_clock -min 0 [get_ports ing_ready]
 

@@ -784,9 +784,26 @@ leaves 688 ps. The partition keeps 275 ps between its flop and its pin, for the 
 buffer and the wire to the pin edge, and gives 413 ps to the other side, which covers the channel, the
 column's wires and repeaters and the top's flop. Each partition's constraints therefore set 413 ps of
 input and output delay on its link, reset and scan pins, against the mean clock arrival at its
-registers. A lane's ingress pins pass the top's port buffer in the west strip first, so the lane sees the
-reassembly block's 285 ps plus 35 ps for that buffer and its wire, 320 ps. The least delay is 0 on every
-pin, because the flops and buffers on the other side give hold there.
+registers. The least delay is 0 on those pins, because the flops and buffers on the other side give hold
+there.
+
+A lane's ingress pins come from the top's ports through the port buffers in the west strip, with no flop
+between, so the lane sees the reassembly block's 285 ps plus 35 ps for that buffer and its wire, 320 ps,
+and a least delay of 0. Those figures count from the lane's own mean clock arrival, which the top's
+timing does not share: the lanes higher in the stack are clocked later than the mean of all registers
+(at FF, lane 3's registers 12 ps after it and lane 0's 18 ps before it), and the 5% derates apply to the
+top's part of the lane's clock path, up to 171 ps at the lane's clock pin at FF, where the lane alone
+sees none. For the ingress pins whose every check is a flop's, the lane's timing views carry that check
+to the top, whose timing and repair see the real window, and flat timing confirms them. ``ing_valid``
+also enables the ingress slot clock gates, a check that the views do not carry, so the lane takes the
+real window of that pin itself. It is measured rather than summed: the flat view of the top and the
+lane alone, under its own constraints, time every endpoint that the ingress ports reach, and the
+largest difference in slack at each corner widens the lane's window (``make ingress-window``). On the
+layouts of both revisions before the change, ``ing_valid`` arrived up to 37 ps later than 320 ps at SS
+and up to 31 ps earlier than the mean at FF, where a hold buffer of the top's still delayed it on lane
+3. The lane's constraints take -50 ps to 360 ps on ``ing_valid``, which also covers the one hold buffer
+(13 ps at FF) that the top no longer needs on that pin once the lane holds the window itself.
+``ing_ready`` keeps 0 to 320 ps.
 
 
 Power grid
