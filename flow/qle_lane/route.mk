@@ -17,10 +17,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 # top reads hold inside a partition 4 to 6 ps worse than the partition alone.
 export HOLD_SLACK_MARGIN = 10
 export ROUTED_HOLD_SLACK_MARGIN = 8
-# Setup is repaired on extracted wires to 4 ps past zero. The repair times its last round on working
-# parasitics, which are exact only near the worst paths, and the final lane's CRC paths came out 1.5 ps
-# under zero once extracted afresh with no margin.
-export ROUTED_SETUP_SLACK_MARGIN = 4
+# Setup is repaired on extracted wires to 8 ps past zero too, for the same reason: in the flat view of
+# the top, with the top's clock slew at the lane's clock pin, a path inside the final lane read 4.4 ps
+# worse than in the lane alone, where it had the 4 ps of a first margin.
+export ROUTED_SETUP_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 
 # Slew repair aims 10% under the limit. On the statistics partition two nets repaired to just under

@@ -237,3 +237,18 @@ proc crossing_hold_margin {} {
     set_clock_uncertainty -hold [expr {33 + $::env(CROSSING_HOLD_MARGIN)}] \
         -from [get_clocks axi_clk] -to [get_clocks clk]
 }
+
+# Setup margin on the record stream's outputs
+# The project's flat timing counts the record stream's 320 ps output budget from the mean clock arrival
+# at every register, the partitions' too, and sign-off at the top, which sees the partitions by their
+# views, counts it from the top's own registers. At SS the flat view's reference came 41.6 ps earlier on
+# the top of 169a647, where rec_data[106] had +34.5 ps of setup alone and -7.1 ps flat. The flow times
+# rec_valid and rec_data with RECORD_OUTPUT_MARGIN more, so that both readings pass.
+proc record_output_margin {} {
+    if {[info commands at_mean_arrival] eq ""} {
+        source /opt/signoff/sdc.tcl
+    }
+    set reference [at_mean_arrival clk]
+    set_output_delay {*}$reference -max [expr {320 + $::env(RECORD_OUTPUT_MARGIN)}] \
+        [get_ports {rec_valid rec_data[*]}]
+}

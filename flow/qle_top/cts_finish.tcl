@@ -17,6 +17,7 @@ proc read_constraints {} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
     crossing_hold_margin
+    record_output_margin
 }
 read_constraints
 

@@ -16,6 +16,7 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(REPO_DIR)/constraints/qle_top.func.sdc
 crossing_hold_margin
+record_output_margin
 source $::env(REPO_DIR)/flow/qle_top/layer_rc.tcl
 set block [ord::get_db_block]
 

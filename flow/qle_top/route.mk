@@ -22,6 +22,8 @@ export GLOBAL_ROUTE_HOLD_SLACK_MARGIN = -30
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_prepare.tcl
 export ROUTED_HOLD_SLACK_MARGIN = 14
 export CROSSING_HOLD_MARGIN = 12
+# Setup margin on rec_valid and rec_data, ps (clock_cells.tcl)
+export RECORD_OUTPUT_MARGIN = 45
 export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 10
 

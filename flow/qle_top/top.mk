@@ -124,6 +124,7 @@ TOP_ECO_FILES := $(addprefix $(REPO_DIR)/flow/qle_top/,eco.tcl eco_measure.tcl c
 	$(ROUTED_REPAIR_HOOK)
 TOP_ROUTED_HOLD_MARGIN := $(shell sed -n 's/^export ROUTED_HOLD_SLACK_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
 TOP_CROSSING_HOLD_MARGIN := $(shell sed -n 's/^export CROSSING_HOLD_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
+TOP_RECORD_OUTPUT_MARGIN := $(shell sed -n 's/^export RECORD_OUTPUT_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
 
 $(TOP_ROUTED): $(TOP_FILLED) $(TOP_ECO_FILES)
 	rm -f $(TOP_DIR)/eco_slack.txt
@@ -135,7 +136,7 @@ $(TOP_ROUTED): $(TOP_FILLED) $(TOP_ECO_FILES)
 	cd $(TOP_DIR) && REPO_DIR=$(REPO_DIR) VIEW_DIR=$(TOP_VIEWS) ECO_INPUT=$(TOP_FILLED) ECO_SLACK=$(TOP_DIR)/eco_slack.txt \
 		ECO_OUTPUT=$@ ECO_DRC_REPORT=$(TOP_DIR)/eco_drc.rpt ECO_REPAIR_TCL=$(ROUTED_REPAIR_HOOK) \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 ROUTED_HOLD_SLACK_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
-		CROSSING_HOLD_MARGIN=$(TOP_CROSSING_HOLD_MARGIN) ECO_NEW_VIEWS=$(if $(TOP_BASE_DIR),1,0) \
+		CROSSING_HOLD_MARGIN=$(TOP_CROSSING_HOLD_MARGIN) RECORD_OUTPUT_MARGIN=$(TOP_RECORD_OUTPUT_MARGIN) ECO_NEW_VIEWS=$(if $(TOP_BASE_DIR),1,0) \
 		DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 		$(call run_layout_script,$(REPO_DIR)/flow/qle_top/eco.tcl) > $(TOP_DIR)/eco.log 2>&1 || (tail -20 $(TOP_DIR)/eco.log; exit 1)
 	grep "^ECO" $(TOP_DIR)/eco.log
