@@ -12,7 +12,8 @@ BASE_NETLIST := $(BUILD_DIR)/qle_lane/synth/qle_lane.v
 FINAL_NETLIST := $(FINAL_DIR)/qle_lane/synth/qle_lane.v
 LITERAL_TB_DIR := $(BUILD_DIR)/eco/literal_tb
 
-.PHONY: eco-final eco-check final-designs bench-final final-layout final-handoff signoff-final final-own-signoff
+.PHONY: eco-final eco-check final-designs bench-final final-layout final-handoff signoff-final final-own-signoff \
+	final-ingress-window
 
 # Patched copy of the RTL. Git is kept from finding a work tree above the copy, where it would apply the
 # patch to that tree instead.
@@ -80,6 +81,10 @@ final-handoff: final-layout
 # The project's own sign-off checks on the final revision's layouts
 final-own-signoff: final-layout
 	$(call final_flow,own-signoff REV=final OWN_CHECK_PREFIX=final-)
+
+# The lanes' ingress window measured on the final revision's layouts
+final-ingress-window: final-layout
+	$(call final_flow,ingress-window REV=final)
 
 # Whole sign-off runs of the final revision, one level at a time; the top's run reads the partitions'
 # reports from their output folders

@@ -185,4 +185,39 @@ eea3201 (final)      qle_top    whole sign-off,     +5.7          not recorded  
 
 060be8a              qle_top    whole sign-off,     +8.1          not recorded  +9.1          not recorded    pass (341 of    2,413 um2 (own  as above; figures equal those of 89eee19
                                 SIGNOFF PASS                                                                  1,705 windows)  cells)
+
+169a647, first       qle_lane   flow to GDS         +0.4 (flow)   not recorded  not recorded  not recorded    0               not recorded    every ingress input at -50 to 410 ps: hold
+                                                                                                                                              buffers on all 144 inputs ate the skid
+                                                                                                                                              registers' setup; not kept
+
+169a647              qle_lane   sign-off, --only    +16.3         not recorded  +7.1          not recorded    not run         not recorded    ing_valid alone takes -50 to 360 ps; base
+                                timing                                                                                                        flat +3.0 / +8.2; final lane +4.8 / +5.0,
+                                                                                                                                              flat -0.8 ps inside lane 1
+
+a757a1b, first       qle_top    flow to GDS, flat   -7.1 (flat)   -13.8 (flat)  +5.7 (flat)   not recorded    not run         not recorded    top on the new views before the record
+                                                                                                                                              margin: rec_data[106] +34.5 ps alone, -7.1
+                                                                                                                                              flat; RECORD_OUTPUT_MARGIN 45 ps
+
+a757a1b              qle_lane   whole sign-off,     +20.2         not recorded  +7.1          not recorded    pass            10,035 um2,     base lane with its ing_valid window and 8 ps
+                                SIGNOFF PASS                                                                                  62.0%           routed setup margin
+
+a757a1b              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      DEF unchanged; its GDS was written again, so
+                                SIGNOFF PASS                                                                                  66.5%           the top's levels check asked for this run
+
+a757a1b, first       qle_top    whole sign-off,     +18.4         not recorded  +13.4         not recorded    pass (341 of    2,523 um2 (own  failed only levels: the statistics
+                                SIGNOFF FAIL                                                                  1,705 windows)  cells)          partition's GDS had been written again
+
+a757a1b              qle_top    whole sign-off,     +18.4         not recorded  +13.4         not recorded    pass (341 of    2,523 um2 (own  base signed off on its new layouts; flat
+                                SIGNOFF PASS                                                                  1,705 windows)  cells)          +14.2 / +7.7
+
+a757a1b (final)      qle_lane   whole sign-off,     +6.1          not recorded  +4.6          not recorded    pass            10,417 um2,     final lane on its frozen outline with the
+                                SIGNOFF PASS                                                                                  64.4%           ing_valid window; flat +2.4 / +8.2
+
+a757a1b (final)      qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      the base's DEF, its GDS written again
+                                SIGNOFF PASS                                                                                  66.5%
+
+a757a1b (final)      qle_top    whole sign-off,     +6.1          not recorded  +14.6         not recorded    pass (341 of    2,612 um2 (own  fails only frozen: the ECO moved lane 0's
+                                SIGNOFF FAIL                                                                  1,705 windows)  cells)          clock branch for lane 0's reg_rsp_data
+                                                                                                                                              outputs (-34.4 ps into the AXI bridge)
+
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
