@@ -89,6 +89,14 @@ dict for {name corners} $slack {
     }
 }
 
+# A top that takes partition views other than those it was routed with (ECO_NEW_VIEWS, the final
+# revision) is frozen with its clock tree, so its branches stay as they are and the routed repair below
+# meets what they would have.
+if {$::env(ECO_NEW_VIEWS) && [dict size $changes]} {
+    puts "ECO frozen top: no branch moves ([dict keys $changes] asked for them)"
+    set changes [dict create]
+}
+
 # A path from one partition into another sees both moves, so a source moved later and a sink moved
 # earlier add up, and each move above was priced as if the other end stayed. Where the moves together
 # take such a path below the margin that it met before, the larger move that hurts it is cut back by a
@@ -227,7 +235,23 @@ if {[dict size $changes] || $missed} {
         set_dont_touch [get_nets -of_objects [get_pins u_lane$lane/ing_valid]]
         set_dont_touch [get_nets -of_objects [get_ports ing${lane}_valid]]
     }
+    # On a frozen top the repair may place and size its own cells only: every cell already placed is
+    # locked meanwhile, since the repair's legalizer otherwise slid neighbours of a new buffer by a site.
+    set frozen_locked {}
+    if {$::env(ECO_NEW_VIEWS)} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend frozen_locked $inst
+            }
+        }
+    }
     source $::env(ECO_REPAIR_TCL)
+    foreach inst $frozen_locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
 
     filler_placement $fillers
     global_connect
