@@ -117,3 +117,12 @@ lanes' views: ``u_lane0/reg_rsp_data[8]`` reaches its pin 403.2 ps after the lan
 the AXI bridge's ``core_rdata`` register. With the base lane's views the same measure read +18.3 ps.
 The ECO then moved lane 0's clock branch one chain buffer earlier, which the frozen top forbids. That
 stands in ``signoff/pending``; the ECO should keep a frozen top's branches and upsize those repeaters.
+
+The routed ECO now keeps a frozen top's clock branches and locks every placed cell while its repair
+runs (commit e5ee961). The repair alone then met lane 0's outputs (+1.3 ps in the flow's extraction,
+from -33.9 ps), sign-off's frozen check passed 7 of 7, and flat timing of the final revision read
++1.3 ps of setup at SS and +8.2 ps of hold at FF. The base top's DEF did not change.
+
+- ``qle_top-final`` (e5ee961): setup +4.9 ps, hold +14.8 ps, IR 1.57% (VDD) and 1.49%
+  (VSS), 607.1 mW, mutants 26 of 30 and 19 of 20, levels, frozen 7 of 7 (1,226 cells added, 0
+  resized, 0 moved, 0 removed); ``SIGNOFF PASS qle_top-final``, 35 minutes.

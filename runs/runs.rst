@@ -220,4 +220,8 @@ a757a1b (final)      qle_top    whole sign-off,     +6.1          not recorded  
                                 SIGNOFF FAIL                                                                  1,705 windows)  cells)          clock branch for lane 0's reg_rsp_data
                                                                                                                                               outputs (-34.4 ps into the AXI bridge)
 
+e5ee961 (final)      qle_top    whole sign-off,     +4.9          not recorded  +14.8         not recorded    pass (341 of    not recorded    the ECO keeps the frozen top's branches and
+                                SIGNOFF PASS                                                                  1,705 windows)                  cells locked; repair alone meets lane 0's
+                                                                                                                                              outputs; flat +1.3 / +8.2
+
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================

@@ -77,15 +77,15 @@ qle_top-base,wire_length_um,433094
 qle_top-final,bench_cycles,31035
 qle_top-final,bench_lane_bytes_per_ns,22.57
 qle_top-final,bench_update_latency_cycles,17
-qle_top-final,cell_area_um2,2612.39
+qle_top-final,cell_area_um2,2624.98
 qle_top-final,core_area_um2,163809
 qle_top-final,die_area_um2,165649
 qle_top-final,excepted_endpoints,0
 qle_top-final,exceptions,2
-qle_top-final,hold_slack_ns,0.01458
+qle_top-final,hold_slack_ns,0.014783
 qle_top-final,period_ns,0.709
-qle_top-final,power_mw,607.065
-qle_top-final,setup_slack_ns,0.006112
+qle_top-final,power_mw,607.066
+qle_top-final,setup_slack_ns,0.004905
 qle_top-final,synth_cells,10115
 qle_top-final,timed_endpoints,13540
-qle_top-final,wire_length_um,434507
+qle_top-final,wire_length_um,435080

@@ -15,13 +15,12 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 ## Status
 
-Signed off at every level of the base revision: `SIGNOFF PASS` in whole runs of `qle_lane`,
-`qle_stats` and `qle_top`, one at a time, on the layouts that the flow of commit a757a1b builds. The
-final revision (literal normalization) passes `qle_lane-final` and `qle_stats-final`; `qle_top-final`
-fails only its frozen check, since the routed ECO moved a clock branch of the frozen top (listed in
-`signoff/pending`, see Final revision). The project's own checks pass on the layouts of both
-revisions, flat timing across the levels included. Figures below name the commit and run that made
-each.
+Signed off at every level of both revisions: `SIGNOFF PASS` in whole runs of `qle_lane`, `qle_stats`
+and `qle_top` (base) and of `qle_lane-final`, `qle_stats-final` and `qle_top-final` (final revision,
+literal normalization), one at a time, on the layouts that the flow builds: the base's and the final
+partitions' of commit a757a1b, and the final top of e5ee961, whose routed ECO keeps the frozen top's
+clock branches and cells in place. The project's own checks pass on the layouts of both revisions,
+flat timing across the levels included. Figures below name the commit and run that made each.
 
 These layouts are new: the lanes now hold the window in which the top delivers `ing_valid` (measured
 with `make ingress-window`, specification section Port budgets of the partitions), which closed the
@@ -51,26 +50,27 @@ and `make eco-check` runs its unit testbench. The routed final lane measures 64.
 `make final-layout` runs the same flow on the patched copy in `build/final`. The lane is laid out again
 inside its frozen outline, pins and macros. The statistics partition, whose RTL does not change, comes
 out with a DEF byte-identical to the base's. The top is not laid out again: the base's routed top goes
-through the routed ECO with the final lanes' views, which is to add and resize cells only; on the
-layouts of a757a1b it also moved a clock branch (open, below). Each final configuration has a `[frozen]` section against the base's routed DEF, and
+through the routed ECO with the final lanes' views, which adds and resizes cells and keeps the frozen top's clock
+branches and cells in place (e5ee961). Each final configuration has a `[frozen]` section against the base's routed DEF, and
 `make frozen-checks` holds die and macro placement of every level to the base. The bench passes all
 twelve runs on the final revision (`make bench-final`, 14.3 s), with every expected fingerprint
 normalized as the specification's Revisions section says and a final variant of every case.
 
-Whole sign-off runs of the final revision (`-D rev=final`, layouts of a757a1b, one at a time):
+Whole sign-off runs of the final revision (`-D rev=final`, partitions of a757a1b, top of e5ee961, one at a
+time):
 
 | Level | Final layout | Sign-off |
 | --- | --- | --- |
 | `qle_lane` | 75,959 cells, utilization 64.4% (base 62.0%), SLVT 26.9% | `SIGNOFF PASS qle_lane-final` (28 checks, 21 minutes): setup +6.1 ps, hold +4.6 ps, IR 0.65%, power 111.3 mW, mutants 29 of 30 and 16 of 20, coverage 99.78% and 99.30%; frozen ports, pins, pin order and outline |
 | `qle_stats` | the base's layout, DEF identical | `SIGNOFF PASS qle_stats-final` (27 checks, 18 minutes): setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, mutants 28 of 30 and 18 of 20, coverage 100% |
-| `qle_top` | base top through the routed ECO: 1,135 cells added, 142 resized, 4 moved, 1 removed (a clock delay buffer) | `SIGNOFF FAIL qle_top-final` on frozen alone (29 of 30 checks pass, 37 minutes): placement and clock tree differ from the base top, listed in `signoff/pending`; setup +6.1 ps, hold +14.6 ps, IR 1.57% VDD and 1.49% VSS, power 607.1 mW, DRC on 341 of 1,705 windows, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels; 319,375 cells in all levels |
+| `qle_top` | base top through the routed ECO: 1,226 cells added, 0 resized, 0 moved, 0 removed | `SIGNOFF PASS qle_top-final` (30 checks, 35 minutes): setup +4.9 ps, hold +14.8 ps, IR 1.57% VDD and 1.49% VSS, power 607.1 mW, DRC on 341 of 1,705 windows, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels; frozen ports, logic, placement, clock tree, pins, pin order and outline; 319,375 cells in all levels |
 
-The project's own checks on the final layouts (`make final-own-signoff`, layouts of a757a1b) pass:
-flat timing across the levels (setup +2.4 ps at SS, hold +8.2 ps at FF, both modes), utilization,
-SLVT share (lane 26.9%, top 25.5%), the clock-tree bound (34.4 ps from the mean at most at FF, 35.5 ps
+The project's own checks on the final layouts (`make final-own-signoff`, top of e5ee961) pass: flat
+timing across the levels (setup +1.3 ps at SS, hold +8.2 ps at FF, both modes), utilization, SLVT
+share (lane 26.9%, top 25.6%), the clock-tree bound (25.7 ps from the mean at most at FF, 35.5 ps
 allowed) and the top's drop (0.96%); `make frozen-checks` passes at every level. `ing_valid` reaches
 every lane inside the window that the lane's constraints now take; on lane 0 the final layouts meet its
-360 ps bound with 0.2 ps to spare, and flat timing has 9.8 ps there (`runs/ingress_window.rst`).
+360 ps bound with 0.2 ps to spare, and flat timing had 9.8 ps there (`runs/ingress_window.rst`).
 Hand-off views of the final revision come from `make final-handoff`. The final lane's 64.4% is under
 the 66% aim of the outline, which the plan derived from a growth of about 8% from base to final; the
 patch grows the routed lane's standard-cell area by about 4% (3.9% on the layouts of 827494b, as the
@@ -132,7 +132,7 @@ Open:
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
 - the lanes' ingress window was measured on the tops of 3d3eaea and of a757a1b; a top laid out again
-  can deliver `ing_valid` elsewhere, and on the final layouts lane 0 meets the 360 ps bound with 0.2 ps
+  can deliver `ing_valid` elsewhere, and on the final layouts of a757a1b lane 0 met the 360 ps bound with 0.2 ps
   to spare (flat timing +9.8 ps there), so `make ingress-window` has to be run again on each new top;
 - the project's flat timing counts the top's port budgets from the mean clock arrival at every
   register, and sign-off at the top from its own registers: at SS the first reference came 41.6 ps
@@ -145,16 +145,12 @@ Open:
   buffers;
 - GDS files carry their write times, so a level rebuilt to the same DEF gets a GDS that differs in
   time stamps alone, and sign-off's levels check then asks for a new run of that partition (as the
-  statistics partition's runs above did);
+  statistics partition's runs above did). The base top's GDS was written again after its run by the
+  routed ECO reruns of e5ee961, from the same DEF;
 - the final lane's utilization, 64.4%, is under the 66% aim of its outline;
-- the final top fails sign-off's frozen check: with the final lanes' views of a757a1b, lane 0's
-  `reg_rsp_data` outputs (403 ps from the lane's clock pin with a 178 ps slew into the top's BUFx2
-  repeaters) missed setup into the AXI bridge by 34.4 ps, and the routed ECO answered by moving lane
-  0's clock branch one chain buffer earlier, which removed a delay buffer and shifted 4 cells. The ECO
-  should keep the branches of a frozen top and repair the repeaters instead; the lane's own output
-  budget (413 ps for the other side) holds that pin with margin alone. Listed in `signoff/pending`;
-- the final top's bench took 41.9 s in sign-off's own build, over the 40 s aim, with the run's other
-  checks beside it (14.3 s with `make bench-final`).
+- the final top's bench took 41.9 s in sign-off's own build in a run of a757a1b, over the 40 s aim,
+  with the run's other checks beside it, and 33.0 s in the run of e5ee961 (14.3 s with `make
+  bench-final`).
 
 ## Targets and measured results
 
@@ -162,15 +158,15 @@ Open:
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | base: lane +20.2 ps, statistics +29.3 ps, top +18.4 ps, flat +14.2 ps; final: lane +6.1 ps, top +6.1 ps, flat +2.4 ps (layouts of a757a1b) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| hold | 0 ps | base: lane +7.1 ps, statistics +8.2 ps, top +13.4 ps, flat +7.7 ps; final: lane +4.6 ps, top +14.6 ps, flat +8.2 ps (layouts of a757a1b) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 27.0% (base); final lane 26.9%, final top 25.5% (layouts of a757a1b) | `make own-signoff`, `make final-own-signoff` |
+| core clock, setup | 709 ps, slack 0 | base: lane +20.2 ps, statistics +29.3 ps, top +18.4 ps, flat +14.2 ps; final: lane +6.1 ps, top +4.9 ps, flat +1.3 ps (partitions of a757a1b, top of e5ee961) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| hold | 0 ps | base: lane +7.1 ps, statistics +8.2 ps, top +13.4 ps, flat +7.7 ps; final: lane +4.6 ps, top +14.8 ps, flat +8.2 ps (partitions of a757a1b, top of e5ee961) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 27.0% (base); final lane 26.9%, final top 25.6% (final top of e5ee961) | `make own-signoff`, `make final-own-signoff` |
 | utilization | lane base about 61% (66% final), statistics 66% | lane 62.0%, statistics 66.5% (base); final lane 64.4%, under the 66% aim (layouts of a757a1b) | `make own-signoff`, `make final-own-signoff` |
 | static IR drop | 0.8% partition, 2.2% top | lane 0.62%, statistics 0.50%, top 1.57% VDD and 1.48% VSS (base); final lane 0.65%, final top 1.57% VDD and 1.49% VSS; top with spread partition power 0.60%, 0.96% (layouts of a757a1b) | whole sign-off runs; `make own-signoff` |
-| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: 42.5 ps slow, 48.5 ps fast over 52,162 flops, at most 25.5 ps from the mean; final: 51.8 ps slow, 59.3 ps fast over 52,626 flops, at most 34.4 ps from the mean (layouts of a757a1b) | `make own-signoff` (clock-tree) |
+| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: 42.5 ps slow, 48.5 ps fast over 52,162 flops, at most 25.5 ps from the mean; final: 42.5 ps slow, 48.9 ps fast over 52,626 flops, at most 25.7 ps from the mean (top of e5ee961) | `make own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
 | mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (base); final lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (layouts of a757a1b) | whole sign-off runs |
-| bench run time | twelve runs under 40 s in all | 27.8 s (lane), 30.8 s (statistics), 27.3 s (top) in sign-off's own build in the base runs, 34.0 s (lane), 36.0 s (statistics) and 41.9 s (top, over the 40 s aim, with the run's other checks beside it) in the final runs; 13.3 s with `make bench`, 14.3 s with `make bench-final`, 26.8 s with `make bench-simulator` | whole sign-off runs, `make bench`, `make bench-final`, `make bench-simulator` |
+| bench run time | twelve runs under 40 s in all | 27.8 s (lane), 30.8 s (statistics), 27.3 s (top) in sign-off's own build in the base runs, 34.0 s (lane), 36.0 s (statistics) and 33.0 s (top; 41.9 s, over the 40 s aim, in the run of a757a1b with its other checks beside it) in the final runs; 13.3 s with `make bench`, 14.3 s with `make bench-final`, 26.8 s with `make bench-simulator` | whole sign-off runs, `make bench`, `make bench-final`, `make bench-simulator` |
 | coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (base); final lane 99.8% / 99.3%, statistics 100% / 100%, top 99.8% / 99.3% (layouts of a757a1b) | whole sign-off runs |
 | cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 64,296 / 41,317 / 10,115 (base); final lane 67,474; 306,467 in all levels of the base, 319,375 of the final (sign-off's all_levels_cells) | `build/flow/cells.txt` |
 
