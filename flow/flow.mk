@@ -126,7 +126,8 @@ $(call global_route_db,$(1)): $(call cts_db,$(1))
 global-route-$(1): $(call global_route_db,$(1))
 
 # Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells
-$(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK)
+$(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO_DIR)/flow/vt_recovery.tcl \
+		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL)
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 route-$(1): $(call route_db,$(1))

@@ -38,6 +38,21 @@ proc vt_slack {inst} {
     return $worst
 }
 
+# Cells of the clock tree and clock gates stay as they are: their outputs carry no data slack, and a
+# new threshold would move the clock arrival at every register below them.
+proc vt_drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc vt_share {} {
     set slvt 0
     set cells [vt_cells]
@@ -51,13 +66,23 @@ proc vt_share {} {
 
 set cell_count [llength [vt_cells]]
 puts [format "Threshold recovery: SLVT %.1f%% of %d cells, target %.1f%%" [vt_share] $cell_count $vt_target]
+# The routed repair leaves its working parasitics in the session, exact only near the paths it worked
+# on, and after a round it takes back they no longer match every net. The swaps are judged on a fresh
+# extraction instead; a swap keeps the cell's footprint and pins, so no wire changes after it.
+if {[vt_share] > $vt_target} {
+    if {[info commands extract_for_timer] eq ""} {
+        source $::env(TIMER_TCL)
+    }
+    extract_for_timer $::env(PLATFORM_DIR)/rcx_patterns.rules
+    puts [format "Threshold recovery: worst slack %.1f on fresh parasitics" [sta::worst_slack -max]]
+}
 set tried [dict create]
 while {[vt_share] > $vt_target} {
     # candidates by slack, most first
     set candidates {}
     foreach inst [vt_cells] {
         set master [[$inst getMaster] getName]
-        if {![string match *_ASAP7_75t_SL $master] || [dict exists $tried [$inst getName]]} {
+        if {![string match *_ASAP7_75t_SL $master] || [dict exists $tried [$inst getName]] || [vt_drives_clock $inst]} {
             continue
         }
         set slack [vt_slack $inst]

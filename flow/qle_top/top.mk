@@ -121,7 +121,7 @@ top-route: $(TOP_FILLED)
 # outputs still miss setup gets its clock branch lengthened or shortened by whole chain buffers, followed
 # by the same timing repair as after detailed routing, with the hold margin that route.mk gives it.
 TOP_ECO_FILES := $(addprefix $(REPO_DIR)/flow/qle_top/,eco.tcl eco_measure.tcl clock_cells.tcl layer_rc.tcl route.mk) \
-	$(ROUTED_REPAIR_HOOK)
+	$(ROUTED_REPAIR_HOOK) $(REPO_DIR)/flow/vt_recovery.tcl $(REPO_DIR)/flow/port_window.tcl
 TOP_ROUTED_HOLD_MARGIN := $(shell sed -n 's/^export ROUTED_HOLD_SLACK_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
 TOP_CROSSING_HOLD_MARGIN := $(shell sed -n 's/^export CROSSING_HOLD_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
 TOP_RECORD_OUTPUT_MARGIN := $(shell sed -n 's/^export RECORD_OUTPUT_MARGIN *= *//p' $(REPO_DIR)/flow/qle_top/route.mk)
