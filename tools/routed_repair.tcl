@@ -8,8 +8,15 @@ set setup_margin 0
 if {[info exists ::env(ROUTED_SETUP_SLACK_MARGIN)]} {
     set setup_margin $::env(ROUTED_SETUP_SLACK_MARGIN)
 }
+# At the high effort (LAYOUT_EFFORT) the repair takes its further rounds, routes a round for any gain,
+# and at the end of a narrow miss moves the clocks of late registers and shortens late nets.
+set effort_args {}
+if {[info exists ::env(LAYOUT_EFFORT)] && $::env(LAYOUT_EFFORT) eq "high"} {
+    set effort_args {-more_rounds -all_gains}
+}
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) -setup_margin $setup_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$effort_args
 source $::env(REPO_DIR)/flow/vt_recovery.tcl
+source $::env(REPO_DIR)/flow/port_window.tcl
 report_worst_slack -max
 report_worst_slack -min
