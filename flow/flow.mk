@@ -136,9 +136,11 @@ route-$(1): $(call route_db,$(1))
 $(call final_db,$(1)): $(call route_db,$(1))
 	$(call orfs,$(1),do-finish do-gds)
 
-$(BUILD_DIR)/$(1)/final.def: $(call final_db,$(1))
+# The GDS loses its time stamps, so that the same database always gives the same bytes.
+$(BUILD_DIR)/$(1)/final.def: $(call final_db,$(1)) $(REPO_DIR)/scripts/gds_stamp.py
 	cp $(call results_dir,$(1))/6_final.def $$@
 	cp $(call results_dir,$(1))/6_final.gds $(BUILD_DIR)/$(1)/final.gds
+	$(PYTHON) $(REPO_DIR)/scripts/gds_stamp.py $(BUILD_DIR)/$(1)/final.gds
 
 # Abstract views for the top from the routed layout, one corner a session, from the constraints without
 # their port drivers. Each session also records the mean clock arrival at the registers, which the top's

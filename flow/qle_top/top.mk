@@ -161,9 +161,11 @@ $(TOP_FINAL): $(TOP_ROUTED) $(REPO_DIR)/flow/qle_top/merge_gds.py
 		> $(TOP_LOGS)/6_1_merge.log 2>&1 || (tail -5 $(TOP_LOGS)/6_1_merge.log; exit 1)
 	grep "^\[INFO\]" $(TOP_LOGS)/6_1_merge.log
 
-$(TOP_DIR)/final.def: $(TOP_FINAL)
+# The GDS loses its time stamps, so that the same database always gives the same bytes.
+$(TOP_DIR)/final.def: $(TOP_FINAL) $(REPO_DIR)/scripts/gds_stamp.py
 	cp $(TOP_RESULTS)/6_final.def $@
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final.gds
+	$(PYTHON) $(REPO_DIR)/scripts/gds_stamp.py $(TOP_DIR)/final.gds
 
 # Routed timing in both modes at the slow and fast corners, one session each, partitions by their views
 $(TOP_DIR)/final_timing.txt: $(TOP_FINAL) $(REPO_DIR)/flow/qle_top/routed_timing.tcl \
