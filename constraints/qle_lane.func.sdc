@@ -50,10 +50,17 @@ set_output_delay {*}$core_clock -min 0 [get_ports ing_ready]
 # Links to the top column, east edge
 # Every link port is registered on both sides. Of the 688 ps that the uncertainty leaves, the lane keeps
 # 275 ps between its flop and its pin, and 413 ps go to the channel, the top column and the top's flop.
-set link_inputs [get_ports -filter "direction == input" {cmp_req_* slow_req_* reg_req_* reg_rsp_*}]
+set link_inputs [get_ports -filter "direction == input" {reg_req_* reg_rsp_*}]
 set link_outputs [get_ports -filter "direction == output" {cmp_req_* slow_req_* reg_req_* reg_rsp_*}]
 set_input_delay {*}$core_clock -max 413 $link_inputs
 set_input_delay {*}$core_clock -min 0 $link_inputs
+# The completion and record acknowledges come from flops in the top column beside the lane's east edge.
+# In the flat view of the top they reached every lane 66 ps or more ahead of the 413 ps budget, while
+# each fans out to every entry of its buffer, so the lane takes 373 ps on them and keeps those 40 ps
+# (specification, Port budgets of the partitions).
+set ack_inputs [get_ports {cmp_req_ack[*] slow_req_ack}]
+set_input_delay {*}$core_clock -max 373 $ack_inputs
+set_input_delay {*}$core_clock -min 0 $ack_inputs
 set_output_delay {*}$core_clock -max 413 $link_outputs
 set_output_delay {*}$core_clock -min 0 $link_outputs
 

@@ -805,6 +805,14 @@ and up to 31 ps earlier than the mean at FF, where a hold buffer of the top's st
 (13 ps at FF) that the top no longer needs on that pin once the lane holds the window itself.
 ``ing_ready`` keeps 0 to 320 ps.
 
+The completion and record acknowledges (``cmp_req_ack``, ``slow_req_ack``) are link inputs too, but each
+fans out inside the lane to every entry of its four-entry buffer, and the flops that drive them stand in
+the top column beside the lane's east edge. In the flat view of the final layouts of a757a1b they reached
+every lane 66 ps or more ahead of the 413 ps budget (lane 0's ``slow_req_ack``: 71.2 ps of slack flat,
+4.6 ps in the lane alone), while the lane alone missed by 0.2 ps on those paths once its outline was
+narrowed. The lane therefore takes 373 ps on them and keeps 40 of the 66 ps; the top's timing reads the
+lane's real pin-to-flop delays through its views either way, and flat timing checks the whole path.
+
 
 Power grid
 ----------

@@ -28,8 +28,8 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # Partition port budgets: the link keeps 275 ps inside the partition and gives
-# 413 ps to the other side; ing_valid takes the window in which the top delivers it
-# (specification, Port budgets of the partitions)
+# 413 ps to the other side; ing_valid takes the window in which the top delivers it, and the
+# completion and record acknowledges 373 ps (specification, Port budgets of the partitions)
 [[timing.port]]
 name = "ing_valid"
 input_ns = [-0.050, 0.360]
@@ -41,6 +41,20 @@ load_ff = 5
 name = "ing_*"
 input_ns = [0.0, 0.320]
 output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "cmp_req_ack*"
+input_ns = [0.0, 0.373]
+output_ns = [0.0, 0.413]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "slow_req_ack"
+input_ns = [0.0, 0.373]
+output_ns = [0.0, 0.413]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
 
