@@ -1,7 +1,7 @@
 Integrating the query latency engine
 ====================================
 
-The engine is one hard macro, ``qle_top``, 303.12 x 537.84 um on ASAP7, with the four lane partitions and
+The engine is one hard macro, ``qle_top``, 303.12 x 546.48 um on ASAP7, with the four lane partitions and
 the statistics partition inside it. It abuts the TCP reassembly block on its west edge, talks to the
 AXI4-Lite fabric on its north edge and sends slow-query records from its east edge. This page gives what
 the chip must provide around it. Ports and registers are in the interface document, behaviour in the
@@ -79,7 +79,7 @@ ingress never stalls for them.
 Power
 -----
 
-The engine's power mesh is on M8 and M9, and it expects 77 VDD and 70 VSS bumps on M9 with 16 um pads,
+The engine's power mesh is on M8 and M9, and it expects 77 VDD and 77 VSS bumps on M9 with 16 um pads,
 at the places that the top's flow writes to ``bumps.txt`` (rows 50 um apart, columns over each
 partition's centre line and at most 50 um apart, each VSS bump 25 um north of a VDD row). The static IR-drop limit is 3% per
 rail, 2.2% in the top's mesh and 0.8% in each partition, measured from the M9 bumps. The chip's drop in

@@ -674,9 +674,9 @@ partition pins land on the top's tracks.
 =========  ===============  =================  ==================  ==============  =====================
 Level      Plan (um)        Die as built (um)  Macros (um2)        Cell area um2   Utilization
 =========  ===============  =================  ==================  ==============  =====================
-qle_lane   about 200 x 100  204.12 x 129.60    12, 6,741           6,500 planned   61% base, 66% final
+qle_lane   about 200 x 100  204.12 x 131.76    12, 6,741           6,500 planned   61% base, 66% final
 qle_stats  about 55 x 420   54.27 x 419.04     16, 4,494           10,200 planned  66%
-qle_top    about 300 x 450  303.12 x 537.84    partitions          2,600 planned   see below
+qle_top    about 300 x 450  303.12 x 546.48    partitions          2,600 planned   see below
 =========  ===============  =================  ==================  ==============  =====================
 
 The first synthesis came to 44,809 cells in the lane, 41,699 in the statistics partition and 10,281 in
@@ -687,7 +687,7 @@ Lane
 ~~~~
 
 Data flows west to east, from the ingress pins to the completion and record pins. The core is 199.8 x
-125.28 um. The four context regfiles (8.36 x 33.6 um) sit in the west half, one pair flush with the north
+127.44 um. The four context regfiles (8.36 x 33.6 um) sit in the west half, one pair flush with the north
 edge (connections 0 to 127) and one with the south edge (128 to 255). In each pair the western regfile is
 mirrored, with its pins facing east, and the eastern one upright, with its pins facing west, so the two
 face each other across 40 um of framer logic, 20 um and 68 um from the core's west edge.
@@ -695,7 +695,7 @@ face each other across 40 um of framer logic, 20 um and 68 um from the core's we
 The eight ring SRAMs (16.72 x 42.0 um) stand in two rows of four on the north and south edges of the east
 half, near W4 and R5. In each row two facing pairs, a mirrored and an upright SRAM, share an 8 um pin
 channel, and the pairs stand back to back, so a row is 4 x 16.72 + 2 x 8 = 82.9 um long and ends 10 um
-short of the east pin edge. The band between the rows is 125.28 - 2 x 42.0 = 41.3 um tall and carries the
+short of the east pin edge. The band between the rows is 127.44 - 2 x 42.0 = 43.4 um tall and carries the
 pipeline's wiring from west to east. Macros are flush with the core edge and never rotated.
 
 The outline was set at RTL freeze. The first placement of the base revision had 49,566 cells in 7,241 um2,
@@ -710,22 +710,8 @@ placement missed setup by 44 ps (by 20 ps with a denser placement target), where
 it with 10 ps to spare, because the extra height goes to the band between the ring SRAM rows and the
 west to east distances stay as they were.
 
-The outline was corrected once the final revision had been laid out on it. The plan had taken the
-final revision's growth at about 8%, and the routed layouts of a757a1b measured 3.8% (10,179.5 to
-10,561.6 um2 of standard cells), so the final revision stood at 64.4% of the 16,409 um2 free area,
-under its 66%. Three corrections were laid out, each in both revisions or in the final one, which is
-the tighter. Narrowing the core by 3.456 um (eight 0.432 um steps of the site and M5 grid, 440 um2)
-reached 66.3%, but the final revision missed setup by 5.2 ps after routing: the narrower lane drew its
-clock tree with the framer's launching registers late and the ingress bundle registers early. The same
-narrowing with 20 ps of useful skew in the tree met setup by 4.4 ps and broke hold by 7.8 ps at FF.
-Lowering the core by 2.16 um (eight rows, 432 um2, keeping the core edges on the row and M4 track
-grid) takes the free area to 15,977 um2: the final revision routes at 66.9% with 4.3 ps of setup and
-5.9 ps of hold in the flow's own routed timing, and the base at 64.1%. The band between the ring SRAM
-rows loses those 2.16 um; the west to east distances stay as they were. The base now lies above the
-plan's 61%, since the final revision's 66% and its real growth set it, and die cost only gains by it.
-
 We hold each partition's final layout to a band of utilization: the statistics partition and the lane's
-final revision between 64 and 68%, and the lane's base revision between 58 and 65%.
+final revision between 64 and 68%, and the lane's base revision between 58 and 64%.
 
 The ingress pins (145) spread along the west edge. The east edge carries the completion slots (4 x 38 + 4
 = 156 pins), the slow-record link (130), the register links (77) and ``clk`` at mid-height, the same spot
@@ -754,16 +740,16 @@ Top
 Region                 x (um)                y (um)                Content
 =====================  ====================  ====================  ========================================
 west strip             1.08 to 6.48          whole height          ingress port buffers
-lanes 0 to 3           6.48 to 210.60        2.16 + 134.64 n       ``u_lane0`` south to ``u_lane3`` north
-top column             215.64 to 241.56      whole height          crossbar (y 200.2 to 277.5), record
-                                                                   merge (y 303.5 to 320.0), clock trunk
+lanes 0 to 3           6.48 to 210.60        2.16 + 136.80 n       ``u_lane0`` south to ``u_lane3`` north
+top column             215.64 to 241.56      whole height          crossbar (y 203.7 to 281.0), record
+                                                                   merge (y 308.2 to 324.7), clock trunk
 statistics             246.62 to 300.89      2.16 to 421.20        ``u_stats``
-north strip            246.62 to 302.02      426.24 to 536.76      AXI4-Lite slave, register bridge and
+north strip            246.62 to 302.02      426.24 to 545.40      AXI4-Lite slave, register bridge and
                                                                    statistics link
 =====================  ====================  ====================  ========================================
 
 The die is 1.08 + 5.40 + 204.12 + 5.04 + 25.92 + 5.06 + 54.27 + 1.15 + 1.08 = 303.12 um wide, and 2.16 +
-4 x 129.60 + 3 x 5.04 + 2.16 = 537.84 um tall, set by the lane stack since the lane outline grew at RTL
+4 x 131.76 + 3 x 5.04 + 2.16 = 546.48 um tall, set by the lane stack since the lane outline grew at RTL
 freeze. The crossbar and merge ranges in the table are the ones that the placement scripts derive from
 the pins each region talks to and from its cell area. All channels are plain 5.04 um channels, within the 10 um
 allowed, with hard placement blockages so that they carry wires only. The ingress pins are on the west
@@ -840,7 +826,7 @@ Inside the partitions the grid is M1 and M2 rails and M5 and M6 straps every 5.4
 reach the macros' power pins on M4. The top has the same rows, M7 straps 0.544 um wide every 5.4 um a
 rail, which join the partitions' M6 straps, and M8 (horizontal) and M9 (vertical) straps 1.92 um wide
 every 6.25 um a rail. One M7 pair straddles the lanes' centre line, a VSS strap 0.32 um west of it and
-a VDD strap 0.32 um east. The grid is fed from 77 VDD and 70 VSS bumps on M9 in rows 50 um apart. Each
+a VDD strap 0.32 um east. The grid is fed from 77 VDD and 77 VSS bumps on M9 in rows 50 um apart. Each
 rail's bumps stand in columns on its own M9 straps. A VDD and a VSS column stand on the straps nearest
 each partition's centre line (x 106.08 and 109.205 um for the lanes, 274.83 and 271.705 um for the
 statistics partition), one more pair near the west edge, and filling pairs keep the columns at most

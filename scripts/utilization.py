@@ -11,7 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Specification, Floorplan: bands of utilization by level and revision, in percent
 BANDS = {
-    "qle_lane": {"base": (58.0, 65.0), "final": (64.0, 68.0)},
+    "qle_lane": {"base": (58.0, 64.0), "final": (64.0, 68.0)},
     "qle_stats": {"base": (64.0, 68.0), "final": (64.0, 68.0)},
 }
 

@@ -86,741 +86,776 @@ reason = "reserved record bits 127:108, held at 0 inside every lane in both revi
 # (build/qle_top/power_sources.toml) and copied here; redo after a change of the top's outline.
 [power]
 sources.VDD = [
-    ["M9", 12.330, 12.580],
-    ["M9", 12.330, 15.580],
-    ["M9", 12.330, 18.580],
-    ["M9", 12.330, 21.580],
-    ["M9", 12.330, 24.580],
-    ["M9", 12.330, 62.580],
-    ["M9", 12.330, 65.580],
-    ["M9", 12.330, 68.580],
-    ["M9", 12.330, 71.580],
-    ["M9", 12.330, 74.580],
-    ["M9", 12.330, 112.580],
-    ["M9", 12.330, 115.580],
-    ["M9", 12.330, 118.580],
-    ["M9", 12.330, 121.580],
-    ["M9", 12.330, 124.580],
-    ["M9", 12.330, 162.580],
-    ["M9", 12.330, 165.580],
-    ["M9", 12.330, 168.580],
-    ["M9", 12.330, 171.580],
-    ["M9", 12.330, 174.580],
-    ["M9", 12.330, 212.580],
-    ["M9", 12.330, 215.580],
-    ["M9", 12.330, 218.580],
-    ["M9", 12.330, 221.580],
-    ["M9", 12.330, 224.580],
-    ["M9", 12.330, 262.580],
-    ["M9", 12.330, 265.580],
-    ["M9", 12.330, 268.580],
-    ["M9", 12.330, 271.580],
-    ["M9", 12.330, 274.580],
-    ["M9", 12.330, 312.580],
-    ["M9", 12.330, 315.580],
-    ["M9", 12.330, 318.580],
-    ["M9", 12.330, 321.580],
-    ["M9", 12.330, 324.580],
-    ["M9", 12.330, 362.580],
-    ["M9", 12.330, 365.580],
-    ["M9", 12.330, 368.580],
-    ["M9", 12.330, 371.580],
-    ["M9", 12.330, 374.580],
-    ["M9", 12.330, 412.580],
-    ["M9", 12.330, 415.580],
-    ["M9", 12.330, 418.580],
-    ["M9", 12.330, 421.580],
-    ["M9", 12.330, 424.580],
-    ["M9", 12.330, 462.580],
-    ["M9", 12.330, 465.580],
-    ["M9", 12.330, 468.580],
-    ["M9", 12.330, 471.580],
-    ["M9", 12.330, 474.580],
-    ["M9", 12.330, 512.580],
-    ["M9", 12.330, 515.580],
-    ["M9", 12.330, 518.580],
-    ["M9", 12.330, 521.580],
-    ["M9", 12.330, 524.580],
-    ["M9", 56.080, 12.580],
-    ["M9", 56.080, 15.580],
-    ["M9", 56.080, 18.580],
-    ["M9", 56.080, 21.580],
-    ["M9", 56.080, 24.580],
-    ["M9", 56.080, 62.580],
-    ["M9", 56.080, 65.580],
-    ["M9", 56.080, 68.580],
-    ["M9", 56.080, 71.580],
-    ["M9", 56.080, 74.580],
-    ["M9", 56.080, 112.580],
-    ["M9", 56.080, 115.580],
-    ["M9", 56.080, 118.580],
-    ["M9", 56.080, 121.580],
-    ["M9", 56.080, 124.580],
-    ["M9", 56.080, 162.580],
-    ["M9", 56.080, 165.580],
-    ["M9", 56.080, 168.580],
-    ["M9", 56.080, 171.580],
-    ["M9", 56.080, 174.580],
-    ["M9", 56.080, 212.580],
-    ["M9", 56.080, 215.580],
-    ["M9", 56.080, 218.580],
-    ["M9", 56.080, 221.580],
-    ["M9", 56.080, 224.580],
-    ["M9", 56.080, 262.580],
-    ["M9", 56.080, 265.580],
-    ["M9", 56.080, 268.580],
-    ["M9", 56.080, 271.580],
-    ["M9", 56.080, 274.580],
-    ["M9", 56.080, 312.580],
-    ["M9", 56.080, 315.580],
-    ["M9", 56.080, 318.580],
-    ["M9", 56.080, 321.580],
-    ["M9", 56.080, 324.580],
-    ["M9", 56.080, 362.580],
-    ["M9", 56.080, 365.580],
-    ["M9", 56.080, 368.580],
-    ["M9", 56.080, 371.580],
-    ["M9", 56.080, 374.580],
-    ["M9", 56.080, 412.580],
-    ["M9", 56.080, 415.580],
-    ["M9", 56.080, 418.580],
-    ["M9", 56.080, 421.580],
-    ["M9", 56.080, 424.580],
-    ["M9", 56.080, 462.580],
-    ["M9", 56.080, 465.580],
-    ["M9", 56.080, 468.580],
-    ["M9", 56.080, 471.580],
-    ["M9", 56.080, 474.580],
-    ["M9", 56.080, 512.580],
-    ["M9", 56.080, 515.580],
-    ["M9", 56.080, 518.580],
-    ["M9", 56.080, 521.580],
-    ["M9", 56.080, 524.580],
-    ["M9", 106.080, 12.580],
-    ["M9", 106.080, 15.580],
-    ["M9", 106.080, 18.580],
-    ["M9", 106.080, 21.580],
-    ["M9", 106.080, 24.580],
-    ["M9", 106.080, 62.580],
-    ["M9", 106.080, 65.580],
-    ["M9", 106.080, 68.580],
-    ["M9", 106.080, 71.580],
-    ["M9", 106.080, 74.580],
-    ["M9", 106.080, 112.580],
-    ["M9", 106.080, 115.580],
-    ["M9", 106.080, 118.580],
-    ["M9", 106.080, 121.580],
-    ["M9", 106.080, 124.580],
-    ["M9", 106.080, 162.580],
-    ["M9", 106.080, 165.580],
-    ["M9", 106.080, 168.580],
-    ["M9", 106.080, 171.580],
-    ["M9", 106.080, 174.580],
-    ["M9", 106.080, 212.580],
-    ["M9", 106.080, 215.580],
-    ["M9", 106.080, 218.580],
-    ["M9", 106.080, 221.580],
-    ["M9", 106.080, 224.580],
-    ["M9", 106.080, 262.580],
-    ["M9", 106.080, 265.580],
-    ["M9", 106.080, 268.580],
-    ["M9", 106.080, 271.580],
-    ["M9", 106.080, 274.580],
-    ["M9", 106.080, 312.580],
-    ["M9", 106.080, 315.580],
-    ["M9", 106.080, 318.580],
-    ["M9", 106.080, 321.580],
-    ["M9", 106.080, 324.580],
-    ["M9", 106.080, 362.580],
-    ["M9", 106.080, 365.580],
-    ["M9", 106.080, 368.580],
-    ["M9", 106.080, 371.580],
-    ["M9", 106.080, 374.580],
-    ["M9", 106.080, 412.580],
-    ["M9", 106.080, 415.580],
-    ["M9", 106.080, 418.580],
-    ["M9", 106.080, 421.580],
-    ["M9", 106.080, 424.580],
-    ["M9", 106.080, 462.580],
-    ["M9", 106.080, 465.580],
-    ["M9", 106.080, 468.580],
-    ["M9", 106.080, 471.580],
-    ["M9", 106.080, 474.580],
-    ["M9", 106.080, 512.580],
-    ["M9", 106.080, 515.580],
-    ["M9", 106.080, 518.580],
-    ["M9", 106.080, 521.580],
-    ["M9", 106.080, 524.580],
-    ["M9", 149.830, 12.580],
-    ["M9", 149.830, 15.580],
-    ["M9", 149.830, 18.580],
-    ["M9", 149.830, 21.580],
-    ["M9", 149.830, 24.580],
-    ["M9", 149.830, 62.580],
-    ["M9", 149.830, 65.580],
-    ["M9", 149.830, 68.580],
-    ["M9", 149.830, 71.580],
-    ["M9", 149.830, 74.580],
-    ["M9", 149.830, 112.580],
-    ["M9", 149.830, 115.580],
-    ["M9", 149.830, 118.580],
-    ["M9", 149.830, 121.580],
-    ["M9", 149.830, 124.580],
-    ["M9", 149.830, 162.580],
-    ["M9", 149.830, 165.580],
-    ["M9", 149.830, 168.580],
-    ["M9", 149.830, 171.580],
-    ["M9", 149.830, 174.580],
-    ["M9", 149.830, 212.580],
-    ["M9", 149.830, 215.580],
-    ["M9", 149.830, 218.580],
-    ["M9", 149.830, 221.580],
-    ["M9", 149.830, 224.580],
-    ["M9", 149.830, 262.580],
-    ["M9", 149.830, 265.580],
-    ["M9", 149.830, 268.580],
-    ["M9", 149.830, 271.580],
-    ["M9", 149.830, 274.580],
-    ["M9", 149.830, 312.580],
-    ["M9", 149.830, 315.580],
-    ["M9", 149.830, 318.580],
-    ["M9", 149.830, 321.580],
-    ["M9", 149.830, 324.580],
-    ["M9", 149.830, 362.580],
-    ["M9", 149.830, 365.580],
-    ["M9", 149.830, 368.580],
-    ["M9", 149.830, 371.580],
-    ["M9", 149.830, 374.580],
-    ["M9", 149.830, 412.580],
-    ["M9", 149.830, 415.580],
-    ["M9", 149.830, 418.580],
-    ["M9", 149.830, 421.580],
-    ["M9", 149.830, 424.580],
-    ["M9", 149.830, 462.580],
-    ["M9", 149.830, 465.580],
-    ["M9", 149.830, 468.580],
-    ["M9", 149.830, 471.580],
-    ["M9", 149.830, 474.580],
-    ["M9", 149.830, 512.580],
-    ["M9", 149.830, 515.580],
-    ["M9", 149.830, 518.580],
-    ["M9", 149.830, 521.580],
-    ["M9", 149.830, 524.580],
-    ["M9", 187.330, 12.580],
-    ["M9", 187.330, 15.580],
-    ["M9", 187.330, 18.580],
-    ["M9", 187.330, 21.580],
-    ["M9", 187.330, 24.580],
-    ["M9", 187.330, 62.580],
-    ["M9", 187.330, 65.580],
-    ["M9", 187.330, 68.580],
-    ["M9", 187.330, 71.580],
-    ["M9", 187.330, 74.580],
-    ["M9", 187.330, 112.580],
-    ["M9", 187.330, 115.580],
-    ["M9", 187.330, 118.580],
-    ["M9", 187.330, 121.580],
-    ["M9", 187.330, 124.580],
-    ["M9", 187.330, 162.580],
-    ["M9", 187.330, 165.580],
-    ["M9", 187.330, 168.580],
-    ["M9", 187.330, 171.580],
-    ["M9", 187.330, 174.580],
-    ["M9", 187.330, 212.580],
-    ["M9", 187.330, 215.580],
-    ["M9", 187.330, 218.580],
-    ["M9", 187.330, 221.580],
-    ["M9", 187.330, 224.580],
-    ["M9", 187.330, 262.580],
-    ["M9", 187.330, 265.580],
-    ["M9", 187.330, 268.580],
-    ["M9", 187.330, 271.580],
-    ["M9", 187.330, 274.580],
-    ["M9", 187.330, 312.580],
-    ["M9", 187.330, 315.580],
-    ["M9", 187.330, 318.580],
-    ["M9", 187.330, 321.580],
-    ["M9", 187.330, 324.580],
-    ["M9", 187.330, 362.580],
-    ["M9", 187.330, 365.580],
-    ["M9", 187.330, 368.580],
-    ["M9", 187.330, 371.580],
-    ["M9", 187.330, 374.580],
-    ["M9", 187.330, 412.580],
-    ["M9", 187.330, 415.580],
-    ["M9", 187.330, 418.580],
-    ["M9", 187.330, 421.580],
-    ["M9", 187.330, 424.580],
-    ["M9", 187.330, 462.580],
-    ["M9", 187.330, 465.580],
-    ["M9", 187.330, 468.580],
-    ["M9", 187.330, 471.580],
-    ["M9", 187.330, 474.580],
-    ["M9", 187.330, 512.580],
-    ["M9", 187.330, 515.580],
-    ["M9", 187.330, 518.580],
-    ["M9", 187.330, 521.580],
-    ["M9", 187.330, 524.580],
-    ["M9", 231.080, 12.580],
-    ["M9", 231.080, 15.580],
-    ["M9", 231.080, 18.580],
-    ["M9", 231.080, 21.580],
-    ["M9", 231.080, 24.580],
-    ["M9", 231.080, 62.580],
-    ["M9", 231.080, 65.580],
-    ["M9", 231.080, 68.580],
-    ["M9", 231.080, 71.580],
-    ["M9", 231.080, 74.580],
-    ["M9", 231.080, 112.580],
-    ["M9", 231.080, 115.580],
-    ["M9", 231.080, 118.580],
-    ["M9", 231.080, 121.580],
-    ["M9", 231.080, 124.580],
-    ["M9", 231.080, 162.580],
-    ["M9", 231.080, 165.580],
-    ["M9", 231.080, 168.580],
-    ["M9", 231.080, 171.580],
-    ["M9", 231.080, 174.580],
-    ["M9", 231.080, 212.580],
-    ["M9", 231.080, 215.580],
-    ["M9", 231.080, 218.580],
-    ["M9", 231.080, 221.580],
-    ["M9", 231.080, 224.580],
-    ["M9", 231.080, 262.580],
-    ["M9", 231.080, 265.580],
-    ["M9", 231.080, 268.580],
-    ["M9", 231.080, 271.580],
-    ["M9", 231.080, 274.580],
-    ["M9", 231.080, 312.580],
-    ["M9", 231.080, 315.580],
-    ["M9", 231.080, 318.580],
-    ["M9", 231.080, 321.580],
-    ["M9", 231.080, 324.580],
-    ["M9", 231.080, 362.580],
-    ["M9", 231.080, 365.580],
-    ["M9", 231.080, 368.580],
-    ["M9", 231.080, 371.580],
-    ["M9", 231.080, 374.580],
-    ["M9", 231.080, 412.580],
-    ["M9", 231.080, 415.580],
-    ["M9", 231.080, 418.580],
-    ["M9", 231.080, 421.580],
-    ["M9", 231.080, 424.580],
-    ["M9", 231.080, 462.580],
-    ["M9", 231.080, 465.580],
-    ["M9", 231.080, 468.580],
-    ["M9", 231.080, 471.580],
-    ["M9", 231.080, 474.580],
-    ["M9", 231.080, 512.580],
-    ["M9", 231.080, 515.580],
-    ["M9", 231.080, 518.580],
-    ["M9", 231.080, 521.580],
-    ["M9", 231.080, 524.580],
-    ["M9", 274.830, 12.580],
-    ["M9", 274.830, 15.580],
-    ["M9", 274.830, 18.580],
-    ["M9", 274.830, 21.580],
-    ["M9", 274.830, 24.580],
-    ["M9", 274.830, 62.580],
-    ["M9", 274.830, 65.580],
-    ["M9", 274.830, 68.580],
-    ["M9", 274.830, 71.580],
-    ["M9", 274.830, 74.580],
-    ["M9", 274.830, 112.580],
-    ["M9", 274.830, 115.580],
-    ["M9", 274.830, 118.580],
-    ["M9", 274.830, 121.580],
-    ["M9", 274.830, 124.580],
-    ["M9", 274.830, 162.580],
-    ["M9", 274.830, 165.580],
-    ["M9", 274.830, 168.580],
-    ["M9", 274.830, 171.580],
-    ["M9", 274.830, 174.580],
-    ["M9", 274.830, 212.580],
-    ["M9", 274.830, 215.580],
-    ["M9", 274.830, 218.580],
-    ["M9", 274.830, 221.580],
-    ["M9", 274.830, 224.580],
-    ["M9", 274.830, 262.580],
-    ["M9", 274.830, 265.580],
-    ["M9", 274.830, 268.580],
-    ["M9", 274.830, 271.580],
-    ["M9", 274.830, 274.580],
-    ["M9", 274.830, 312.580],
-    ["M9", 274.830, 315.580],
-    ["M9", 274.830, 318.580],
-    ["M9", 274.830, 321.580],
-    ["M9", 274.830, 324.580],
-    ["M9", 274.830, 362.580],
-    ["M9", 274.830, 365.580],
-    ["M9", 274.830, 368.580],
-    ["M9", 274.830, 371.580],
-    ["M9", 274.830, 374.580],
-    ["M9", 274.830, 412.580],
-    ["M9", 274.830, 415.580],
-    ["M9", 274.830, 418.580],
-    ["M9", 274.830, 421.580],
-    ["M9", 274.830, 424.580],
-    ["M9", 274.830, 462.580],
-    ["M9", 274.830, 465.580],
-    ["M9", 274.830, 468.580],
-    ["M9", 274.830, 471.580],
-    ["M9", 274.830, 474.580],
-    ["M9", 274.830, 512.580],
-    ["M9", 274.830, 515.580],
-    ["M9", 274.830, 518.580],
-    ["M9", 274.830, 521.580],
-    ["M9", 274.830, 524.580],
+    ["M9", 12.330, 6.330],
+    ["M9", 12.330, 9.330],
+    ["M9", 12.330, 12.330],
+    ["M9", 12.330, 15.330],
+    ["M9", 12.330, 18.330],
+    ["M9", 12.330, 56.330],
+    ["M9", 12.330, 59.330],
+    ["M9", 12.330, 62.330],
+    ["M9", 12.330, 65.330],
+    ["M9", 12.330, 68.330],
+    ["M9", 12.330, 106.330],
+    ["M9", 12.330, 109.330],
+    ["M9", 12.330, 112.330],
+    ["M9", 12.330, 115.330],
+    ["M9", 12.330, 118.330],
+    ["M9", 12.330, 156.330],
+    ["M9", 12.330, 159.330],
+    ["M9", 12.330, 162.330],
+    ["M9", 12.330, 165.330],
+    ["M9", 12.330, 168.330],
+    ["M9", 12.330, 206.330],
+    ["M9", 12.330, 209.330],
+    ["M9", 12.330, 212.330],
+    ["M9", 12.330, 215.330],
+    ["M9", 12.330, 218.330],
+    ["M9", 12.330, 256.330],
+    ["M9", 12.330, 259.330],
+    ["M9", 12.330, 262.330],
+    ["M9", 12.330, 265.330],
+    ["M9", 12.330, 268.330],
+    ["M9", 12.330, 306.330],
+    ["M9", 12.330, 309.330],
+    ["M9", 12.330, 312.330],
+    ["M9", 12.330, 315.330],
+    ["M9", 12.330, 318.330],
+    ["M9", 12.330, 356.330],
+    ["M9", 12.330, 359.330],
+    ["M9", 12.330, 362.330],
+    ["M9", 12.330, 365.330],
+    ["M9", 12.330, 368.330],
+    ["M9", 12.330, 406.330],
+    ["M9", 12.330, 409.330],
+    ["M9", 12.330, 412.330],
+    ["M9", 12.330, 415.330],
+    ["M9", 12.330, 418.330],
+    ["M9", 12.330, 456.330],
+    ["M9", 12.330, 459.330],
+    ["M9", 12.330, 462.330],
+    ["M9", 12.330, 465.330],
+    ["M9", 12.330, 468.330],
+    ["M9", 12.330, 506.330],
+    ["M9", 12.330, 509.330],
+    ["M9", 12.330, 512.330],
+    ["M9", 12.330, 515.330],
+    ["M9", 12.330, 518.330],
+    ["M9", 56.080, 6.330],
+    ["M9", 56.080, 9.330],
+    ["M9", 56.080, 12.330],
+    ["M9", 56.080, 15.330],
+    ["M9", 56.080, 18.330],
+    ["M9", 56.080, 56.330],
+    ["M9", 56.080, 59.330],
+    ["M9", 56.080, 62.330],
+    ["M9", 56.080, 65.330],
+    ["M9", 56.080, 68.330],
+    ["M9", 56.080, 106.330],
+    ["M9", 56.080, 109.330],
+    ["M9", 56.080, 112.330],
+    ["M9", 56.080, 115.330],
+    ["M9", 56.080, 118.330],
+    ["M9", 56.080, 156.330],
+    ["M9", 56.080, 159.330],
+    ["M9", 56.080, 162.330],
+    ["M9", 56.080, 165.330],
+    ["M9", 56.080, 168.330],
+    ["M9", 56.080, 206.330],
+    ["M9", 56.080, 209.330],
+    ["M9", 56.080, 212.330],
+    ["M9", 56.080, 215.330],
+    ["M9", 56.080, 218.330],
+    ["M9", 56.080, 256.330],
+    ["M9", 56.080, 259.330],
+    ["M9", 56.080, 262.330],
+    ["M9", 56.080, 265.330],
+    ["M9", 56.080, 268.330],
+    ["M9", 56.080, 306.330],
+    ["M9", 56.080, 309.330],
+    ["M9", 56.080, 312.330],
+    ["M9", 56.080, 315.330],
+    ["M9", 56.080, 318.330],
+    ["M9", 56.080, 356.330],
+    ["M9", 56.080, 359.330],
+    ["M9", 56.080, 362.330],
+    ["M9", 56.080, 365.330],
+    ["M9", 56.080, 368.330],
+    ["M9", 56.080, 406.330],
+    ["M9", 56.080, 409.330],
+    ["M9", 56.080, 412.330],
+    ["M9", 56.080, 415.330],
+    ["M9", 56.080, 418.330],
+    ["M9", 56.080, 456.330],
+    ["M9", 56.080, 459.330],
+    ["M9", 56.080, 462.330],
+    ["M9", 56.080, 465.330],
+    ["M9", 56.080, 468.330],
+    ["M9", 56.080, 506.330],
+    ["M9", 56.080, 509.330],
+    ["M9", 56.080, 512.330],
+    ["M9", 56.080, 515.330],
+    ["M9", 56.080, 518.330],
+    ["M9", 106.080, 6.330],
+    ["M9", 106.080, 9.330],
+    ["M9", 106.080, 12.330],
+    ["M9", 106.080, 15.330],
+    ["M9", 106.080, 18.330],
+    ["M9", 106.080, 56.330],
+    ["M9", 106.080, 59.330],
+    ["M9", 106.080, 62.330],
+    ["M9", 106.080, 65.330],
+    ["M9", 106.080, 68.330],
+    ["M9", 106.080, 106.330],
+    ["M9", 106.080, 109.330],
+    ["M9", 106.080, 112.330],
+    ["M9", 106.080, 115.330],
+    ["M9", 106.080, 118.330],
+    ["M9", 106.080, 156.330],
+    ["M9", 106.080, 159.330],
+    ["M9", 106.080, 162.330],
+    ["M9", 106.080, 165.330],
+    ["M9", 106.080, 168.330],
+    ["M9", 106.080, 206.330],
+    ["M9", 106.080, 209.330],
+    ["M9", 106.080, 212.330],
+    ["M9", 106.080, 215.330],
+    ["M9", 106.080, 218.330],
+    ["M9", 106.080, 256.330],
+    ["M9", 106.080, 259.330],
+    ["M9", 106.080, 262.330],
+    ["M9", 106.080, 265.330],
+    ["M9", 106.080, 268.330],
+    ["M9", 106.080, 306.330],
+    ["M9", 106.080, 309.330],
+    ["M9", 106.080, 312.330],
+    ["M9", 106.080, 315.330],
+    ["M9", 106.080, 318.330],
+    ["M9", 106.080, 356.330],
+    ["M9", 106.080, 359.330],
+    ["M9", 106.080, 362.330],
+    ["M9", 106.080, 365.330],
+    ["M9", 106.080, 368.330],
+    ["M9", 106.080, 406.330],
+    ["M9", 106.080, 409.330],
+    ["M9", 106.080, 412.330],
+    ["M9", 106.080, 415.330],
+    ["M9", 106.080, 418.330],
+    ["M9", 106.080, 456.330],
+    ["M9", 106.080, 459.330],
+    ["M9", 106.080, 462.330],
+    ["M9", 106.080, 465.330],
+    ["M9", 106.080, 468.330],
+    ["M9", 106.080, 506.330],
+    ["M9", 106.080, 509.330],
+    ["M9", 106.080, 512.330],
+    ["M9", 106.080, 515.330],
+    ["M9", 106.080, 518.330],
+    ["M9", 149.830, 6.330],
+    ["M9", 149.830, 9.330],
+    ["M9", 149.830, 12.330],
+    ["M9", 149.830, 15.330],
+    ["M9", 149.830, 18.330],
+    ["M9", 149.830, 56.330],
+    ["M9", 149.830, 59.330],
+    ["M9", 149.830, 62.330],
+    ["M9", 149.830, 65.330],
+    ["M9", 149.830, 68.330],
+    ["M9", 149.830, 106.330],
+    ["M9", 149.830, 109.330],
+    ["M9", 149.830, 112.330],
+    ["M9", 149.830, 115.330],
+    ["M9", 149.830, 118.330],
+    ["M9", 149.830, 156.330],
+    ["M9", 149.830, 159.330],
+    ["M9", 149.830, 162.330],
+    ["M9", 149.830, 165.330],
+    ["M9", 149.830, 168.330],
+    ["M9", 149.830, 206.330],
+    ["M9", 149.830, 209.330],
+    ["M9", 149.830, 212.330],
+    ["M9", 149.830, 215.330],
+    ["M9", 149.830, 218.330],
+    ["M9", 149.830, 256.330],
+    ["M9", 149.830, 259.330],
+    ["M9", 149.830, 262.330],
+    ["M9", 149.830, 265.330],
+    ["M9", 149.830, 268.330],
+    ["M9", 149.830, 306.330],
+    ["M9", 149.830, 309.330],
+    ["M9", 149.830, 312.330],
+    ["M9", 149.830, 315.330],
+    ["M9", 149.830, 318.330],
+    ["M9", 149.830, 356.330],
+    ["M9", 149.830, 359.330],
+    ["M9", 149.830, 362.330],
+    ["M9", 149.830, 365.330],
+    ["M9", 149.830, 368.330],
+    ["M9", 149.830, 406.330],
+    ["M9", 149.830, 409.330],
+    ["M9", 149.830, 412.330],
+    ["M9", 149.830, 415.330],
+    ["M9", 149.830, 418.330],
+    ["M9", 149.830, 456.330],
+    ["M9", 149.830, 459.330],
+    ["M9", 149.830, 462.330],
+    ["M9", 149.830, 465.330],
+    ["M9", 149.830, 468.330],
+    ["M9", 149.830, 506.330],
+    ["M9", 149.830, 509.330],
+    ["M9", 149.830, 512.330],
+    ["M9", 149.830, 515.330],
+    ["M9", 149.830, 518.330],
+    ["M9", 187.330, 6.330],
+    ["M9", 187.330, 9.330],
+    ["M9", 187.330, 12.330],
+    ["M9", 187.330, 15.330],
+    ["M9", 187.330, 18.330],
+    ["M9", 187.330, 56.330],
+    ["M9", 187.330, 59.330],
+    ["M9", 187.330, 62.330],
+    ["M9", 187.330, 65.330],
+    ["M9", 187.330, 68.330],
+    ["M9", 187.330, 106.330],
+    ["M9", 187.330, 109.330],
+    ["M9", 187.330, 112.330],
+    ["M9", 187.330, 115.330],
+    ["M9", 187.330, 118.330],
+    ["M9", 187.330, 156.330],
+    ["M9", 187.330, 159.330],
+    ["M9", 187.330, 162.330],
+    ["M9", 187.330, 165.330],
+    ["M9", 187.330, 168.330],
+    ["M9", 187.330, 206.330],
+    ["M9", 187.330, 209.330],
+    ["M9", 187.330, 212.330],
+    ["M9", 187.330, 215.330],
+    ["M9", 187.330, 218.330],
+    ["M9", 187.330, 256.330],
+    ["M9", 187.330, 259.330],
+    ["M9", 187.330, 262.330],
+    ["M9", 187.330, 265.330],
+    ["M9", 187.330, 268.330],
+    ["M9", 187.330, 306.330],
+    ["M9", 187.330, 309.330],
+    ["M9", 187.330, 312.330],
+    ["M9", 187.330, 315.330],
+    ["M9", 187.330, 318.330],
+    ["M9", 187.330, 356.330],
+    ["M9", 187.330, 359.330],
+    ["M9", 187.330, 362.330],
+    ["M9", 187.330, 365.330],
+    ["M9", 187.330, 368.330],
+    ["M9", 187.330, 406.330],
+    ["M9", 187.330, 409.330],
+    ["M9", 187.330, 412.330],
+    ["M9", 187.330, 415.330],
+    ["M9", 187.330, 418.330],
+    ["M9", 187.330, 456.330],
+    ["M9", 187.330, 459.330],
+    ["M9", 187.330, 462.330],
+    ["M9", 187.330, 465.330],
+    ["M9", 187.330, 468.330],
+    ["M9", 187.330, 506.330],
+    ["M9", 187.330, 509.330],
+    ["M9", 187.330, 512.330],
+    ["M9", 187.330, 515.330],
+    ["M9", 187.330, 518.330],
+    ["M9", 231.080, 6.330],
+    ["M9", 231.080, 9.330],
+    ["M9", 231.080, 12.330],
+    ["M9", 231.080, 15.330],
+    ["M9", 231.080, 18.330],
+    ["M9", 231.080, 56.330],
+    ["M9", 231.080, 59.330],
+    ["M9", 231.080, 62.330],
+    ["M9", 231.080, 65.330],
+    ["M9", 231.080, 68.330],
+    ["M9", 231.080, 106.330],
+    ["M9", 231.080, 109.330],
+    ["M9", 231.080, 112.330],
+    ["M9", 231.080, 115.330],
+    ["M9", 231.080, 118.330],
+    ["M9", 231.080, 156.330],
+    ["M9", 231.080, 159.330],
+    ["M9", 231.080, 162.330],
+    ["M9", 231.080, 165.330],
+    ["M9", 231.080, 168.330],
+    ["M9", 231.080, 206.330],
+    ["M9", 231.080, 209.330],
+    ["M9", 231.080, 212.330],
+    ["M9", 231.080, 215.330],
+    ["M9", 231.080, 218.330],
+    ["M9", 231.080, 256.330],
+    ["M9", 231.080, 259.330],
+    ["M9", 231.080, 262.330],
+    ["M9", 231.080, 265.330],
+    ["M9", 231.080, 268.330],
+    ["M9", 231.080, 306.330],
+    ["M9", 231.080, 309.330],
+    ["M9", 231.080, 312.330],
+    ["M9", 231.080, 315.330],
+    ["M9", 231.080, 318.330],
+    ["M9", 231.080, 356.330],
+    ["M9", 231.080, 359.330],
+    ["M9", 231.080, 362.330],
+    ["M9", 231.080, 365.330],
+    ["M9", 231.080, 368.330],
+    ["M9", 231.080, 406.330],
+    ["M9", 231.080, 409.330],
+    ["M9", 231.080, 412.330],
+    ["M9", 231.080, 415.330],
+    ["M9", 231.080, 418.330],
+    ["M9", 231.080, 456.330],
+    ["M9", 231.080, 459.330],
+    ["M9", 231.080, 462.330],
+    ["M9", 231.080, 465.330],
+    ["M9", 231.080, 468.330],
+    ["M9", 231.080, 506.330],
+    ["M9", 231.080, 509.330],
+    ["M9", 231.080, 512.330],
+    ["M9", 231.080, 515.330],
+    ["M9", 231.080, 518.330],
+    ["M9", 274.830, 6.330],
+    ["M9", 274.830, 9.330],
+    ["M9", 274.830, 12.330],
+    ["M9", 274.830, 15.330],
+    ["M9", 274.830, 18.330],
+    ["M9", 274.830, 56.330],
+    ["M9", 274.830, 59.330],
+    ["M9", 274.830, 62.330],
+    ["M9", 274.830, 65.330],
+    ["M9", 274.830, 68.330],
+    ["M9", 274.830, 106.330],
+    ["M9", 274.830, 109.330],
+    ["M9", 274.830, 112.330],
+    ["M9", 274.830, 115.330],
+    ["M9", 274.830, 118.330],
+    ["M9", 274.830, 156.330],
+    ["M9", 274.830, 159.330],
+    ["M9", 274.830, 162.330],
+    ["M9", 274.830, 165.330],
+    ["M9", 274.830, 168.330],
+    ["M9", 274.830, 206.330],
+    ["M9", 274.830, 209.330],
+    ["M9", 274.830, 212.330],
+    ["M9", 274.830, 215.330],
+    ["M9", 274.830, 218.330],
+    ["M9", 274.830, 256.330],
+    ["M9", 274.830, 259.330],
+    ["M9", 274.830, 262.330],
+    ["M9", 274.830, 265.330],
+    ["M9", 274.830, 268.330],
+    ["M9", 274.830, 306.330],
+    ["M9", 274.830, 309.330],
+    ["M9", 274.830, 312.330],
+    ["M9", 274.830, 315.330],
+    ["M9", 274.830, 318.330],
+    ["M9", 274.830, 356.330],
+    ["M9", 274.830, 359.330],
+    ["M9", 274.830, 362.330],
+    ["M9", 274.830, 365.330],
+    ["M9", 274.830, 368.330],
+    ["M9", 274.830, 406.330],
+    ["M9", 274.830, 409.330],
+    ["M9", 274.830, 412.330],
+    ["M9", 274.830, 415.330],
+    ["M9", 274.830, 418.330],
+    ["M9", 274.830, 456.330],
+    ["M9", 274.830, 459.330],
+    ["M9", 274.830, 462.330],
+    ["M9", 274.830, 465.330],
+    ["M9", 274.830, 468.330],
+    ["M9", 274.830, 506.330],
+    ["M9", 274.830, 509.330],
+    ["M9", 274.830, 512.330],
+    ["M9", 274.830, 515.330],
+    ["M9", 274.830, 518.330],
 ]
 sources.VSS = [
-    ["M9", 15.455, 37.580],
-    ["M9", 15.455, 40.580],
-    ["M9", 15.455, 43.580],
-    ["M9", 15.455, 46.580],
-    ["M9", 15.455, 49.580],
-    ["M9", 15.455, 87.580],
-    ["M9", 15.455, 90.580],
-    ["M9", 15.455, 93.580],
-    ["M9", 15.455, 96.580],
-    ["M9", 15.455, 99.580],
-    ["M9", 15.455, 137.580],
-    ["M9", 15.455, 140.580],
-    ["M9", 15.455, 143.580],
-    ["M9", 15.455, 146.580],
-    ["M9", 15.455, 149.580],
-    ["M9", 15.455, 187.580],
-    ["M9", 15.455, 190.580],
-    ["M9", 15.455, 193.580],
-    ["M9", 15.455, 196.580],
-    ["M9", 15.455, 199.580],
-    ["M9", 15.455, 237.580],
-    ["M9", 15.455, 240.580],
-    ["M9", 15.455, 243.580],
-    ["M9", 15.455, 246.580],
-    ["M9", 15.455, 249.580],
-    ["M9", 15.455, 287.580],
-    ["M9", 15.455, 290.580],
-    ["M9", 15.455, 293.580],
-    ["M9", 15.455, 296.580],
-    ["M9", 15.455, 299.580],
-    ["M9", 15.455, 337.580],
-    ["M9", 15.455, 340.580],
-    ["M9", 15.455, 343.580],
-    ["M9", 15.455, 346.580],
-    ["M9", 15.455, 349.580],
-    ["M9", 15.455, 387.580],
-    ["M9", 15.455, 390.580],
-    ["M9", 15.455, 393.580],
-    ["M9", 15.455, 396.580],
-    ["M9", 15.455, 399.580],
-    ["M9", 15.455, 437.580],
-    ["M9", 15.455, 440.580],
-    ["M9", 15.455, 443.580],
-    ["M9", 15.455, 446.580],
-    ["M9", 15.455, 449.580],
-    ["M9", 15.455, 487.580],
-    ["M9", 15.455, 490.580],
-    ["M9", 15.455, 493.580],
-    ["M9", 15.455, 496.580],
-    ["M9", 15.455, 499.580],
-    ["M9", 59.205, 37.580],
-    ["M9", 59.205, 40.580],
-    ["M9", 59.205, 43.580],
-    ["M9", 59.205, 46.580],
-    ["M9", 59.205, 49.580],
-    ["M9", 59.205, 87.580],
-    ["M9", 59.205, 90.580],
-    ["M9", 59.205, 93.580],
-    ["M9", 59.205, 96.580],
-    ["M9", 59.205, 99.580],
-    ["M9", 59.205, 137.580],
-    ["M9", 59.205, 140.580],
-    ["M9", 59.205, 143.580],
-    ["M9", 59.205, 146.580],
-    ["M9", 59.205, 149.580],
-    ["M9", 59.205, 187.580],
-    ["M9", 59.205, 190.580],
-    ["M9", 59.205, 193.580],
-    ["M9", 59.205, 196.580],
-    ["M9", 59.205, 199.580],
-    ["M9", 59.205, 237.580],
-    ["M9", 59.205, 240.580],
-    ["M9", 59.205, 243.580],
-    ["M9", 59.205, 246.580],
-    ["M9", 59.205, 249.580],
-    ["M9", 59.205, 287.580],
-    ["M9", 59.205, 290.580],
-    ["M9", 59.205, 293.580],
-    ["M9", 59.205, 296.580],
-    ["M9", 59.205, 299.580],
-    ["M9", 59.205, 337.580],
-    ["M9", 59.205, 340.580],
-    ["M9", 59.205, 343.580],
-    ["M9", 59.205, 346.580],
-    ["M9", 59.205, 349.580],
-    ["M9", 59.205, 387.580],
-    ["M9", 59.205, 390.580],
-    ["M9", 59.205, 393.580],
-    ["M9", 59.205, 396.580],
-    ["M9", 59.205, 399.580],
-    ["M9", 59.205, 437.580],
-    ["M9", 59.205, 440.580],
-    ["M9", 59.205, 443.580],
-    ["M9", 59.205, 446.580],
-    ["M9", 59.205, 449.580],
-    ["M9", 59.205, 487.580],
-    ["M9", 59.205, 490.580],
-    ["M9", 59.205, 493.580],
-    ["M9", 59.205, 496.580],
-    ["M9", 59.205, 499.580],
-    ["M9", 109.205, 37.580],
-    ["M9", 109.205, 40.580],
-    ["M9", 109.205, 43.580],
-    ["M9", 109.205, 46.580],
-    ["M9", 109.205, 49.580],
-    ["M9", 109.205, 87.580],
-    ["M9", 109.205, 90.580],
-    ["M9", 109.205, 93.580],
-    ["M9", 109.205, 96.580],
-    ["M9", 109.205, 99.580],
-    ["M9", 109.205, 137.580],
-    ["M9", 109.205, 140.580],
-    ["M9", 109.205, 143.580],
-    ["M9", 109.205, 146.580],
-    ["M9", 109.205, 149.580],
-    ["M9", 109.205, 187.580],
-    ["M9", 109.205, 190.580],
-    ["M9", 109.205, 193.580],
-    ["M9", 109.205, 196.580],
-    ["M9", 109.205, 199.580],
-    ["M9", 109.205, 237.580],
-    ["M9", 109.205, 240.580],
-    ["M9", 109.205, 243.580],
-    ["M9", 109.205, 246.580],
-    ["M9", 109.205, 249.580],
-    ["M9", 109.205, 287.580],
-    ["M9", 109.205, 290.580],
-    ["M9", 109.205, 293.580],
-    ["M9", 109.205, 296.580],
-    ["M9", 109.205, 299.580],
-    ["M9", 109.205, 337.580],
-    ["M9", 109.205, 340.580],
-    ["M9", 109.205, 343.580],
-    ["M9", 109.205, 346.580],
-    ["M9", 109.205, 349.580],
-    ["M9", 109.205, 387.580],
-    ["M9", 109.205, 390.580],
-    ["M9", 109.205, 393.580],
-    ["M9", 109.205, 396.580],
-    ["M9", 109.205, 399.580],
-    ["M9", 109.205, 437.580],
-    ["M9", 109.205, 440.580],
-    ["M9", 109.205, 443.580],
-    ["M9", 109.205, 446.580],
-    ["M9", 109.205, 449.580],
-    ["M9", 109.205, 487.580],
-    ["M9", 109.205, 490.580],
-    ["M9", 109.205, 493.580],
-    ["M9", 109.205, 496.580],
-    ["M9", 109.205, 499.580],
-    ["M9", 152.955, 37.580],
-    ["M9", 152.955, 40.580],
-    ["M9", 152.955, 43.580],
-    ["M9", 152.955, 46.580],
-    ["M9", 152.955, 49.580],
-    ["M9", 152.955, 87.580],
-    ["M9", 152.955, 90.580],
-    ["M9", 152.955, 93.580],
-    ["M9", 152.955, 96.580],
-    ["M9", 152.955, 99.580],
-    ["M9", 152.955, 137.580],
-    ["M9", 152.955, 140.580],
-    ["M9", 152.955, 143.580],
-    ["M9", 152.955, 146.580],
-    ["M9", 152.955, 149.580],
-    ["M9", 152.955, 187.580],
-    ["M9", 152.955, 190.580],
-    ["M9", 152.955, 193.580],
-    ["M9", 152.955, 196.580],
-    ["M9", 152.955, 199.580],
-    ["M9", 152.955, 237.580],
-    ["M9", 152.955, 240.580],
-    ["M9", 152.955, 243.580],
-    ["M9", 152.955, 246.580],
-    ["M9", 152.955, 249.580],
-    ["M9", 152.955, 287.580],
-    ["M9", 152.955, 290.580],
-    ["M9", 152.955, 293.580],
-    ["M9", 152.955, 296.580],
-    ["M9", 152.955, 299.580],
-    ["M9", 152.955, 337.580],
-    ["M9", 152.955, 340.580],
-    ["M9", 152.955, 343.580],
-    ["M9", 152.955, 346.580],
-    ["M9", 152.955, 349.580],
-    ["M9", 152.955, 387.580],
-    ["M9", 152.955, 390.580],
-    ["M9", 152.955, 393.580],
-    ["M9", 152.955, 396.580],
-    ["M9", 152.955, 399.580],
-    ["M9", 152.955, 437.580],
-    ["M9", 152.955, 440.580],
-    ["M9", 152.955, 443.580],
-    ["M9", 152.955, 446.580],
-    ["M9", 152.955, 449.580],
-    ["M9", 152.955, 487.580],
-    ["M9", 152.955, 490.580],
-    ["M9", 152.955, 493.580],
-    ["M9", 152.955, 496.580],
-    ["M9", 152.955, 499.580],
-    ["M9", 190.455, 37.580],
-    ["M9", 190.455, 40.580],
-    ["M9", 190.455, 43.580],
-    ["M9", 190.455, 46.580],
-    ["M9", 190.455, 49.580],
-    ["M9", 190.455, 87.580],
-    ["M9", 190.455, 90.580],
-    ["M9", 190.455, 93.580],
-    ["M9", 190.455, 96.580],
-    ["M9", 190.455, 99.580],
-    ["M9", 190.455, 137.580],
-    ["M9", 190.455, 140.580],
-    ["M9", 190.455, 143.580],
-    ["M9", 190.455, 146.580],
-    ["M9", 190.455, 149.580],
-    ["M9", 190.455, 187.580],
-    ["M9", 190.455, 190.580],
-    ["M9", 190.455, 193.580],
-    ["M9", 190.455, 196.580],
-    ["M9", 190.455, 199.580],
-    ["M9", 190.455, 237.580],
-    ["M9", 190.455, 240.580],
-    ["M9", 190.455, 243.580],
-    ["M9", 190.455, 246.580],
-    ["M9", 190.455, 249.580],
-    ["M9", 190.455, 287.580],
-    ["M9", 190.455, 290.580],
-    ["M9", 190.455, 293.580],
-    ["M9", 190.455, 296.580],
-    ["M9", 190.455, 299.580],
-    ["M9", 190.455, 337.580],
-    ["M9", 190.455, 340.580],
-    ["M9", 190.455, 343.580],
-    ["M9", 190.455, 346.580],
-    ["M9", 190.455, 349.580],
-    ["M9", 190.455, 387.580],
-    ["M9", 190.455, 390.580],
-    ["M9", 190.455, 393.580],
-    ["M9", 190.455, 396.580],
-    ["M9", 190.455, 399.580],
-    ["M9", 190.455, 437.580],
-    ["M9", 190.455, 440.580],
-    ["M9", 190.455, 443.580],
-    ["M9", 190.455, 446.580],
-    ["M9", 190.455, 449.580],
-    ["M9", 190.455, 487.580],
-    ["M9", 190.455, 490.580],
-    ["M9", 190.455, 493.580],
-    ["M9", 190.455, 496.580],
-    ["M9", 190.455, 499.580],
-    ["M9", 234.205, 37.580],
-    ["M9", 234.205, 40.580],
-    ["M9", 234.205, 43.580],
-    ["M9", 234.205, 46.580],
-    ["M9", 234.205, 49.580],
-    ["M9", 234.205, 87.580],
-    ["M9", 234.205, 90.580],
-    ["M9", 234.205, 93.580],
-    ["M9", 234.205, 96.580],
-    ["M9", 234.205, 99.580],
-    ["M9", 234.205, 137.580],
-    ["M9", 234.205, 140.580],
-    ["M9", 234.205, 143.580],
-    ["M9", 234.205, 146.580],
-    ["M9", 234.205, 149.580],
-    ["M9", 234.205, 187.580],
-    ["M9", 234.205, 190.580],
-    ["M9", 234.205, 193.580],
-    ["M9", 234.205, 196.580],
-    ["M9", 234.205, 199.580],
-    ["M9", 234.205, 237.580],
-    ["M9", 234.205, 240.580],
-    ["M9", 234.205, 243.580],
-    ["M9", 234.205, 246.580],
-    ["M9", 234.205, 249.580],
-    ["M9", 234.205, 287.580],
-    ["M9", 234.205, 290.580],
-    ["M9", 234.205, 293.580],
-    ["M9", 234.205, 296.580],
-    ["M9", 234.205, 299.580],
-    ["M9", 234.205, 337.580],
-    ["M9", 234.205, 340.580],
-    ["M9", 234.205, 343.580],
-    ["M9", 234.205, 346.580],
-    ["M9", 234.205, 349.580],
-    ["M9", 234.205, 387.580],
-    ["M9", 234.205, 390.580],
-    ["M9", 234.205, 393.580],
-    ["M9", 234.205, 396.580],
-    ["M9", 234.205, 399.580],
-    ["M9", 234.205, 437.580],
-    ["M9", 234.205, 440.580],
-    ["M9", 234.205, 443.580],
-    ["M9", 234.205, 446.580],
-    ["M9", 234.205, 449.580],
-    ["M9", 234.205, 487.580],
-    ["M9", 234.205, 490.580],
-    ["M9", 234.205, 493.580],
-    ["M9", 234.205, 496.580],
-    ["M9", 234.205, 499.580],
-    ["M9", 271.705, 37.580],
-    ["M9", 271.705, 40.580],
-    ["M9", 271.705, 43.580],
-    ["M9", 271.705, 46.580],
-    ["M9", 271.705, 49.580],
-    ["M9", 271.705, 87.580],
-    ["M9", 271.705, 90.580],
-    ["M9", 271.705, 93.580],
-    ["M9", 271.705, 96.580],
-    ["M9", 271.705, 99.580],
-    ["M9", 271.705, 137.580],
-    ["M9", 271.705, 140.580],
-    ["M9", 271.705, 143.580],
-    ["M9", 271.705, 146.580],
-    ["M9", 271.705, 149.580],
-    ["M9", 271.705, 187.580],
-    ["M9", 271.705, 190.580],
-    ["M9", 271.705, 193.580],
-    ["M9", 271.705, 196.580],
-    ["M9", 271.705, 199.580],
-    ["M9", 271.705, 237.580],
-    ["M9", 271.705, 240.580],
-    ["M9", 271.705, 243.580],
-    ["M9", 271.705, 246.580],
-    ["M9", 271.705, 249.580],
-    ["M9", 271.705, 287.580],
-    ["M9", 271.705, 290.580],
-    ["M9", 271.705, 293.580],
-    ["M9", 271.705, 296.580],
-    ["M9", 271.705, 299.580],
-    ["M9", 271.705, 337.580],
-    ["M9", 271.705, 340.580],
-    ["M9", 271.705, 343.580],
-    ["M9", 271.705, 346.580],
-    ["M9", 271.705, 349.580],
-    ["M9", 271.705, 387.580],
-    ["M9", 271.705, 390.580],
-    ["M9", 271.705, 393.580],
-    ["M9", 271.705, 396.580],
-    ["M9", 271.705, 399.580],
-    ["M9", 271.705, 437.580],
-    ["M9", 271.705, 440.580],
-    ["M9", 271.705, 443.580],
-    ["M9", 271.705, 446.580],
-    ["M9", 271.705, 449.580],
-    ["M9", 271.705, 487.580],
-    ["M9", 271.705, 490.580],
-    ["M9", 271.705, 493.580],
-    ["M9", 271.705, 496.580],
-    ["M9", 271.705, 499.580],
+    ["M9", 15.455, 31.330],
+    ["M9", 15.455, 34.330],
+    ["M9", 15.455, 37.330],
+    ["M9", 15.455, 40.330],
+    ["M9", 15.455, 43.330],
+    ["M9", 15.455, 81.330],
+    ["M9", 15.455, 84.330],
+    ["M9", 15.455, 87.330],
+    ["M9", 15.455, 90.330],
+    ["M9", 15.455, 93.330],
+    ["M9", 15.455, 131.330],
+    ["M9", 15.455, 134.330],
+    ["M9", 15.455, 137.330],
+    ["M9", 15.455, 140.330],
+    ["M9", 15.455, 143.330],
+    ["M9", 15.455, 181.330],
+    ["M9", 15.455, 184.330],
+    ["M9", 15.455, 187.330],
+    ["M9", 15.455, 190.330],
+    ["M9", 15.455, 193.330],
+    ["M9", 15.455, 231.330],
+    ["M9", 15.455, 234.330],
+    ["M9", 15.455, 237.330],
+    ["M9", 15.455, 240.330],
+    ["M9", 15.455, 243.330],
+    ["M9", 15.455, 281.330],
+    ["M9", 15.455, 284.330],
+    ["M9", 15.455, 287.330],
+    ["M9", 15.455, 290.330],
+    ["M9", 15.455, 293.330],
+    ["M9", 15.455, 331.330],
+    ["M9", 15.455, 334.330],
+    ["M9", 15.455, 337.330],
+    ["M9", 15.455, 340.330],
+    ["M9", 15.455, 343.330],
+    ["M9", 15.455, 381.330],
+    ["M9", 15.455, 384.330],
+    ["M9", 15.455, 387.330],
+    ["M9", 15.455, 390.330],
+    ["M9", 15.455, 393.330],
+    ["M9", 15.455, 431.330],
+    ["M9", 15.455, 434.330],
+    ["M9", 15.455, 437.330],
+    ["M9", 15.455, 440.330],
+    ["M9", 15.455, 443.330],
+    ["M9", 15.455, 481.330],
+    ["M9", 15.455, 484.330],
+    ["M9", 15.455, 487.330],
+    ["M9", 15.455, 490.330],
+    ["M9", 15.455, 493.330],
+    ["M9", 15.455, 531.330],
+    ["M9", 15.455, 534.330],
+    ["M9", 15.455, 537.330],
+    ["M9", 15.455, 540.330],
+    ["M9", 15.455, 543.330],
+    ["M9", 59.205, 31.330],
+    ["M9", 59.205, 34.330],
+    ["M9", 59.205, 37.330],
+    ["M9", 59.205, 40.330],
+    ["M9", 59.205, 43.330],
+    ["M9", 59.205, 81.330],
+    ["M9", 59.205, 84.330],
+    ["M9", 59.205, 87.330],
+    ["M9", 59.205, 90.330],
+    ["M9", 59.205, 93.330],
+    ["M9", 59.205, 131.330],
+    ["M9", 59.205, 134.330],
+    ["M9", 59.205, 137.330],
+    ["M9", 59.205, 140.330],
+    ["M9", 59.205, 143.330],
+    ["M9", 59.205, 181.330],
+    ["M9", 59.205, 184.330],
+    ["M9", 59.205, 187.330],
+    ["M9", 59.205, 190.330],
+    ["M9", 59.205, 193.330],
+    ["M9", 59.205, 231.330],
+    ["M9", 59.205, 234.330],
+    ["M9", 59.205, 237.330],
+    ["M9", 59.205, 240.330],
+    ["M9", 59.205, 243.330],
+    ["M9", 59.205, 281.330],
+    ["M9", 59.205, 284.330],
+    ["M9", 59.205, 287.330],
+    ["M9", 59.205, 290.330],
+    ["M9", 59.205, 293.330],
+    ["M9", 59.205, 331.330],
+    ["M9", 59.205, 334.330],
+    ["M9", 59.205, 337.330],
+    ["M9", 59.205, 340.330],
+    ["M9", 59.205, 343.330],
+    ["M9", 59.205, 381.330],
+    ["M9", 59.205, 384.330],
+    ["M9", 59.205, 387.330],
+    ["M9", 59.205, 390.330],
+    ["M9", 59.205, 393.330],
+    ["M9", 59.205, 431.330],
+    ["M9", 59.205, 434.330],
+    ["M9", 59.205, 437.330],
+    ["M9", 59.205, 440.330],
+    ["M9", 59.205, 443.330],
+    ["M9", 59.205, 481.330],
+    ["M9", 59.205, 484.330],
+    ["M9", 59.205, 487.330],
+    ["M9", 59.205, 490.330],
+    ["M9", 59.205, 493.330],
+    ["M9", 59.205, 531.330],
+    ["M9", 59.205, 534.330],
+    ["M9", 59.205, 537.330],
+    ["M9", 59.205, 540.330],
+    ["M9", 59.205, 543.330],
+    ["M9", 109.205, 31.330],
+    ["M9", 109.205, 34.330],
+    ["M9", 109.205, 37.330],
+    ["M9", 109.205, 40.330],
+    ["M9", 109.205, 43.330],
+    ["M9", 109.205, 81.330],
+    ["M9", 109.205, 84.330],
+    ["M9", 109.205, 87.330],
+    ["M9", 109.205, 90.330],
+    ["M9", 109.205, 93.330],
+    ["M9", 109.205, 131.330],
+    ["M9", 109.205, 134.330],
+    ["M9", 109.205, 137.330],
+    ["M9", 109.205, 140.330],
+    ["M9", 109.205, 143.330],
+    ["M9", 109.205, 181.330],
+    ["M9", 109.205, 184.330],
+    ["M9", 109.205, 187.330],
+    ["M9", 109.205, 190.330],
+    ["M9", 109.205, 193.330],
+    ["M9", 109.205, 231.330],
+    ["M9", 109.205, 234.330],
+    ["M9", 109.205, 237.330],
+    ["M9", 109.205, 240.330],
+    ["M9", 109.205, 243.330],
+    ["M9", 109.205, 281.330],
+    ["M9", 109.205, 284.330],
+    ["M9", 109.205, 287.330],
+    ["M9", 109.205, 290.330],
+    ["M9", 109.205, 293.330],
+    ["M9", 109.205, 331.330],
+    ["M9", 109.205, 334.330],
+    ["M9", 109.205, 337.330],
+    ["M9", 109.205, 340.330],
+    ["M9", 109.205, 343.330],
+    ["M9", 109.205, 381.330],
+    ["M9", 109.205, 384.330],
+    ["M9", 109.205, 387.330],
+    ["M9", 109.205, 390.330],
+    ["M9", 109.205, 393.330],
+    ["M9", 109.205, 431.330],
+    ["M9", 109.205, 434.330],
+    ["M9", 109.205, 437.330],
+    ["M9", 109.205, 440.330],
+    ["M9", 109.205, 443.330],
+    ["M9", 109.205, 481.330],
+    ["M9", 109.205, 484.330],
+    ["M9", 109.205, 487.330],
+    ["M9", 109.205, 490.330],
+    ["M9", 109.205, 493.330],
+    ["M9", 109.205, 531.330],
+    ["M9", 109.205, 534.330],
+    ["M9", 109.205, 537.330],
+    ["M9", 109.205, 540.330],
+    ["M9", 109.205, 543.330],
+    ["M9", 152.955, 31.330],
+    ["M9", 152.955, 34.330],
+    ["M9", 152.955, 37.330],
+    ["M9", 152.955, 40.330],
+    ["M9", 152.955, 43.330],
+    ["M9", 152.955, 81.330],
+    ["M9", 152.955, 84.330],
+    ["M9", 152.955, 87.330],
+    ["M9", 152.955, 90.330],
+    ["M9", 152.955, 93.330],
+    ["M9", 152.955, 131.330],
+    ["M9", 152.955, 134.330],
+    ["M9", 152.955, 137.330],
+    ["M9", 152.955, 140.330],
+    ["M9", 152.955, 143.330],
+    ["M9", 152.955, 181.330],
+    ["M9", 152.955, 184.330],
+    ["M9", 152.955, 187.330],
+    ["M9", 152.955, 190.330],
+    ["M9", 152.955, 193.330],
+    ["M9", 152.955, 231.330],
+    ["M9", 152.955, 234.330],
+    ["M9", 152.955, 237.330],
+    ["M9", 152.955, 240.330],
+    ["M9", 152.955, 243.330],
+    ["M9", 152.955, 281.330],
+    ["M9", 152.955, 284.330],
+    ["M9", 152.955, 287.330],
+    ["M9", 152.955, 290.330],
+    ["M9", 152.955, 293.330],
+    ["M9", 152.955, 331.330],
+    ["M9", 152.955, 334.330],
+    ["M9", 152.955, 337.330],
+    ["M9", 152.955, 340.330],
+    ["M9", 152.955, 343.330],
+    ["M9", 152.955, 381.330],
+    ["M9", 152.955, 384.330],
+    ["M9", 152.955, 387.330],
+    ["M9", 152.955, 390.330],
+    ["M9", 152.955, 393.330],
+    ["M9", 152.955, 431.330],
+    ["M9", 152.955, 434.330],
+    ["M9", 152.955, 437.330],
+    ["M9", 152.955, 440.330],
+    ["M9", 152.955, 443.330],
+    ["M9", 152.955, 481.330],
+    ["M9", 152.955, 484.330],
+    ["M9", 152.955, 487.330],
+    ["M9", 152.955, 490.330],
+    ["M9", 152.955, 493.330],
+    ["M9", 152.955, 531.330],
+    ["M9", 152.955, 534.330],
+    ["M9", 152.955, 537.330],
+    ["M9", 152.955, 540.330],
+    ["M9", 152.955, 543.330],
+    ["M9", 190.455, 31.330],
+    ["M9", 190.455, 34.330],
+    ["M9", 190.455, 37.330],
+    ["M9", 190.455, 40.330],
+    ["M9", 190.455, 43.330],
+    ["M9", 190.455, 81.330],
+    ["M9", 190.455, 84.330],
+    ["M9", 190.455, 87.330],
+    ["M9", 190.455, 90.330],
+    ["M9", 190.455, 93.330],
+    ["M9", 190.455, 131.330],
+    ["M9", 190.455, 134.330],
+    ["M9", 190.455, 137.330],
+    ["M9", 190.455, 140.330],
+    ["M9", 190.455, 143.330],
+    ["M9", 190.455, 181.330],
+    ["M9", 190.455, 184.330],
+    ["M9", 190.455, 187.330],
+    ["M9", 190.455, 190.330],
+    ["M9", 190.455, 193.330],
+    ["M9", 190.455, 231.330],
+    ["M9", 190.455, 234.330],
+    ["M9", 190.455, 237.330],
+    ["M9", 190.455, 240.330],
+    ["M9", 190.455, 243.330],
+    ["M9", 190.455, 281.330],
+    ["M9", 190.455, 284.330],
+    ["M9", 190.455, 287.330],
+    ["M9", 190.455, 290.330],
+    ["M9", 190.455, 293.330],
+    ["M9", 190.455, 331.330],
+    ["M9", 190.455, 334.330],
+    ["M9", 190.455, 337.330],
+    ["M9", 190.455, 340.330],
+    ["M9", 190.455, 343.330],
+    ["M9", 190.455, 381.330],
+    ["M9", 190.455, 384.330],
+    ["M9", 190.455, 387.330],
+    ["M9", 190.455, 390.330],
+    ["M9", 190.455, 393.330],
+    ["M9", 190.455, 431.330],
+    ["M9", 190.455, 434.330],
+    ["M9", 190.455, 437.330],
+    ["M9", 190.455, 440.330],
+    ["M9", 190.455, 443.330],
+    ["M9", 190.455, 481.330],
+    ["M9", 190.455, 484.330],
+    ["M9", 190.455, 487.330],
+    ["M9", 190.455, 490.330],
+    ["M9", 190.455, 493.330],
+    ["M9", 190.455, 531.330],
+    ["M9", 190.455, 534.330],
+    ["M9", 190.455, 537.330],
+    ["M9", 190.455, 540.330],
+    ["M9", 190.455, 543.330],
+    ["M9", 234.205, 31.330],
+    ["M9", 234.205, 34.330],
+    ["M9", 234.205, 37.330],
+    ["M9", 234.205, 40.330],
+    ["M9", 234.205, 43.330],
+    ["M9", 234.205, 81.330],
+    ["M9", 234.205, 84.330],
+    ["M9", 234.205, 87.330],
+    ["M9", 234.205, 90.330],
+    ["M9", 234.205, 93.330],
+    ["M9", 234.205, 131.330],
+    ["M9", 234.205, 134.330],
+    ["M9", 234.205, 137.330],
+    ["M9", 234.205, 140.330],
+    ["M9", 234.205, 143.330],
+    ["M9", 234.205, 181.330],
+    ["M9", 234.205, 184.330],
+    ["M9", 234.205, 187.330],
+    ["M9", 234.205, 190.330],
+    ["M9", 234.205, 193.330],
+    ["M9", 234.205, 231.330],
+    ["M9", 234.205, 234.330],
+    ["M9", 234.205, 237.330],
+    ["M9", 234.205, 240.330],
+    ["M9", 234.205, 243.330],
+    ["M9", 234.205, 281.330],
+    ["M9", 234.205, 284.330],
+    ["M9", 234.205, 287.330],
+    ["M9", 234.205, 290.330],
+    ["M9", 234.205, 293.330],
+    ["M9", 234.205, 331.330],
+    ["M9", 234.205, 334.330],
+    ["M9", 234.205, 337.330],
+    ["M9", 234.205, 340.330],
+    ["M9", 234.205, 343.330],
+    ["M9", 234.205, 381.330],
+    ["M9", 234.205, 384.330],
+    ["M9", 234.205, 387.330],
+    ["M9", 234.205, 390.330],
+    ["M9", 234.205, 393.330],
+    ["M9", 234.205, 431.330],
+    ["M9", 234.205, 434.330],
+    ["M9", 234.205, 437.330],
+    ["M9", 234.205, 440.330],
+    ["M9", 234.205, 443.330],
+    ["M9", 234.205, 481.330],
+    ["M9", 234.205, 484.330],
+    ["M9", 234.205, 487.330],
+    ["M9", 234.205, 490.330],
+    ["M9", 234.205, 493.330],
+    ["M9", 234.205, 531.330],
+    ["M9", 234.205, 534.330],
+    ["M9", 234.205, 537.330],
+    ["M9", 234.205, 540.330],
+    ["M9", 234.205, 543.330],
+    ["M9", 271.705, 31.330],
+    ["M9", 271.705, 34.330],
+    ["M9", 271.705, 37.330],
+    ["M9", 271.705, 40.330],
+    ["M9", 271.705, 43.330],
+    ["M9", 271.705, 81.330],
+    ["M9", 271.705, 84.330],
+    ["M9", 271.705, 87.330],
+    ["M9", 271.705, 90.330],
+    ["M9", 271.705, 93.330],
+    ["M9", 271.705, 131.330],
+    ["M9", 271.705, 134.330],
+    ["M9", 271.705, 137.330],
+    ["M9", 271.705, 140.330],
+    ["M9", 271.705, 143.330],
+    ["M9", 271.705, 181.330],
+    ["M9", 271.705, 184.330],
+    ["M9", 271.705, 187.330],
+    ["M9", 271.705, 190.330],
+    ["M9", 271.705, 193.330],
+    ["M9", 271.705, 231.330],
+    ["M9", 271.705, 234.330],
+    ["M9", 271.705, 237.330],
+    ["M9", 271.705, 240.330],
+    ["M9", 271.705, 243.330],
+    ["M9", 271.705, 281.330],
+    ["M9", 271.705, 284.330],
+    ["M9", 271.705, 287.330],
+    ["M9", 271.705, 290.330],
+    ["M9", 271.705, 293.330],
+    ["M9", 271.705, 331.330],
+    ["M9", 271.705, 334.330],
+    ["M9", 271.705, 337.330],
+    ["M9", 271.705, 340.330],
+    ["M9", 271.705, 343.330],
+    ["M9", 271.705, 381.330],
+    ["M9", 271.705, 384.330],
+    ["M9", 271.705, 387.330],
+    ["M9", 271.705, 390.330],
+    ["M9", 271.705, 393.330],
+    ["M9", 271.705, 431.330],
+    ["M9", 271.705, 434.330],
+    ["M9", 271.705, 437.330],
+    ["M9", 271.705, 440.330],
+    ["M9", 271.705, 443.330],
+    ["M9", 271.705, 481.330],
+    ["M9", 271.705, 484.330],
+    ["M9", 271.705, 487.330],
+    ["M9", 271.705, 490.330],
+    ["M9", 271.705, 493.330],
+    ["M9", 271.705, 531.330],
+    ["M9", 271.705, 534.330],
+    ["M9", 271.705, 537.330],
+    ["M9", 271.705, 540.330],
+    ["M9", 271.705, 543.330],
 ]

@@ -25,8 +25,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # A 2.16 um margin puts the core edges on both the row grid and the M4 track grid, so macros can sit
 # flush with them; the pins sit on the die edge.
-export DIE_AREA = 0 0 204.12 129.60
-export CORE_AREA = 2.16 2.16 201.96 127.44
+export DIE_AREA = 0 0 204.12 131.76
+export CORE_AREA = 2.16 2.16 201.96 129.60
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

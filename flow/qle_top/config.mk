@@ -26,12 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEW_DIR)/qle_lane_fast.lib $(VIE
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/layer_rc.tcl
 
 # Floorplan
-# The die is the partitions' outlines (lane 204.12 x 129.60 um, statistics 54.27 x 419.04 um) plus the
+# The die is the partitions' outlines (lane 204.12 x 131.76 um, statistics 54.27 x 419.04 um) plus the
 # port strip, the channels, the top column and the north strip, with a core margin of 1.08 um.
 # outline.py derives both areas from the partitions' abstracts, and the top stops before its floorplan
 # where they differ from these.
-export DIE_AREA = 0 0 303.12 537.84
-export CORE_AREA = 1.08 1.08 302.04 536.76
+export DIE_AREA = 0 0 303.12 546.48
+export CORE_AREA = 1.08 1.08 302.04 545.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/partitions.tcl
