@@ -7,10 +7,13 @@
 # if setup gains and hold at every pin it drives keeps the floor below. A twin has the same footprint
 # and pins, so no wire changes.
 # Only the input ports that a level names in PORT_WINDOW_PORTS take part: those whose window the level
-# takes from the top's measured delivery. For ing_valid the lane's -50 ps holds the top's earliest
-# delivery at FF with 6 ps or more to spare (specification, Port budgets of the partitions), so the
-# lane alone keeps a hold floor of 2 ps there.
-set pw_hold_floor 2.0
+# takes from the top's measured delivery. Hold keeps the level's routed hold margin: the routed repair
+# times both corners in one session, and there a port's hold at FF read 6 to 10 ps better than in a
+# session of the fast corner alone, as the routed timing and sign-off time it.
+set pw_hold_floor 0.0
+if {[info exists ::env(ROUTED_HOLD_SLACK_MARGIN)]} {
+    set pw_hold_floor $::env(ROUTED_HOLD_SLACK_MARGIN)
+}
 set pw_ports {}
 if {[info exists ::env(PORT_WINDOW_PORTS)]} {
     set pw_ports $::env(PORT_WINDOW_PORTS)

@@ -23,8 +23,8 @@ export ROUTED_HOLD_SLACK_MARGIN = 8
 export ROUTED_SETUP_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 # ing_valid meets a long and a short path at ing_ready, and the hold buffers there cost that setup path
-# twice what they give at FF. After the routed repair, its hold buffers may go to SLVT down to 2 ps of
-# hold (flow/port_window.tcl), since the lane's window on that pin is taken from the top's delivery.
+# twice what they give at FF. After the routed repair, its hold buffers may go to SLVT down to the
+# routed hold margin (flow/port_window.tcl).
 export PORT_WINDOW_PORTS = ing_valid
 
 # Slew repair aims 10% under the limit. On the statistics partition two nets repaired to just under
