@@ -83,6 +83,9 @@ synth-$(1): $(BUILD_DIR)/$(1)/synth/$(1).v
 
 endef
 
+# Macro views that the layout scripts of the partitions read
+ECO_MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram_256x64.lib)
+
 define layout_rules
 
 # Hand the netlist to the flow as its synthesis result. The flow is told not to remake that result, so a
@@ -125,10 +128,19 @@ $(call global_route_db,$(1)): $(call cts_db,$(1))
 
 global-route-$(1): $(call global_route_db,$(1))
 
-# Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells
+# Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells. A later
+# revision (TOP_BASE_DIR set) then gets the base's insertion delay on the routed database.
 $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO_DIR)/flow/vt_recovery.tcl \
-		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL)
+		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL) \
+		$(if $(TOP_BASE_DIR),$(REPO_DIR)/flow/insertion_eco.tcl $(REPO_DIR)/flow/qle_top/clock_cells.tcl \
+			$(wildcard $(dir $(TOP_BASE_DIR))$(1)/clock.txt))
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(if $(TOP_BASE_DIR),grep -v "^set_driving_cell" $(REPO_DIR)/constraints/$(1).func.sdc > $(BUILD_DIR)/$(1)/insertion.sdc && \
+		cd $(BUILD_DIR)/$(1) && REPO_DIR=$(REPO_DIR) ECO_DB=$$@ ECO_SDC=$(BUILD_DIR)/$(1)/insertion.sdc CLOCK_PORT=clk \
+		INSERTION_BASE=$(dir $(TOP_BASE_DIR))$(1)/clock.txt ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/insertion_drc.rpt \
+		ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(call run_layout_script,$(REPO_DIR)/flow/insertion_eco.tcl) \
+		> $(BUILD_DIR)/$(1)/insertion_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/insertion_eco.log; rm -f $$@; exit 1; }; \
+		grep "^Insertion" $(BUILD_DIR)/$(1)/insertion_eco.log)
 
 route-$(1): $(call route_db,$(1))
 
