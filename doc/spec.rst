@@ -710,6 +710,14 @@ placement missed setup by 44 ps (by 20 ps with a denser placement target), where
 it with 10 ps to spare, because the extra height goes to the band between the ring SRAM rows and the
 west to east distances stay as they were.
 
+The plan took the final revision's growth at about 8%, and the routed layouts of a757a1b measured 3.8%,
+so the final revision stays under the 66% that the requirements fix this outline for. Three smaller
+outlines were laid out (a core 3.456 um narrower, the same with useful skew in the tree, and a core
+2.16 um lower) and reached 66.3 to 66.9%, but each missed setup or hold in the final revision, the
+lowest on the paths from ``ing_valid`` whose window must hold both its adder path into ``ing_ready``
+and its direct one (``runs/qle_lane_outline.rst``). The outline stays, and the final revision's 66% is
+an open item.
+
 We hold each partition's final layout to a band of utilization: the statistics partition and the lane's
 final revision between 64 and 68%, and the lane's base revision between 58 and 64%.
 
