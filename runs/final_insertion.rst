@@ -26,3 +26,21 @@ Two ways of matching the base were laid out:
 
 The stage runs for every partition of a later revision. The statistics partition, whose final layout
 is the base's, needs no buffer and is left as it is.
+
+What the final lane still misses
+--------------------------------
+
+The whole sign-off run of the final lane on these layouts (``qle_lane-final``, b7ca83f) passed 26
+checks and failed two: setup at SS by 2.8 ps from ``slow_req_ack`` into the record buffer (10 of
+18,770 endpoints) and the port-register skew by 1.3 ps (``u_back.u_records.dropped[0]`` 36.7 ps from the
+mean, 35.45 allowed). The flow's own routed timing had read +1.9 ps of setup: the repair times both
+corners in one session and counts the ports from a different register nearest the mean than sign-off
+does one corner a session. The record buffer's entries hang on gated clock branches about 39 ps before
+the reference register, while their outputs had 47 ps or more of setup and their hold 14 ps or more.
+
+One more routed ECO was laid out and not kept: a BUFx2 before each clock gate of the record and slot
+buffers (20 gates) delays those entries by about 20 ps at SS. It would mend the acknowledge paths, but
+the routed timing then read -8.8 ps at ``ing_ready`` and -8.7 ps at the slot occupancy registers, which
+those entries feed, and the ECO was taken out again. A setup repair of the routed lane in a session of
+the slow corner alone, with the repair's own rerouting, made no round: the worst path it could see was
+the framer-to-bundle path at +1.9 ps, which it could not shorten.

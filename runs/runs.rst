@@ -224,4 +224,35 @@ e5ee961 (final)      qle_top    whole sign-off,     +4.9          not recorded  
                                 SIGNOFF PASS                                                                  1,705 windows)                  cells locked; repair alone meets lane 0's
                                                                                                                                               outputs; flat +1.3 / +8.2
 
+trial after 0a43e31  qle_lane   routed              -5.2 (core    not recorded  not recorded  not recorded    not recorded    66.3%           a core 3.456 um narrower misses in the final
+(final)                                             3.456 um                                                                                  lane; the threshold recovery was found
+                                                    narrower)                                                                                 taking the clock tree's buffers (-18.1 ps in
+                                                                                                                                              its first batch) and fixed in 7679dbb
+
+66c4970 (final)      qle_lane   routed; sign-off    -1.5 (sign-   not recorded  +9.1          not recorded    not recorded    66.9%           the lower outline misses at ing_ready; later
+                                slack only          off, core                                                                                 layouts -3.9 ps hold at FF; outline reverted
+                                                    2.16 um                                                                                   (9212eab)
+                                                    lower)
+
+f328020              qle_lane   whole sign-off,     +13.1         not recorded  +8.4          not recorded    pass            10,127 um2,     base lane on the flow with the acknowledge
+                                SIGNOFF PASS                                                                                  62.6%           budget and the threshold recovery that
+                                                                                                                                              leaves the clock tree
+
+f328020              qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      DEF unchanged; its GDS now without time
+                                SIGNOFF PASS                                                                                  66.5%           stamps
+
+f328020              qle_top    whole sign-off,     +4.2          not recorded  +9.4          not recorded    pass            2,314 um2 (own  base top on the new lanes; flat -2.2 ps at
+                                SIGNOFF PASS                                                                                  cells)          scan_out[7] at SS (listed)
+
+b7ca83f (final)      qle_lane   whole sign-off,     -2.8          -7.2          +7.3          not recorded    pass            10,317 um2,     final lane with the base's insertion delay
+                                SIGNOFF FAIL                                                                                  63.8%           from the routed ECO; both misses listed
+                                (slack, clocks)
+
+b7ca83f (final)      qle_stats  whole sign-off,     +29.3         not recorded  +8.2          not recorded    pass            9,053 um2,      the base's layout, DEF and GDS identical
+                                SIGNOFF PASS                                                                                  66.5%
+
+b7ca83f (final)      qle_top    whole sign-off,     +1.2          not recorded  +7.5          not recorded    pass            2,322 um2 (own  frozen with 0 changes; levels fails only
+                                SIGNOFF FAIL                                                                                  cells)          because the final lane's run fails
+                                (levels)
+
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
