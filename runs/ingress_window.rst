@@ -126,3 +126,15 @@ from -33.9 ps), sign-off's frozen check passed 7 of 7, and flat timing of the fi
 - ``qle_top-final`` (e5ee961): setup +4.9 ps, hold +14.8 ps, IR 1.57% (VDD) and 1.49%
   (VSS), 607.1 mW, mutants 26 of 30 and 19 of 20, levels, frozen 7 of 7 (1,226 cells added, 0
   resized, 0 moved, 0 removed); ``SIGNOFF PASS qle_top-final``, 35 minutes.
+
+Measured again on the layouts of b7ca83f
+----------------------------------------
+
+``make ingress-window`` and ``make final-ingress-window`` on the layouts of b7ca83f, whose lanes take
+373 ps on the acknowledges and the base lane's insertion delay in the final revision: the widest
+differences for ``ing_valid`` are -14.1 ps at SS and -40.3 ps at FF in the base, and -5.5 ps and -33.1
+ps in the final revision, so the top delivers ``ing_valid`` inside the lane's window (-50 to 360 ps)
+on every lane, with 5.5 ps to spare at SS in the final revision. The other port groups carry their
+checks to the top through the lanes' views; there the final revision's flat timing misses by 0.5 ps
+at lane 3's ingress slot register from ``ing3_data[121]`` (listed in ``signoff/pending``).
+

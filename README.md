@@ -88,10 +88,9 @@ The project's own checks on the final layouts (`make final-own-signoff`, layouts
 share (lane 21.6%, statistics 12.8%, top 26.2%), the statistics partition's utilization (66.5%) and the
 top's drop (0.96% on VSS) pass, and so does flat timing in shift mode and at FF (hold +8.2 ps). Three
 miss and stand in `signoff/pending`: flat setup at SS by 0.5 ps at three endpoints (lane 3's ingress
-slot register, `scan_out[7]`, lane 0's record buffer), the clock-tree bound (one register of the final
+slot register from `ing3_data[121]`, `scan_out[7]`, lane 0's record buffer), the clock-tree bound (one register of the final
 lanes up to 41.7 ps after its lane's mean at SS, 35.5 ps allowed), and the final lane's utilization
-(63.8%, band 64 to 68%). `make frozen-checks` passes at every level. The lanes' ingress window has not been
-measured again on these layouts.
+(63.8%, band 64 to 68%). `make frozen-checks` passes at every level.
 
 Closed (whole runs of the base on the layouts of b7ca83f, one at a time, with the bench that plays
 both revisions):
@@ -150,8 +149,10 @@ Open:
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the lanes' ingress window was measured on the tops of 3d3eaea and of a757a1b and has not been
-  measured again on the layouts of b7ca83f (`make ingress-window` on each new top);
+- the lanes' ingress window has to be measured again on each new top (`make ingress-window`,
+  `make final-ingress-window`); on the layouts of b7ca83f `ing_valid` arrives inside the lane's 360 ps
+  bound with 14.1 ps (base) and 5.5 ps (final) to spare at SS, and 40.3 and 33.1 ps after the -50 ps
+  bound at FF (`runs/ingress_window.rst`);
 - the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
   see the setup of a lane's slot clock gates from `ing_valid`; the lane's own window on that pin covers
   it, and only flat timing shows it at the top. The routed ECO keeps the `ing_valid` nets free of new
