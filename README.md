@@ -117,8 +117,9 @@ both revisions):
   LEF, Liberty at three corners and pin files;
 - every level is built from the committed files alone, each level's flow at a fixed thread count, and
   a level rebuilt from unchanged inputs gives byte-identical DEF and GDS (base lane and statistics
-  partition, three builds each). The CI run of the last stop passed in 1,565 s. A clean
-  clone has not rebuilt the layouts of b7ca83f yet.
+  partition, three builds each). A clean clone of a2c4054 ran `.ci/run` to exit 0 with an empty HOME
+  in 30 minutes and built the base's DEF and GDS of all three levels byte-identical to those signed
+  off above; the final revision's layouts were not compared there.
 
 Open:
 - the final lane misses sign-off (`signoff/pending`): setup -2.8 ps at SS from `slow_req_ack` into the
