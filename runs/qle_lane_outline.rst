@@ -62,7 +62,7 @@ hold by changing the shortest path's SLVT cells to LVT (checked at SS in a sessi
 Decision
 --------
 
-The outline stays at 204.12 x 131.76 um (9212eab). The flow's fixes above stay; the trade of
+The outline stays at 204.12 x 131.76 um (83ead4b). The flow's fixes above stay; the trade of
 ``ing_valid``'s hold buffers keeps the routed hold margin of 8 ps (f328020). On the layouts of b7ca83f
 the base lane routes at 62.6% and the final lane at 63.8%, which also falls under the utilization
 check's band of 64 to 68%. The final lane's 66% stays open, listed in ``signoff/pending``, with what

@@ -231,7 +231,7 @@ trial after 0a43e31  qle_lane   routed              -5.2 (core    not recorded  
 
 66c4970 (final)      qle_lane   routed; sign-off    -1.5 (sign-   not recorded  +9.1          not recorded    not recorded    66.9%           the lower outline misses at ing_ready; later
                                 slack only          off, core                                                                                 layouts -3.9 ps hold at FF; outline reverted
-                                                    2.16 um                                                                                   (9212eab)
+                                                    2.16 um                                                                                   (83ead4b)
                                                     lower)
 
 f328020              qle_lane   whole sign-off,     +13.1         not recorded  +8.4          not recorded    pass            10,127 um2,     base lane on the flow with the acknowledge
