@@ -85,6 +85,15 @@ endef
 
 # Macro views that the layout scripts of the partitions read
 ECO_MACRO_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeregfile_128x64.lib fakeram_256x64.lib)
+ECO_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x64.lef fakeram_256x64.lef)
+
+# Closure ECO after routing (flow/closure_eco.tcl, flow/closure_apply.tcl), timed in the open timer one
+# corner a session, as sign-off times. Setup keeps 8 ps, because the flat view of the top read a path
+# inside the final lane 4.4 ps worse than the lane alone; hold keeps 6 ps, because flat timing reads hold
+# inside a partition 4 to 6 ps worse than the partition alone; the clock spread stays 2 ps inside its
+# bound of 5% of the period.
+CLOSURE_MARGINS := CLOSURE_SETUP_MARGIN=8 CLOSURE_HOLD_MARGIN=6 CLOSURE_CLOCK_MARGIN=2
+OPEN_TIMER := openroad -exit -no_init -no_splash
 
 define layout_rules
 
@@ -131,7 +140,8 @@ global-route-$(1): $(call global_route_db,$(1))
 # Detailed route with antenna repair and a timing repair on the extracted wires, then fill cells. A later
 # revision (TOP_BASE_DIR set) then gets the base's insertion delay on the routed database.
 $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO_DIR)/flow/vt_recovery.tcl \
-		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL) \
+		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL) $(REPO_DIR)/flow/closure_eco.tcl $(REPO_DIR)/flow/closure_apply.tcl \
+		$(REPO_DIR)/flow/write_def.tcl $(REPO_DIR)/constraints/$(1).func.sdc \
 		$(if $(TOP_BASE_DIR),$(REPO_DIR)/flow/insertion_eco.tcl $(REPO_DIR)/flow/qle_top/clock_cells.tcl \
 			$(wildcard $(dir $(TOP_BASE_DIR))$(1)/clock.txt))
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -141,6 +151,23 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 		ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(call run_layout_script,$(REPO_DIR)/flow/insertion_eco.tcl) \
 		> $(BUILD_DIR)/$(1)/insertion_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/insertion_eco.log; rm -f $$@; exit 1; }; \
 		grep "^Insertion" $(BUILD_DIR)/$(1)/insertion_eco.log)
+	mkdir -p $(BUILD_DIR)/$(1)/closure
+	cd $(BUILD_DIR)/$(1) && PLACED_DB=$$@ PLACED_DEF=$(BUILD_DIR)/$(1)/closure/routed.def \
+		$(call run_layout_script,$(REPO_DIR)/flow/write_def.tcl) > $(BUILD_DIR)/$(1)/closure/write_def.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/$(1)/closure/write_def.log; rm -f $$@; exit 1; }
+	for corner in slow fast; do \
+		cd $(BUILD_DIR)/$(1) && ECO_CORNER=$$$$corner ECO_DEF=$(BUILD_DIR)/$(1)/closure/routed.def \
+			CONSTRAINTS_SDC=$(REPO_DIR)/constraints/$(1).func.sdc CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
+			ECO_MACRO_LEFS="$(ECO_MACRO_LEFS)" ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(CLOSURE_MARGINS) \
+			$(OPEN_TIMER) $(REPO_DIR)/flow/closure_eco.tcl > $(BUILD_DIR)/$(1)/closure/$$$$corner.log 2>&1 \
+			|| { tail -20 $(BUILD_DIR)/$(1)/closure/$$$$corner.log; rm -f $$@; exit 1; }; \
+	done
+	grep -h "^Closure" $(BUILD_DIR)/$(1)/closure/slow.log $(BUILD_DIR)/$(1)/closure/fast.log
+	cd $(BUILD_DIR)/$(1) && ECO_DB=$$@ CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
+		ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/closure/drc.rpt ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" \
+		$(call run_layout_script,$(REPO_DIR)/flow/closure_apply.tcl) > $(BUILD_DIR)/$(1)/closure/apply.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/$(1)/closure/apply.log; rm -f $$@; exit 1; }
+	grep "^Closure" $(BUILD_DIR)/$(1)/closure/apply.log
 
 route-$(1): $(call route_db,$(1))
 
