@@ -44,3 +44,7 @@ the routed timing then read -8.8 ps at ``ing_ready`` and -8.7 ps at the slot occ
 those entries feed, and the ECO was taken out again. A setup repair of the routed lane in a session of
 the slow corner alone, with the repair's own rerouting, made no round: the worst path it could see was
 the framer-to-bundle path at +1.9 ps, which it could not shorten.
+
+Both misses were mended on the layouts of 162f33d by the closure ECO after routing, timed in the open
+timer one corner a session as sign-off times (``runs/closure_eco.rst``): the final lane's whole run
+then passed (setup +1.0 ps, port-register skew 28.8 ps).

@@ -138,3 +138,11 @@ on every lane, with 5.5 ps to spare at SS in the final revision. The other port 
 checks to the top through the lanes' views; there the final revision's flat timing misses by 0.5 ps
 at lane 3's ingress slot register from ``ing3_data[121]`` (listed in ``signoff/pending``).
 
+
+Measured again on the final layouts of 162f33d
+----------------------------------------------
+
+``make final-ingress-window`` after the closure ECO changed the final lane (``runs/closure_eco.rst``):
+the widest differences for ``ing_valid`` are -5.5 ps at SS and -37.3 ps at FF (against -5.5 and -33.1
+ps on the final layouts of b7ca83f), so the top still delivers ``ing_valid`` inside the lane's window
+on every lane, with 5.5 ps to spare at SS. The base's layouts did not change.

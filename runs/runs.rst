@@ -255,4 +255,19 @@ b7ca83f (final)      qle_top    whole sign-off,     +1.2          not recorded  
                                 SIGNOFF FAIL                                                                                  cells)          because the final lane's run fails
                                 (levels)
 
+162f33d (final)      qle_lane   closure ECO,        -2.72 to      not recorded  +7.31         not recorded    0 (router)      not recorded    the open timer one corner a session gives
+                                open timer          +4.26                                                                                     sign-off's slack; BUFx3 to BUFx8 on the late
+                                                                                                                                              branch (+42.0 to +32.7 ps), 77 cells to SLVT
+
+162f33d (final)      qle_lane   sign-off, --only    +1.0          not recorded  +7.4          not recorded    not run         not recorded    port-register skew 28.8 ps; both pending
+                                slack,clocks                                                                                                  rows removed
+
+162f33d (final)      qle_lane   whole sign-off,     +1.0          not recorded  +7.4          not recorded    pass            10,317 um2,     the final lane signed off
+                                SIGNOFF PASS                                                                                  63.8%
+
+162f33d (final)      qle_top    whole sign-off,     +3.7          not recorded  +7.5          not recorded    pass            2,322 um2 (own  the final top signed off on the final
+                                SIGNOFF PASS                                                                                  cells)          lane after the closure ECO; frozen with 0
+                                                                                                                                              changes; flat -0.5 ps (listed); final
+                                                                                                                                              clock-tree bound passes (33.9 ps)
+
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================

@@ -17,18 +17,18 @@ qle_lane-base,wire_length_um,551821
 qle_lane-final,bench_cycles,31035
 qle_lane-final,bench_lane_bytes_per_ns,22.57
 qle_lane-final,bench_update_latency_cycles,17
-qle_lane-final,cell_area_um2,10317.3
+qle_lane-final,cell_area_um2,10317.4
 qle_lane-final,core_area_um2,25462.5
 qle_lane-final,die_area_um2,26894.9
 qle_lane-final,excepted_endpoints,0
 qle_lane-final,exceptions,2
-qle_lane-final,hold_slack_ns,0.00731
+qle_lane-final,hold_slack_ns,0.007366
 qle_lane-final,period_ns,0.709
-qle_lane-final,power_mw,111.111
-qle_lane-final,setup_slack_ns,-0.00284
+qle_lane-final,power_mw,111.117
+qle_lane-final,setup_slack_ns,0.001042
 qle_lane-final,synth_cells,67090
 qle_lane-final,timed_endpoints,38144
-qle_lane-final,wire_length_um,572811
+qle_lane-final,wire_length_um,572815
 qle_stats-base,bench_cycles,31115
 qle_stats-base,bench_lane_bytes_per_ns,22.57
 qle_stats-base,bench_update_latency_cycles,17
@@ -77,15 +77,15 @@ qle_top-base,wire_length_um,430591
 qle_top-final,bench_cycles,31035
 qle_top-final,bench_lane_bytes_per_ns,22.57
 qle_top-final,bench_update_latency_cycles,17
-qle_top-final,cell_area_um2,2322.17
+qle_top-final,cell_area_um2,2322.24
 qle_top-final,core_area_um2,163809
 qle_top-final,die_area_um2,165649
 qle_top-final,excepted_endpoints,0
 qle_top-final,exceptions,2
-qle_top-final,hold_slack_ns,0.007525
+qle_top-final,hold_slack_ns,0.007499
 qle_top-final,period_ns,0.709
-qle_top-final,power_mw,606.296
-qle_top-final,setup_slack_ns,0.001185
+qle_top-final,power_mw,606.32
+qle_top-final,setup_slack_ns,0.003732
 qle_top-final,synth_cells,9879
 qle_top-final,timed_endpoints,13540
-qle_top-final,wire_length_um,430623
+qle_top-final,wire_length_um,430622
