@@ -15,14 +15,15 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 
 ## Status
 
-The base revision is signed off at every level on new layouts: `SIGNOFF PASS` in whole runs of
-`qle_lane`, `qle_stats` and `qle_top`, one at a time, on the layouts that the flow builds at commit
-b7ca83f (the figures below). The final revision (literal normalization) is open on these layouts: its
-lane misses sign-off by 2.8 ps of setup on the record acknowledge and by 1.3 ps of port-register skew,
-its top passes every check but levels, which follows from the lane's run, and the project's flat
-timing and clock-tree checks miss by 0.5 ps and 6.5 ps on the final layouts (see Open). The layouts of a757a1b and e5ee961, on which both revisions
-were signed off before, are superseded, because the changes below to the lane's flow and constraints
-draw every lane anew:
+Both revisions are signed off at every level: `SIGNOFF PASS` in whole runs of `qle_lane`, `qle_stats`
+and `qle_top`, one at a time, for the base (layouts that the flow builds at b7ca83f, unchanged at
+162f33d) and for the final revision (literal normalization; layouts that the flow builds at 162f33d).
+The final lane now goes through a closure ECO after routing (`flow/closure_eco.tcl`, 162f33d), timed
+one corner a session in the open timer as sign-off times, which mended the final lane's last two
+misses (`runs/closure_eco.rst`). The project's own flat timing still misses setup at SS by 2.2 ps
+(base) and 0.5 ps (final), and the final lane's utilization is under its band (see Open). The layouts
+of a757a1b and e5ee961, on which both revisions were signed off before, are superseded, because the
+changes below to the lane's flow and constraints draw every lane anew:
 
 - the threshold recovery after routing (`flow/vt_recovery.tcl`) took the clock tree's SLVT buffers
   first, since they carry no data slack, and so moved every register below them; it now leaves cells
@@ -38,6 +39,14 @@ draw every lane anew:
   (`flow/insertion_eco.tcl`, b7ca83f), because the frozen top's clock branches were balanced to the
   base's: without it the final lane's tree came out 46.6 ps shorter at SS and the final top read
   -45.2 ps (`runs/final_insertion.rst`);
+- a closure ECO after routing (`flow/closure_eco.tcl`, `flow/closure_apply.tcl`, 162f33d) times the
+  routed DEF of each partition in OpenROAD, one corner a session, with the kit's via resistances and
+  the sign-off constraints, which reproduced sign-off's -2.84 ps to the hundredth where the layout
+  tool's timer read +1.9 ps. At SS it sizes up a clock buffer that makes a branch of the tree late and
+  moves the LVT cells of paths under 8 ps of setup to SLVT; at FF it takes back each change that leaves
+  hold under 6 ps. On the final lane it took one clock buffer from BUFx3 to BUFx8 (latest register
+  +42.0 to +32.7 ps from the mean) and 77 cells to SLVT; on the base lane and the statistics partition
+  it found nothing to change, and their DEF and GDS stayed byte-identical to those signed off;
 - every GDS that sign-off reads is written without time stamps (`scripts/gds_stamp.py`, 21bea8a), so
   a level rebuilt from the same database gives the same bytes: the base lane and statistics partition,
   built three times from unchanged inputs, gave identical DEF and GDS each time.
@@ -68,7 +77,7 @@ and `make eco-check` runs its unit testbench. The routed final lane measures 63.
 `make final-layout` runs the same flow on the patched copy in `build/final`. The lane is laid out again
 inside its frozen outline, pins and macros, and after detailed routing takes the base lane's insertion
 delay (`flow/insertion_eco.tcl`: two buffers before its tree's root, 216.7 ps against the base's 218.5
-ps at SS). The statistics partition, whose RTL does not change, comes out with a DEF and GDS
+ps at SS), then the closure ECO. The statistics partition, whose RTL does not change, comes out with a DEF and GDS
 byte-identical to the base's. The top is not laid out again: the base's routed top goes through the
 routed ECO with the final lanes' views, which adds and resizes cells and keeps the frozen top's clock
 branches and cells in place. Each final configuration has a `[frozen]` section against the base's
@@ -76,21 +85,23 @@ routed DEF, and `make frozen-checks` holds die and macro placement of every leve
 bench passes all twelve runs on the final revision (`make bench-final`), with every expected
 fingerprint normalized as the specification's Revisions section says and a final variant of every case.
 
-Whole sign-off runs of the final revision (`-D rev=final`, layouts of b7ca83f, one at a time):
+Whole sign-off runs of the final revision (`-D rev=final`, one at a time; lane and top on the layouts
+of 162f33d, the statistics partition on those of b7ca83f, which 162f33d rebuilds byte for byte):
 
 | Level | Final layout | Sign-off |
 | --- | --- | --- |
-| `qle_lane` | 67,090 synthesized cells, 10,317 um2 of cells, utilization 63.8%, SLVT 21.6% | `SIGNOFF FAIL qle_lane-final` (26 of 28 checks pass, 26 minutes): setup -2.8 ps at SS from `slow_req_ack` into the record buffer, port-register skew 36.7 ps (35.45 allowed); hold +7.3 ps, power 111.1 mW; both misses in `signoff/pending` |
+| `qle_lane` | 67,090 synthesized cells, 10,317 um2 of cells, utilization 63.8%, SLVT 21.7% | `SIGNOFF PASS qle_lane-final` (28 checks, 30 minutes): setup +1.0 ps, hold +7.4 ps, port-register skew 28.8 ps (35.45 allowed), IR 0.66%, power 111.1 mW, mutants 29 of 30 and 16 of 20, coverage 99.78% of lines and 99.30% of branches |
 | `qle_stats` | the base's layout, DEF and GDS identical | `SIGNOFF PASS qle_stats-final` (27 checks, 16 minutes): setup +29.3 ps, hold +8.2 ps, power 160.3 mW |
-| `qle_top` | base top through the routed ECO | `SIGNOFF FAIL qle_top-final` (29 of 30 checks pass, 35 minutes): only levels fails, because the final lane's own run fails; setup +1.2 ps, hold +7.5 ps, IR 1.57% VDD and 1.49% VSS, power 606.3 mW, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%; frozen ports, logic, placement, clock tree, pins, pin order and outline with 0 changes; 317,851 cells in all levels |
+| `qle_top` | base top through the routed ECO | `SIGNOFF PASS qle_top-final` (30 checks, 35 minutes): setup +3.7 ps, hold +7.5 ps, IR 1.57% VDD and 1.49% VSS, power 606.3 mW, DRC, LVS, equivalence, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels (both final partitions' runs pass); frozen ports, logic, placement, clock tree, pins, pin order and outline with 0 changes; 317,851 cells in all levels |
 
-The project's own checks on the final layouts (`make final-own-signoff`, layouts of b7ca83f): SLVT
-share (lane 21.6%, statistics 12.8%, top 26.2%), the statistics partition's utilization (66.5%) and the
-top's drop (0.96% on VSS) pass, and so does flat timing in shift mode and at FF (hold +8.2 ps). Three
-miss and stand in `signoff/pending`: flat setup at SS by 0.5 ps at three endpoints (lane 3's ingress
-slot register from `ing3_data[121]`, `scan_out[7]`, lane 0's record buffer), the clock-tree bound (one register of the final
-lanes up to 41.7 ps after its lane's mean at SS, 35.5 ps allowed), and the final lane's utilization
-(63.8%, band 64 to 68%). `make frozen-checks` passes at every level.
+The project's own checks on the final layouts (`make final-own-signoff`, layouts of 162f33d): SLVT
+share (lane 21.7%, statistics 12.8%, top 26.2%), the statistics partition's utilization (66.5%), the
+top's drop (0.96% on VSS) and the clock-tree bound (every flop within 32.8 ps of its clock's mean at SS
+and 33.9 ps at FF, 35.5 ps allowed; 41.7 ps before the closure ECO) pass, and so does flat timing in
+shift mode and at FF (hold +8.2 ps). Two miss and stand in `signoff/pending`: flat setup at SS by 0.5
+ps at two endpoints (lane 3's ingress slot register from `ing3_data[121]`, -0.47 ps, and `scan_out[7]`,
+-0.32 ps), and the final lane's utilization (63.8%, band 64 to 68%). `make frozen-checks` passes at
+every level.
 
 Closed (whole runs of the base on the layouts of b7ca83f, one at a time, with the bench that plays
 both revisions):
@@ -122,16 +133,11 @@ both revisions):
   off above; the final revision's layouts were not compared there.
 
 Open:
-- the final lane misses sign-off (`signoff/pending`): setup -2.8 ps at SS from `slow_req_ack` into the
-  record buffer, whose entries hang on gated clock branches about 39 ps before the reference register,
-  and a port-register skew of 36.7 ps at `u_back.u_records.dropped[0]` (35.45 allowed). The flow's
-  routed repair read those paths at +1.9 ps, since it times both corners in one session and counts the
-  ports from another register than sign-off does one corner a session; a delay before the record and
-  slot buffers' clock gates mended them and cost `ing_ready` 8.8 ps (`runs/final_insertion.rst`);
-- on the final layouts the final top's whole run fails only its levels check, because the final lane's
-  run fails, and the project's flat timing misses setup at SS by 0.5 ps at three endpoints and its
-  clock-tree bound by 6.5 ps (a final-lane register 41.7 ps after its lane's mean); all in
-  `signoff/pending`;
+- on the final layouts the project's flat timing misses setup at SS by 0.5 ps at two endpoints
+  (`signoff/pending`): lane 3's ingress slot register from `ing3_data[121]`, which the lane alone times
+  at +73.6 ps behind seven hold buffers and the top by the lanes' views at +3.7 ps, and `scan_out[7]`;
+  the flat view counts the top's port budgets from the mean clock arrival at every register of all
+  levels (see the base's miss below);
 - the final lane's utilization, 63.8% on the outline of RTL freeze, is under the 66% that the
   requirements fix that outline for, and under the check's band of 64 to 68% (`signoff/pending`). Three
   smaller outlines reached 66.3 to 66.9% and each missed in the final revision, limited by the paths
@@ -146,14 +152,21 @@ Open:
   (`CROSSING_HOLD_MARGIN`; `runs/qle_top_extraction.rst`). The partitions agree within 1 ps;
 - the routed repair times both corners in one session, where the fast corner's clock arrivals read some
   10 ps later than in a session of that corner alone, so it reads the ports' hold at FF too well (-3.9
-  ps in the routed timing against +1.3 to +3.1 ps in the repair on the lowered lane outline);
+  ps in the routed timing against +1.3 to +3.1 ps in the repair on the lowered lane outline); the
+  closure ECO after it times one corner a session in the open timer, as sign-off does, and mends what
+  remains under its margins by threshold swaps and clock buffer sizing only;
+- mutants that survive the bench have no better test yet: of the final top's run, a sweep cancel compare
+  in the lane ring, the untyped-start term of the literal normalizer, the statistics link's busy term
+  and a clock inversion at one context SRAM's write clock, and in the control draw a header-complete
+  term of the framer (`runs/signoff_162f33d.rst`); the thresholds pass (26 of 30, 19 of 20), but each
+  survivor still needs its test, and a bench change means whole runs of every level again;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
 - the lanes' ingress window has to be measured again on each new top (`make ingress-window`,
-  `make final-ingress-window`); on the layouts of b7ca83f `ing_valid` arrives inside the lane's 360 ps
-  bound with 14.1 ps (base) and 5.5 ps (final) to spare at SS, and 40.3 and 33.1 ps after the -50 ps
-  bound at FF (`runs/ingress_window.rst`);
+  `make final-ingress-window`); `ing_valid` arrives inside the lane's 360 ps bound with 14.1 ps to
+  spare at SS and 40.3 ps after the -50 ps bound at FF on the base layouts of b7ca83f, and with 5.5 ps
+  and 37.3 ps on the final layouts of 162f33d (`runs/ingress_window.rst`);
 - the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
   see the setup of a lane's slot clock gates from `ing_valid`; the lane's own window on that pin covers
   it, and only flat timing shows it at the top. The routed ECO keeps the `ing_valid` nets free of new
@@ -165,16 +178,16 @@ Open:
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | base: lane +13.1 ps, statistics +29.3 ps, top +4.2 ps, flat -2.2 ps at `scan_out[7]` (listed); final: lane -2.8 ps (listed), statistics +29.3 ps, top +1.2 ps, flat -0.5 ps (listed) (layouts of b7ca83f) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| hold | 0 ps | base: lane +8.4 ps, statistics +8.2 ps, top +9.4 ps, flat +8.2 ps; final: lane +7.3 ps, top +7.5 ps, flat +8.2 ps (layouts of b7ca83f) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 26.4% (base); final lane 21.6%, final top 26.2% (layouts of b7ca83f) | `make own-signoff`, `make final-own-signoff` |
-| utilization | lane base about 61% (66% final), statistics 66% | lane 62.6%, statistics 66.5% (base); final lane 63.8%, under the 66% (listed; layouts of b7ca83f) | `make own-signoff`, `make final-own-signoff` |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 1.56% VDD and 1.48% VSS (base); final top 1.57% VDD and 1.49% VSS; top with spread partition power 0.96% VSS (layouts of b7ca83f) | whole sign-off runs; `make own-signoff` |
-| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: 50.4 ps at SS and 65.0 ps at FF over 52,162 flops, at most 35.3 ps from the mean (at FF); final: 62.1 ps at SS and 66.4 ps at FF over 52,626 flops, up to 42.0 ps from the mean at SS (listed) (layouts of b7ca83f); the final lane alone has one port register 36.7 ps from its mean at SS (listed) | `make own-signoff` (clock-tree), whole sign-off runs |
+| core clock, setup | 709 ps, slack 0 | base (layouts of b7ca83f): lane +13.1 ps, statistics +29.3 ps, top +4.2 ps, flat -2.2 ps at `scan_out[7]` (listed); final (layouts of 162f33d): lane +1.0 ps, statistics +29.3 ps, top +3.7 ps, flat -0.5 ps (listed) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| hold | 0 ps | base: lane +8.4 ps, statistics +8.2 ps, top +9.4 ps, flat +8.2 ps (layouts of b7ca83f); final: lane +7.4 ps, top +7.5 ps, flat +8.2 ps (layouts of 162f33d) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 26.4% (base, layouts of b7ca83f); final lane 21.7%, final top 26.2% (layouts of 162f33d) | `make own-signoff`, `make final-own-signoff` |
+| utilization | lane base about 61% (66% final), statistics 66% | lane 62.6%, statistics 66.5% (base, layouts of b7ca83f); final lane 63.8%, under the 66% (listed; layouts of 162f33d) | `make own-signoff`, `make final-own-signoff` |
+| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 1.56% VDD and 1.48% VSS (base); final lane 0.66%, final top 1.57% VDD and 1.49% VSS (layouts of 162f33d); top with spread partition power 0.96% VSS (both) | whole sign-off runs; `make own-signoff` |
+| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: 50.4 ps at SS and 65.0 ps at FF over 52,162 flops, at most 35.3 ps from the mean (at FF); final (layouts of 162f33d): 52.8 ps at SS and 64.4 ps at FF over 52,626 flops, at most 33.9 ps from the mean (at FF); the final lane alone has its port registers within 28.8 ps of its mean at SS | `make own-signoff` (clock-tree), whole sign-off runs |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (base and final, layouts of b7ca83f) | whole sign-off runs |
-| bench run time | twelve runs under 40 s in all | 29.5 s (lane), 29.7 s (statistics), 31.9 s (top) in sign-off's own build in the base runs, 36.3 s (lane), 31.1 s (statistics) and 34.6 s (top) in the final runs (sums of the runs' wall times, layouts of b7ca83f) | whole sign-off runs |
-| coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (base); final top 99.8% / 99.3% (layouts of b7ca83f) | whole sign-off runs |
+| mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (base, layouts of b7ca83f; final, layouts of 162f33d) | whole sign-off runs |
+| bench run time | twelve runs under 40 s in all | 29.5 s (lane), 29.7 s (statistics), 31.9 s (top) in sign-off's own build in the base runs, 31.1 s (statistics) in the final run of b7ca83f, 33.3 s (lane) and 34.7 s (top) in the final runs of 162f33d (sums of the runs' wall times) | whole sign-off runs |
+| coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (base); final lane 99.8% / 99.3%, final top 99.8% / 99.3% (layouts of 162f33d) | whole sign-off runs |
 | cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 63,402 / 41,317 / 9,879 (base); final lane 67,090; 303,359 in all levels of the base, 317,851 of the final (sign-off's all_levels_cells) | whole sign-off runs |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
@@ -205,6 +218,5 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions and the step each runs.
 Sign-off items that fail stand in `signoff/pending`, and so do the project's own checks that miss, by
-key: it lists the final lane's setup and port-register skew, the final top's levels check that follows
-from them, the final lane's utilization and the base's flat timing at SS. The open weaknesses are
+key: it lists the final lane's utilization and the flat timing at SS of both revisions. The open weaknesses are
 listed under Status. Run records are in `runs/`.
