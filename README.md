@@ -128,9 +128,10 @@ both revisions):
   LEF, Liberty at three corners and pin files;
 - every level is built from the committed files alone, each level's flow at a fixed thread count, and
   a level rebuilt from unchanged inputs gives byte-identical DEF and GDS (base lane and statistics
-  partition, three builds each). A clean clone of a2c4054 ran `.ci/run` to exit 0 with an empty HOME
-  in 30 minutes and built the base's DEF and GDS of all three levels byte-identical to those signed
-  off above; the final revision's layouts were not compared there.
+  partition, three builds each). A clean clone of 2d86381, with the closure ECO in the flow, ran
+  `.ci/run` to exit 0 with an empty HOME in 38 minutes (beside another job; a2c4054 took 30 alone) and
+  built the base's DEF and GDS of all three levels byte-identical to those signed off above; the final
+  revision's layouts were not compared there.
 
 Open:
 - on the final layouts the project's flat timing misses setup at SS by 0.5 ps at two endpoints
