@@ -147,7 +147,10 @@ Open:
 - flat timing across the levels misses at SS in functional mode on the base layouts: `scan_out[7]` by
   2.2 ps (`signoff/pending`). The project's flat timing counts the top's port budgets from the mean
   clock arrival at every register, and sign-off at the top from its own registers, which passes; the
-  flow holds only `rec_valid` and `rec_data` to the stricter reading (`RECORD_OUTPUT_MARGIN`);
+  flow holds only `rec_valid` and `rec_data` to the stricter reading (`RECORD_OUTPUT_MARGIN`). The same
+  margin on the scan outputs mended both revisions' flat readings (+2.1 and +1.5 ps), but the rebuilt
+  top moved the register that its port budgets count from, and the frozen final top then missed
+  sign-off by 2.44 ps at `ing0_valid`; the margin was taken back (`runs/flat_port_margin.rst`);
 - the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so the
   flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
   (`CROSSING_HOLD_MARGIN`; `runs/qle_top_extraction.rst`). The partitions agree within 1 ps;
