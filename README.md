@@ -159,11 +159,12 @@ Open:
   ps in the routed timing against +1.3 to +3.1 ps in the repair on the lowered lane outline); the
   closure ECO after it times one corner a session in the open timer, as sign-off does, and mends what
   remains under its margins by threshold swaps and clock buffer sizing only;
-- mutants that survive the bench have no better test yet: of the final top's run, a sweep cancel compare
-  in the lane ring, the untyped-start term of the literal normalizer, the statistics link's busy term
-  and a clock inversion at one context SRAM's write clock, and in the control draw a header-complete
-  term of the framer (`runs/signoff_162f33d.rst`); the thresholds pass (26 of 30, 19 of 20), but each
-  survivor still needs its test, and a bench change means whole runs of every level again;
+- surviving mutants (`runs/mutant_survivors.rst`): of the final top's run, the framer's header-complete
+  term (control) now has a test that catches it and the ring's sweep-cancel compare one that catches
+  the whole compare but not the one netlist compare drawn (open); the normalizer's untyped-start term,
+  the statistics link's busy term and a context register file's inverted write clock were traced as
+  not visible to any legal stimulus. The two tests are on the branch `bench-survivors`, not on main,
+  because a bench change needs whole runs of every level in both revisions again;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
