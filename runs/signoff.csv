@@ -69,7 +69,7 @@ qle_top-base,excepted_endpoints,0
 qle_top-base,exceptions,2
 qle_top-base,hold_slack_ns,0.009436
 qle_top-base,period_ns,0.709
-qle_top-base,power_mw,604.05
+qle_top-base,power_mw,604.051
 qle_top-base,setup_slack_ns,0.004217
 qle_top-base,synth_cells,9879
 qle_top-base,timed_endpoints,13540
