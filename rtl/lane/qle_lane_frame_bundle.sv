@@ -41,11 +41,11 @@ module qle_lane_frame_bundle
         if (s == 0 && framed.untyped_start) begin
           start[s].code = framed.untyped_cancel ? CODE_CANCEL : CODE_STARTUP;
         end else if (s == 0 && framed.shift) begin
-          start[s].code = framed.shift_code;
+          start[s].code = typed_code(framed.shift_code);
         end else if (s == 0 || s == 1 && framed.lead) begin
-          start[s].code = framed.first_code;
+          start[s].code = typed_code(framed.first_code);
         end else begin
-          start[s].code = framed.beat.data[8*start[s].offset +: 8];
+          start[s].code = typed_code(framed.beat.data[8*start[s].offset +: 8]);
         end
       end
     end

@@ -164,12 +164,19 @@ package qle_lane_pkg;
 
   // Message start within a beat
   //
-  // code is the type byte of a typed message. Untyped messages take codes
-  // below any type byte. header_done is set when the whole header (type and
-  // length, or the length alone when untyped) lies in this beat.
+  // code is the type byte of a typed message. Untyped messages take the codes
+  // 0 to 2, and a typed message whose type byte is below 3 takes code 3, which
+  // no table of the tracker knows, so that it stays a fault. header_done is set
+  // when the whole header (type and length, or the length alone when untyped)
+  // lies in this beat.
   localparam logic [7:0] CODE_STARTUP = 8'h00;
   localparam logic [7:0] CODE_ENCRYPT_REQUEST = 8'h01;
   localparam logic [7:0] CODE_CANCEL = 8'h02;
+  localparam logic [7:0] CODE_TYPED_UNKNOWN = 8'h03;
+
+  function automatic logic [7:0] typed_code(input logic [7:0] type_byte);
+    return (type_byte < 8'h03) ? CODE_TYPED_UNKNOWN : type_byte;
+  endfunction
 
   typedef struct packed {
     logic       valid;
