@@ -11,6 +11,10 @@ module qle_axi_slave
 ) (
   input  logic                     axi_clk,
   input  logic                     axi_rst_n,
+  // The AXI reset at the pin, ahead of its synchronizer. It clears bvalid and
+  // rvalid at every edge at which it is low, and axi_rst_n keeps them clear
+  // until the synchronized release, so that the pin's rise decides no flop.
+  input  logic                     axi_pin_rst_n,
   input  logic                     scan_en,
 
   // Address bits 1:0 are ignored, as for any word-wide register map.
@@ -275,6 +279,10 @@ module qle_axi_slave
         core_req <= 1'b1;
         core_req_write <= start_write;
       end
+    end
+    if (!axi_pin_rst_n) begin
+      s_axi_bvalid <= 1'b0;
+      s_axi_rvalid <= 1'b0;
     end
   end
 

@@ -307,6 +307,7 @@ module qle_top
   qle_axi_slave u_axi (
     .axi_clk        (axi_clk),
     .axi_rst_n      (axi_block_rst_n),
+    .axi_pin_rst_n  (axi_rst_n),
     .scan_en        (scan_en),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_araddr   (s_axi_araddr),
