@@ -212,8 +212,9 @@ Word  Name                   Access  Reset  Contents
 0x02  SLOW_THRESHOLD         RW      0      bits 29:0 threshold in latency units; 0 makes no records
 0x08  BEATS                  RC      0      beats accepted
 0x09  MESSAGES               RC      0      messages ended on connections that are not lost, typed or
-                                            untyped, Terminate and CancelRequest included; not the
-                                            answer byte, nor a message whose fault shows before its end
+                                            untyped, Terminate and CancelRequest included; not the answer
+                                            byte, nor a message whose fault shows at or before its last
+                                            byte, except a fourth refused Sync or Query, which is counted
 0x0A  PUSHES                 RC      0      entries pushed (Query, Execute, Sync marker)
 0x0B  COMPLETIONS            RC      0      completions made, those dropped for a full slot buffer too
 0x0C  SKIPPED                RC      0      Executes retired by ReadyForQuery without a completion
@@ -267,26 +268,28 @@ to 15 are in the first regfile and rows 16 to 31 in the second.
 AXI4-Lite responses
 -------------------
 
-=======================================================  ==========  ===============================
-Access                                                   Response    Effect
-=======================================================  ==========  ===============================
-read or write of a register, wstrb = 1111                OKAY        as the register says
-write with wstrb other than 1111                         SLVERR      none
-write to a read-only register                            SLVERR      none
-read of CONTROL                                          OKAY        reads 0
-address that maps no register                            DECERR      none
-lane, statistics or RECORDS_SENT access during a core    SLVERR      none
-reset
-access on a register link when a core reset arrives      SLVERR      a write may have taken effect
-access in progress when an AXI reset arrives             none        a write may or may not take effect
-=======================================================  ==========  ===============================
+===========================================================================  ========  ====================
+Access                                                                       Response  Effect
+===========================================================================  ========  ====================
+read or write of a register, wstrb = 1111                                    OKAY      as the register says
+write with wstrb other than 1111                                             SLVERR    none
+write to a read-only register                                                SLVERR    none
+read of CONTROL                                                              OKAY      reads 0
+address that maps no register                                                DECERR    none
+lane, statistics or RECORDS_SENT access that starts while STATUS bit 1 is 1  SLVERR    none
+access on a register link when a core reset arrives                          SLVERR    a write may have
+                                                                                       taken effect
+access in progress when an AXI reset arrives                                 none      a write may or may
+                                                                                       not take effect
+===========================================================================  ========  ====================
 
 An unmapped address gets DECERR whatever else is wrong with the access. The slave raises
 ``s_axi_arready`` only when no read is outstanding, and ``s_axi_awready`` with
 ``s_axi_wready`` only when both valids are high and no write is outstanding. ``bvalid`` and ``rvalid``
 hold until taken, and ``s_axi_rdata`` is 0 with SLVERR and DECERR. Address bits 1:0 are ignored. During
-an AXI reset every ready output, ``bvalid`` and ``rvalid`` are 0, and ``s_axi_arready`` rises in the
-fifth ``axi_clk`` cycle after ``axi_rst_n`` rises.
+an AXI reset ``bvalid`` and ``rvalid`` are 0 from the first ``axi_clk`` edge at which ``axi_rst_n`` is
+low, and the ready outputs from the fourth. ``s_axi_arready`` rises in the fifth ``axi_clk`` cycle after
+``axi_rst_n`` rises.
 
 Lane and statistics accesses go over the register links one at a time. A partition that is clearing holds
 ``reg_req_ack`` low, so an access waits up to about 130 ``clk`` cycles.

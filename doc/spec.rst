@@ -104,8 +104,9 @@ After SSLRequest or GSSENCRequest the next backend byte is a single answer byte 
 ``'N'`` (no encryption), the next frontend message is untyped again, so a client may send GSSENCRequest,
 then SSLRequest, then StartupMessage. Any other answer byte (``'S'`` or ``'G'`` start an encrypted
 session, and anything else is a fault) makes the connection lost, because we cannot follow encrypted
-traffic. A frontend message that arrives before the answer byte is taken as untyped. After CancelRequest
-the connection becomes lost, but it is not counted as a lost connection.
+traffic. A frontend message that arrives before the answer byte is taken as untyped. A StartupMessage
+taken so stands, and a later ``'N'`` changes nothing. After CancelRequest the connection becomes lost,
+but it is not counted as a lost connection.
 
 Clients send every message of the startup exchange as a TCP segment of its own, and the reassembly
 starts a beat at every segment. An untyped message therefore always starts at byte 0 of a beat. TCP may
@@ -129,7 +130,7 @@ message whose code is not complete in the beat that completes its length must al
 bytes, or it is a fault. PostgreSQL refuses a startup packet of more than 10,000 bytes in any case, and
 it never sends a message of 1 GB or more, so the limit costs nothing and keeps the remaining-length count
 at 30 bits. It also catches a TLS record sent without SSLRequest, whose first four bytes read as a length
-above 2^30.
+of 2^24 or more and whose code is unknown.
 
 A connection is lost after a core reset, after a fault, and after Terminate or CancelRequest. A lost
 connection makes no message starts, pushes or pops until a beat with ``ing_first`` arrives for it. The
@@ -137,7 +138,8 @@ faults are:
 
 - a length below the minimum or at or above 2^30, or an untyped length of 2^24 or more whose code comes
   in a later beat than the length;
-- a message type that the tracker does not know in that direction (the table below);
+- a message type that the tracker does not know in that direction (the tables in `Entries and
+  messages`_), a typed message of type 0x00, 0x01 or 0x02 included;
 - an answer other than a lone ``'N'`` after SSLRequest or GSSENCRequest, or an unknown untyped code;
 - a Query or FunctionCall sent while an extended-protocol batch is open (after a Parse, Bind or Execute
   and before the next Sync), because a server that is skipping after an error discards it;
@@ -226,7 +228,8 @@ The fingerprint is the CRC-32C (Castagnoli polynomial 0x1EDC6F41, reflected, ini
 final exclusive-or 0xFFFFFFFF) of the statement text without its terminating NUL. The check value is
 CRC-32C("123456789") = 0xE3069283, and the empty string gives 0x00000000. The text is hashed from the
 byte after the length field (Query) or from the byte after the statement name's NUL (Parse) up to the
-next NUL.
+next NUL. A Query or Parse whose text has no NUL inside the message gets a free fingerprint, and the
+messages after it are not affected.
 
 The lane keeps no table of prepared statements and its context holds one 32-bit hash, so the Execute rule
 is:
@@ -340,12 +343,13 @@ swept too, which does no harm.
 
 A cycle is idle when no beat is in the ring stage (W4), which happens exactly when no beat was accepted
 in the corresponding earlier cycle. When 16,384 cycles pass without an idle cycle, the lane holds
-``ing_ready`` low for one cycle to make one. A full sweep therefore takes at most 512 idle cycles and at
-most 512 x 16,385 = 8.4 million cycles (6 ms). A quarter of the range is 2^28 units, at least 2^28 cycles
+``ing_ready`` low for one cycle to make one. The count restarts only when that cycle reaches W4, so under
+full load W4 sees one idle cycle in 16,390. A full sweep therefore takes at most 512 idle cycles and at
+most 512 x 16,390 = 8.4 million cycles (6 ms). A quarter of the range is 2^28 units, at least 2^28 cycles
 (190 ms at ``ts_shift`` 0), so every entry is visited at least once in every quarter of the range
 whatever ``ts_shift`` is. An entry older than half the range is caught before it is older than three
 quarters, so its age never wraps, and it completes in bin 15 with a latency between 2^29 and 2^30 - 1.
-The forced idle cycle costs one beat in 16,385, which leaves the sustained rate at 22.566 bytes per ns.
+The forced idle cycle costs one beat in 16,390, which leaves the sustained rate at 22.566 bytes per ns.
 
 
 Completions and slow-query records
@@ -383,7 +387,8 @@ overflow row of 16 counters and a count of error completions, both in flops.
 A completion entering a bank is matched against the valid fingerprints in one cycle. On a hit, the row's
 counter for the completion's bin adds one. On a miss, the lowest-numbered free row is allocated (rows
 fill in the order 0 to 31, since nothing frees a row but a reset or a clear) and counts the completion.
-The new fingerprint is matched by the very next completion. When all 32 rows are taken, the completion
+Allocation leaves the row's counters as they are, so a value written to a free row's counter is counted
+on. The new fingerprint is matched by the very next completion. When all 32 rows are taken, the completion
 counts in the overflow row's counter for its bin. A fingerprint therefore has all its completions in one
 row or all in the overflow row. Every completion with error flag 1 also adds one to the bank's error
 count. Every counter saturates at 2^32 - 1.
@@ -460,9 +465,9 @@ AXI slave and its registers   accepted access completes with SLVERR             
 
 While a domain is in reset, or clearing memories after it, no port behind it accepts a transfer:
 ``ing_ready`` is low, the banks hold ``bank_req_ack`` low, the partitions hold ``reg_req_ack`` low, and
-during an AXI reset the slave holds its ready outputs and ``bvalid`` and ``rvalid`` low. The core reset
-reaches the lanes' ingress at the fifth edge after ``rst_n`` falls, and beats accepted until then are
-discarded with the rest of the pipeline.
+the AXI slave holds its ready outputs, ``bvalid`` and ``rvalid`` low from the edges given in `Minimum
+reset lengths`_. The core reset reaches the lanes' ingress at the fifth edge after ``rst_n`` falls, and
+beats accepted until then are discarded with the rest of the pipeline.
 
 During a core reset the AXI slave still answers. Accesses to lane, statistics and core-domain top
 registers complete with SLVERR and no effect, and the ID, status and scratch registers answer normally.
@@ -489,7 +494,9 @@ are reached sooner (``rec_valid`` and the register links at the fourth edge), an
 two ``axi_clk`` edges, so the AXI side sees every core reset.
 
 ``axi_rst_n`` must be low for at least 4 ``axi_clk`` cycles. It passes two synchronizer flops and the
-distribution flop, so the fourth ``axi_clk`` edge at which it is low resets the slave's ready flops. With
+distribution flop, so the fourth ``axi_clk`` edge at which it is low resets the slave's ready flops.
+``bvalid`` and ``rvalid`` are 0 from the first such edge, because the slave also clears them from the pin
+itself, timed on ``axi_clk``, and the synchronized reset keeps them clear until its release. With
 a pin low for 3 cycles, ``s_axi_arready`` is still high in the first cycle after release, and a read
 offered there is accepted at the edge that resets the slave. The core side sees the AXI reset as its
 request level falling for at least two ``clk`` edges.
@@ -811,7 +818,10 @@ layouts of both revisions before the change, ``ing_valid`` arrived up to 37 ps l
 and up to 31 ps earlier than the mean at FF, where a hold buffer of the top's still delayed it on lane
 3. The lane's constraints take -50 ps to 360 ps on ``ing_valid``, which also covers the one hold buffer
 (13 ps at FF) that the top no longer needs on that pin once the lane holds the window itself.
-``ing_ready`` keeps 0 to 320 ps.
+``ing_ready`` keeps 0 to 320 ps. In the statistics partition ``bank_req_val[7:0]`` and ``reg_req_val``
+also enable clock gates straight from the pins, nine checks that the partition's timing views do not
+carry to the top's sign-off, so the project's flat timing names these nine enables and fails if any is
+missing, untimed or negative at either corner.
 
 The completion and record acknowledges (``cmp_req_ack``, ``slow_req_ack``) are link inputs too, but each
 fans out inside the lane to every entry of its four-entry buffer, and the flops that drive them stand in
@@ -908,9 +918,11 @@ registers are the same in both revisions.
 The normalization rules are:
 
 - A single-quoted string, from its opening quote to its closing quote, hashes as one ``?`` byte. A
-  doubled quote inside the string belongs to the string.
+  doubled quote inside the string belongs to the string. A string still open at the end of the text
+  hashes as one ``?`` byte.
 - A numeric literal hashes as one ``?`` byte. It is a run of digits and dots that starts with a digit not
-  preceded by a letter, digit, ``_`` or ``$``, so ``t1`` and ``$1`` stay as written.
+  preceded by a letter, digit, ``_`` or ``$``, so ``t1`` and ``$1`` stay as written. Letters are the
+  ASCII letters, so a byte of 0x80 or above before a digit does not keep it from starting a literal.
 - A double-quoted identifier, from its opening to its closing double quote, hashes as written, digits
   and single quotes inside it included. A double quote inside a string belongs to the string.
 - Everything else hashes as written. Dollar-quoted strings, comments and backslash escapes are not
@@ -964,8 +976,9 @@ Run             What it covers
                 the same cycle, back-to-back accesses, SCRATCH
 ``reset_core``  core reset in mid-traffic and in mid-read at the minimum length, from a random start state;
                 accesses and beats in the first cycle after it ends
-``reset_axi``   AXI reset in mid-read and mid-write at the minimum length, from a random start state; the
-                stale link response dropped; an access in the first cycle after it ends
+``reset_axi``   AXI reset in mid-read and mid-write at the minimum length, from a random start state, with
+                ``bvalid`` and ``rvalid`` 0 at every edge of the reset; the stale link response dropped; an
+                access in the first cycle after it ends
 ``reset_both``  both resets at their minimum lengths, together and overlapping, started in each cycle of an
                 access crossing between ``clk`` and ``axi_clk``
 ==============  ==========================================================================================
