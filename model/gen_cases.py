@@ -11,7 +11,7 @@ import sys
 import tempfile
 
 import qle_model as model
-from traffic import (Schedule, Segment, Server, bind, bind_complete, close, close_complete, command_complete,
+from traffic import (Schedule, Segment, Server, authentication_ok, bind, bind_complete, close, close_complete, command_complete,
                      copy_data, copy_done, copy_in_response, cut, data_row, describe, empty_query,
                      error_response, execute, flush, function_call, function_call_response,
                      gssenc_request, cancel_request, interleave, login_response, message, no_data,
@@ -937,6 +937,51 @@ def make_framing_startup() -> Case:
     return case
 
 
+def make_framing_low_types() -> Case:
+    """Typed messages of type 0x00, 0x01 and 0x02 at each place in a beat. Neither direction knows these
+    types, so each is a fault, and the Query behind it must do nothing."""
+    case = Case("framing_low_types", ts_shift=2)
+    select = command_complete("SELECT 1") + ready("I")
+    short_startup = untyped(int32(0x00030000) + b"\x00")
+
+    times = [START + lane for lane in range(4)]
+    index = 0
+    for kind in (0x00, 0x01, 0x02):
+        bad = bytes([kind]) + int32(4)
+
+        # alone, behind a Flush, behind a body from the beat before, as the fourth start, with the
+        # length in the next beat, and behind a StartupMessage in its beat and split over two
+        places = [
+            (None, bad, None),
+            (None, flush() + bad, None),
+            (None, describe("S", "statement_one") + bad, [16, 16]),
+            (None, flush() * 3 + bad, [16, 16]),
+            (None, bad, [1, 4]),
+            (short_startup + bad, None, None),
+            (short_startup + bad, None, [6, 16]),
+        ]
+        for opening, front, sizes in places:
+            lane = index % 4
+            conn = 150 + index
+            t = times[lane]
+            if opening is None:
+                t = case.login(lane, t, conn)
+                t = case.send(lane, t, conn, 0, front, sizes) + 2
+            else:
+                t = case.schedule.segment(lane, t, conn, 0, opening, sizes=sizes, first=1) + 4
+                t = case.send(lane, t, conn, 1, authentication_ok() + ready("I")) + 2
+            times[lane] = exchange(case, lane, conn, t, query(numbered(index)), select, 12) + 2
+            index += 1
+
+        # the same type bytes on the backend, with a Query pending
+        lane = index % 4
+        conn = 150 + index
+        t = case.login(lane, times[lane], conn)
+        times[lane] = exchange(case, lane, conn, t, query(numbered(index)), bad + select, 12) + 2
+        index += 1
+    return case
+
+
 def make_framing_untyped_spans() -> Case:
     case = Case("framing_untyped_spans", ts_shift=2)
     select = command_complete("SELECT 1") + ready("I")
@@ -1215,7 +1260,8 @@ def make_protocol_batches() -> Case:
 def make_framing_starts() -> Case:
     return in_turn("framing_starts", [make_framing_four_starts(), make_framing_random_packed(),
                                       make_framing_reopen_push(), make_framing_write_read(),
-                                      make_framing_startup(), make_framing_untyped_spans()])
+                                      make_framing_startup(), make_framing_low_types(),
+                                      make_framing_untyped_spans()])
 
 
 @register

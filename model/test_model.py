@@ -170,6 +170,22 @@ class Framing(unittest.TestCase):
         _, lane, _ = c.run()
         self.assertEqual(lane.counters[model.LOST], 1)
 
+    def test_low_type_bytes(self):
+        # type bytes of the untyped start codes are unknown frontend types
+        for kind in (0x00, 0x01, 0x02):
+            c = Conversation()
+            c.front(9, bytes.fromhex("000000090003000000"), first=1)
+            c.back(9, t.authentication_ok())
+            c.back(9, t.ready())
+            c.front(9, bytes([kind]) + t.int32(4))
+            c.front(9, t.query("SELECT 1"))
+            c.back(9, t.command_complete("SELECT 1") + t.ready(), gap=20)
+            _, lane, completions = c.run()
+            self.assertEqual(lane.counters[model.LOST], 1, f"type {kind:#04x}")
+            self.assertEqual(lane.counters[model.MESSAGES], 3, f"type {kind:#04x}")
+            self.assertEqual(lane.counters[model.PUSHES], 0, f"type {kind:#04x}")
+            self.assertEqual(completions, [], f"type {kind:#04x}")
+
     def test_four_starts(self):
         c = Conversation()
         c.login(1)
