@@ -1868,6 +1868,68 @@ module qle_tb;
     write_reg(trial_counter, 32'h0);
   endtask
 
+  // Responses cut by an AXI reset
+  // A lane register access is answered about four axi_clk cycles after the
+  // slave takes it, so resets from 0 to 5 cycles after acceptance meet the
+  // response on its way or waiting, with bready and rready high or held low.
+  // bvalid and rvalid must be 0 after every edge of the reset, and the next
+  // read must get its own answer.
+  task automatic responses_cut_by_reset();
+    int pending_reads;
+    int pending_writes;
+    pending_reads = 0;
+    pending_writes = 0;
+    write_reg(lane_address(0, LANE_SLOW_THRESHOLD), 32'h155);
+    write_reg(lane_address(1, LANE_SLOW_THRESHOLD), 32'h2AA);
+    for (int trial = 0; trial < 24; trial++) begin
+      logic write;
+      logic held;
+      int offset;
+      int low_edges;
+      string access;
+      string what;
+      write = trial % 2 == 1;
+      held = trial / 2 % 2 == 1;
+      offset = trial / 4;
+      access = "read";
+      if (write) access = "write";
+      what = $sformatf("AXI reset %0d axi_clk cycles after a lane %s was taken", offset, access);
+      if (held) what = {what, ", ready held low"};
+      align_axi();
+      axi_stall_percent = held ? 100 : 0;
+      request_axi_reset(8, START_AFTER_ADDRESS, 2 * offset);
+      if (write) start_write(lane_address(0, LANE_SLOW_THRESHOLD), 32'h155);
+      else start_read(lane_address(0, LANE_SLOW_THRESHOLD));
+
+      // edges of the reset and the first one after it
+      wait (!axi_rst_n);
+      low_edges = 0;
+      forever begin
+        @(posedge axi_clk);
+        if (low_edges == 0) begin
+          if (s_axi_rvalid === 1'b1) pending_reads++;
+          if (s_axi_bvalid === 1'b1) pending_writes++;
+        end else if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+          mismatch($sformatf("%s: bvalid %b, rvalid %b after edge %0d of the reset", what, s_axi_bvalid,
+                             s_axi_rvalid, low_edges));
+        end
+        if (axi_rst_n) break;
+        low_edges++;
+      end
+      axi_stall_percent = 0;
+      wait (reads_served == reads_requested && writes_served == writes_requested);
+      wait_resets_done();
+      repeat (6) @(posedge axi_clk);
+      check_reg({what, ", next read"}, lane_address(1, LANE_SLOW_THRESHOLD), 32'h2AA);
+    end
+    $display("AXI resets met %0d read and %0d write responses waiting", pending_reads, pending_writes);
+    if (pending_reads == 0 || pending_writes == 0)
+      mismatch($sformatf("AXI resets met %0d read and %0d write responses waiting, expected some of each",
+                         pending_reads, pending_writes));
+    write_reg(lane_address(0, LANE_SLOW_THRESHOLD), 32'h0);
+    write_reg(lane_address(1, LANE_SLOW_THRESHOLD), 32'h0);
+  endtask
+
   // Run: reset_axi
   task automatic run_reset_axi();
     logic [31:0] data;
@@ -1914,6 +1976,7 @@ module qle_tb;
       reset_in_access(RESET_AXI, ACCESS_LANE_WRITE, offset);
     end
     end_access_trials();
+    responses_cut_by_reset();
     check_traffic_works(100);
   endtask
 

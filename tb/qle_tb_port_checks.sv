@@ -97,6 +97,13 @@ module qle_tb_port_checks (
     axi_in_reset |-> !(s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
     else $error("an AXI ready or valid output is high during an AXI reset");
 
+  // AXI4 section A3.1.2 has a slave drive bvalid and rvalid low during reset,
+  // so both are 0 after every axi_clk edge at which axi_rst_n is low, from the
+  // first one on, whatever the ready outputs still do.
+  responses_closed_in_reset: assert property (@(posedge axi_clk) disable iff (scan_mode)
+    axi_low_history[0] |-> !s_axi_bvalid && !s_axi_rvalid)
+    else $error("bvalid or rvalid high after an axi_clk edge at which axi_rst_n was low");
+
   // Record stream holds
   record_holds: assert property (@(posedge clk) disable iff (scan_mode || !core_judged || core_reset_near)
     rec_valid && !rec_ready |=> rec_valid && $stable(rec_data))
