@@ -8,7 +8,7 @@ FAULTS := $(REPO_DIR)/tests/cases/faults
 
 .PHONY: equiv equiv-final reset-check scan-check project-checks check-faults
 .PHONY: $(foreach level,$(LEVELS),equiv-$(level) scan-$(level) equiv-final-$(level))
-.PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan floorplan)
+.PHONY: reset-rtl reset-netlist $(addprefix fault-,equiv reset scan floorplan run-check)
 
 project-checks: equiv equiv-final reset-check scan-check
 
@@ -65,7 +65,7 @@ reset-netlist: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/synth/$(level).v)
 	$(REPO_DIR)/checks/reset.sh netlist
 
 # Each check once on a fault input, where it must fail
-check-faults: $(addprefix fault-,equiv reset scan floorplan)
+check-faults: $(addprefix fault-,equiv reset scan floorplan run-check)
 
 fault-equiv: $(BUILD_DIR)/qle_stats/synth/qle_stats.v
 	mkdir -p $(CHECKS_DIR)/faults
@@ -92,3 +92,41 @@ fault-floorplan: $(BUILD_DIR)/qle_lane/placed.def
 	awk -f $(FAULTS)/floorplan_pin_east.awk $< > $(CHECKS_DIR)/faults/qle_lane.pin.def
 	$(REPO_DIR)/checks/expect_fail.sh "ing_valid (east, not west)" \
 		$(call floorplan_fault,$(CHECKS_DIR)/faults/qle_lane.pin.def)
+
+# The check runner on fake checks that print a transcript, against a pending file of the cases. It must
+# leave a check open only where every failing item is in the row at its figure or better.
+RUN_CHECK_CASES := $(FAULTS)/run_check
+
+# run_fake KEY, TRANSCRIPT, STATUS, PENDING
+run_fake = env PENDING=$(RUN_CHECK_CASES)/$(4) $(REPO_DIR)/scripts/run_check.sh $(1) \
+	sh -c 'cat $(RUN_CHECK_CASES)/$(2).txt; exit $(3)'
+
+# expect_open KEY, TRANSCRIPT, PENDING
+expect_open = output=$$($(call run_fake,$(1),$(2),1,$(3))); status=$$?; echo "$$output" | tail -2; \
+	[ $$status = 0 ] && echo "$$output" | tail -1 | grep -q "^CHECK OPEN $(1):" && echo "open as listed"
+
+fault-run-check:
+	$(call expect_open,flat-timing-func,as_listed,pending)
+	$(call expect_open,flat-timing-func,better,pending)
+	$(call expect_open,flat-timing-func,one_passes,pending)
+	$(call expect_open,final-utilization-qle_lane,utilization_63.9,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "which the row does not name" \
+		$(call run_fake,flat-timing-func,not_named,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "hold:FF:.* which the row does not name" \
+		$(call run_fake,flat-timing-func,hold_at_ff,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "scan_out\[7\] misses at -2.35ps, worse than" \
+		$(call run_fake,flat-timing-func,worse,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "63.5%, worse than" \
+		$(call run_fake,final-utilization-qle_lane,utilization_63.5,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "68.5%, worse than" \
+		$(call run_fake,final-utilization-qle_lane,utilization_68.5,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "more than its listed items: CHECK FAIL flat timing func slow" \
+		$(call run_fake,flat-timing-func,stopped,1,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "without naming its failing items" \
+		$(call run_fake,flat-timing-func,no_report,2,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "remove its row" \
+		$(call run_fake,flat-timing-func,passes,0,pending)
+	$(REPO_DIR)/checks/expect_fail.sh "is not ITEM=FIGURE" \
+		$(call run_fake,flat-timing-func,as_listed,1,pending_old_row)
+	$(REPO_DIR)/checks/expect_fail.sh "is not a key, the items that it covers and a reason" \
+		$(call run_fake,flat-timing-func,as_listed,1,pending_no_reason)

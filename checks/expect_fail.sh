@@ -9,7 +9,7 @@ status=$?
 tail -1 "$log"
 if [ "$status" = 0 ]; then
   echo "FAULT MISSED: $*"
-elif ! tail -1 "$log" | grep -q "^CHECK FAIL" || ! grep -q "$reason" "$log"; then
+elif ! tail -1 "$log" | grep -q "^CHECK \(FAIL\|MISS\)" || ! grep -q "$reason" "$log"; then
   echo "FAULT NOT SHOWN: the check failed, but not with '$reason'"
   status=0
 else

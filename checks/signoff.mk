@@ -60,7 +60,7 @@ flat_session = env THREADS=$(OWN_SIGNOFF_THREADS) REPO_DIR=$(REPO_DIR) FLAT_DIR=
 # flat_report NAME, SCRIPT, MODE, CORNER, REPORT, SETTINGS: a session's report, which ends in its verdict.
 # A session that stops on an error gets a failing verdict added.
 flat_report = cd $(FLAT_DIR) && $(call flat_session,$(2),$(3),$(4),$(6)) > $(5) 2>&1 \
-	|| tail -1 $(5) | grep -q "^CHECK FAIL" || echo "CHECK FAIL $(1) $(3) $(4): the session stopped on an error" >> $(5)
+	|| tail -1 $(5) | grep -q "^CHECK \(FAIL\|MISS\)" || echo "CHECK FAIL $(1) $(3) $(4): the session stopped on an error" >> $(5)
 
 $(FLAT_DIR)/timing_%.txt: $(FLAT_INPUTS) $(REPO_DIR)/scripts/flat_timing.tcl
 	$(call flat_report,flat timing,flat_timing.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@)
@@ -79,9 +79,13 @@ $(FLAT_DIR)/window_%.txt: $(FLAT_INPUTS) $(REPO_DIR)/scripts/ingress_window.tcl
 ingress-window: $(foreach side,flat lane,$(foreach corner,slow fast,$(FLAT_DIR)/window_$(side)_$(corner).txt)) $(REPO_DIR)/scripts/ingress_window.py
 	$(PYTHON) $(REPO_DIR)/scripts/ingress_window.py $(foreach side,flat lane,$(foreach corner,slow fast,$(FLAT_DIR)/window_$(side)_$(corner).txt))
 
-# verdict KEY, REPORTS: the figures of every report, passing only where each report passed
-verdict = grep -h -e "^level " -e "^flat " -e "^clock " -e "^insertion " -e "^slew " -e "^limit " -e "^CHECK " $(2); \
+# verdict KEY, REPORTS: the figures and failing items of every report, passing only where each report
+# passed. Where every report that does not pass missed on its named items alone, the verdict is a miss,
+# which a row of signoff/pending can hold open.
+verdict = grep -h -e "^level " -e "^flat " -e "^clock " -e "^insertion " -e "^slew " -e "^limit " -e "^MISS " -e "^CHECK " $(2); \
 	if [ "$$(grep -l "^CHECK PASS" $(2) | wc -l)" = "$(words $(2))" ]; then echo "CHECK PASS $(1)"; \
+	elif [ -z "$$(grep -l "^CHECK FAIL" $(2))" ] && \
+		[ "$$(grep -l -e "^CHECK PASS" -e "^CHECK MISS" $(2) | wc -l)" = "$(words $(2))" ]; then echo "CHECK MISS $(1)"; exit 1; \
 	else echo "CHECK FAIL $(1)"; exit 1; fi
 
 # Flat timing, setup and hold at the slow and fast corners
@@ -154,7 +158,7 @@ fault-clock-skew: $(FLAT_INPUTS) $(REPO_DIR)/scripts/clock_tree.tcl
 # The statistics partition against a maximum of 50%, then its DEF cut off halfway through the components
 fault-utilization: $(BUILD_DIR)/qle_stats/final.def
 	mkdir -p $(OWN_FAULTS)
-	$(REPO_DIR)/checks/expect_fail.sh "above the maximum" \
+	$(REPO_DIR)/checks/expect_fail.sh "above the band" \
 		$(PYTHON) $(REPO_DIR)/scripts/utilization.py qle_stats $< --maximum 50
 	awk '/^COMPONENTS/ {half = NR + $$2 / 2} half && NR > half {exit} {print}' $< > $(OWN_FAULTS)/qle_stats.cut.def
 	$(REPO_DIR)/checks/expect_fail.sh "no units or components" \

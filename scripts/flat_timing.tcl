@@ -1,6 +1,7 @@
 # Flat timing across the levels in one mode at one corner
 source [file join [file dirname [info script]] flat_load.tcl]
 set failures {}
+set misses {}
 puts "flat timing, mode $mode, corner $corner"
 
 # Parasitics
@@ -41,23 +42,32 @@ if {$unconstrained} {
 }
 
 # Setup and hold, with the failing endpoints by level
+# Each failing endpoint is named with its slack for the rows of signoff/pending, up to a number past
+# which no row could hold the check open.
 set regions [concat [dict keys $partitions] top]
+set named_limit 100
 foreach {check delay} {setup max hold min} {
     set worst [sta::worst_slack_cmd $delay]
     set total [sta::total_negative_slack_cmd $delay]
     set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    set endpoint_slack [dict create]
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack >= 0} continue
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if {![dict exists $endpoint_slack $endpoint] || $slack < [dict get $endpoint_slack $endpoint]} {
+            dict set endpoint_slack $endpoint $slack
+        }
+    }
+    set violators [dict size $endpoint_slack]
+
     set count [dict create]
     set region_worst [dict create]
     foreach region $regions {
         dict set count $region 0
         dict set region_worst $region 0
     }
-    set violators 0
-    foreach end $ends {
-        set slack [get_property $end slack]
-        if {$slack >= 0} continue
-        incr violators
-        set endpoint [get_full_name [get_property $end endpoint]]
+    dict for {endpoint slack} $endpoint_slack {
         set region [lindex [split $endpoint /] 0]
         if {$region ni $regions} {
             set region top
@@ -77,8 +87,15 @@ foreach {check delay} {setup max hold min} {
             puts "flat $check $region violators 0"
         }
     }
+
+    foreach {endpoint slack} [lrange [lsort -stride 2 -index 1 -real $endpoint_slack] 0 [expr {2 * $named_limit - 1}]] {
+        puts [format "MISS %s:%s:%s %.2fps >=0ps" $check $flavour $endpoint $slack]
+    }
+    if {$violators > $named_limit} {
+        lappend failures "$check fails at $violators endpoints, more than the $named_limit that are named"
+    }
     if {$violators} {
-        lappend failures [format "%s %.1f ps at %d endpoints" $check $worst $violators]
+        lappend misses [format "%s %.1f ps at %d endpoints" $check $worst $violators]
     }
 }
 
@@ -88,8 +105,12 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
 
+# A session that fails on its named endpoints alone is a miss, which signoff/pending can hold open.
 if {[llength $failures]} {
-    puts "CHECK FAIL flat timing $mode $corner: [join $failures {, }]"
+    puts "CHECK FAIL flat timing $mode $corner: [join [concat $failures $misses] {, }]"
+    exit 1
+} elseif {[llength $misses]} {
+    puts "CHECK MISS flat timing $mode $corner: [join $misses {, }]"
     exit 1
 } else {
     puts "CHECK PASS flat timing $mode $corner"

@@ -79,10 +79,10 @@ def main():
     print(f"core {core_area:.1f} um2, {len(macros)} macros with {halo[0]:g} um halos {kept_out:.1f} um2, "
           f"left {free:.1f} um2")
     figure = f"utilization {utilization:.1f}%, {low:g} to {high:g}% for the {args.revision} revision"
-    if utilization > high:
-        return result("FAIL", f"{figure}: above the band")
-    if utilization < low:
-        return result("FAIL", f"{figure}: below the band")
+    if utilization > high or utilization < low:
+        print(f"MISS utilization:{args.level} {utilization:.1f}% {low:g}..{high:g}%")
+        side = "above" if utilization > high else "below"
+        return result("MISS", f"{figure}: {side} the band")
     return result("PASS", figure)
 
 

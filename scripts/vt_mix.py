@@ -107,7 +107,8 @@ def main():
         with open(args.record, "a") as record:
             record.write(line + "\n")
     if slvt > args.max_slvt:
-        return result("FAIL", f"SLVT share {slvt:.1f}% is over {args.max_slvt:g}%")
+        print(f"MISS slvt:{name} {slvt:.1f}% <={args.max_slvt:g}%")
+        return result("MISS", f"SLVT share {slvt:.1f}% is over {args.max_slvt:g}%")
     return result("PASS", f"SLVT share {slvt:.1f}% is at most {args.max_slvt:g}%")
 
 

@@ -223,5 +223,8 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions and the step each runs.
 Sign-off items that fail stand in `signoff/pending`, and so do the project's own checks that miss, by
-key: it lists the final lane's utilization and the flat timing at SS of both revisions. The open weaknesses are
-listed under Status. Run records are in `runs/`.
+key: it lists the final lane's utilization and the flat timing at SS of both revisions. A row of our own
+names the items that it covers with their figures, then the reason, for example
+`flat-timing-func  setup:SS:scan_out[7]=-2.2ps  reason`. `scripts/run_check.sh` holds a check open only
+while every item that it fails on is in the row at that figure or better, and fails it on anything else,
+a pass under a row included. The open weaknesses are listed under Status. Run records are in `runs/`.
