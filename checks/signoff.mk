@@ -9,7 +9,7 @@ OWN_SIGNOFF_CHECKS := flat-timing-func flat-timing-shift clock-tree \
 
 .PHONY: own-signoff own-signoff-faults flat-timing-func flat-timing-shift clock-tree
 .PHONY: $(addprefix utilization-,$(PARTITIONS)) $(addprefix vt-,$(LEVELS)) ir-qle_top
-.PHONY: $(addprefix fault-,flat-timing flat-parasitics clock-tree clock-skew utilization vt ir)
+.PHONY: $(addprefix fault-,flat-timing flat-enables flat-parasitics clock-tree clock-skew utilization vt ir)
 
 # A revision other than the base lists its misses in signoff/pending under keys with its prefix.
 OWN_CHECK_PREFIX ?=
@@ -115,7 +115,7 @@ vt-qle_top:
 # Each check once on a fault input, where it must fail
 OWN_FAULTS := $(OWN_SIGNOFF_DIR)/faults
 
-own-signoff-faults: $(addprefix fault-,flat-timing flat-parasitics clock-tree clock-skew utilization vt ir)
+own-signoff-faults: $(addprefix fault-,flat-timing flat-enables flat-parasitics clock-tree clock-skew utilization vt ir)
 
 # The record stream loses its output delays, then the shift clock is cut to 300 ps. Shift mode meets
 # timing by far, so only the shorter period can make it fail setup.
@@ -127,6 +127,20 @@ fault-flat-timing: $(FLAT_INPUTS) $(REPO_DIR)/scripts/flat_timing.tcl
 	sed "s/-name clk -period 5000/-name clk -period 300/" $(REPO_DIR)/constraints/qle_top.shift.sdc > $(OWN_FAULTS)/fast_clock.sdc
 	$(REPO_DIR)/checks/expect_fail.sh "setup -[0-9.]* ps at" \
 		$(call flat_session,flat_timing.tcl,shift,slow,FLAT_SDC=$(OWN_FAULTS)/fast_clock.sdc)
+
+# The banks' input clock gates lose their enable checks to a false path, then the enables from
+# bank_req_val get a 20 ps budget that no path meets
+fault-flat-enables: $(FLAT_INPUTS) $(REPO_DIR)/scripts/flat_timing.tcl
+	mkdir -p $(OWN_FAULTS)
+	cp $(REPO_DIR)/constraints/qle_top.func.sdc $(OWN_FAULTS)/enables_false.sdc
+	echo "set_false_path -to [get_pins u_stats/*u_input_gate.u_cell/ENA]" >> $(OWN_FAULTS)/enables_false.sdc
+	$(REPO_DIR)/checks/expect_fail.sh "bank_req_val\[0\] untimed" \
+		$(call flat_session,flat_timing.tcl,func,slow,FLAT_SDC=$(OWN_FAULTS)/enables_false.sdc)
+	cp $(REPO_DIR)/constraints/qle_top.func.sdc $(OWN_FAULTS)/enables_budget.sdc
+	echo "set_max_delay 20 -through [get_pins {u_stats/bank_req_val[*]}] -to [get_pins u_stats/*u_input_gate.u_cell/ENA]" \
+		>> $(OWN_FAULTS)/enables_budget.sdc
+	$(REPO_DIR)/checks/expect_fail.sh "^MISS setup:SS:u_stats/u_bank[0-7].u_input_gate.u_cell/ENA -" \
+		$(call flat_session,flat_timing.tcl,func,slow,FLAT_SDC=$(OWN_FAULTS)/enables_budget.sdc)
 
 # The statistics partition's parasitics cut off halfway, so that the session stops on the read
 fault-flat-parasitics: $(FLAT_INPUTS) $(REPO_DIR)/scripts/flat_timing.tcl

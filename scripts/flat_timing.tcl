@@ -1,4 +1,5 @@
-# Flat timing across the levels in one mode at one corner
+# Flat timing across the levels in one mode at one corner: parasitics, unconstrained endpoints, setup and
+# hold at every endpoint, and the clock-gate enables that the statistics partition's inputs drive
 source [file join [file dirname [info script]] flat_load.tcl]
 set failures {}
 set misses {}
@@ -97,6 +98,46 @@ foreach {check delay} {setup max hold min} {
     if {$violators} {
         lappend misses [format "%s %.1f ps at %d endpoints" $check $worst $violators]
     }
+}
+
+# Clock-gate enables driven from the statistics partition's inputs
+# The partition's timing views hold no clock-gating check from an input pin, so sign-off of the top
+# cannot see these nine. Each is timed here from the partition pin to the gate's enable, and one that is
+# missing or has no constrained path fails the session. A negative one is a failing endpoint above.
+set enables {}
+for {set bank 0} {$bank < 8} {incr bank} {
+    lappend enables "bank_req_val\[$bank\]" u_bank$bank.u_input_gate.u_cell
+}
+lappend enables reg_req_val u_link.u_request_gate.u_cell
+set enable_faults {}
+foreach {input gate} $enables {
+    set pin [get_pins -quiet "u_stats/$input"]
+    set enable [get_pins -quiet "u_stats/$gate/ENA"]
+    if {$pin eq "" || $enable eq ""} {
+        puts "flat enable $input u_stats/$gate/ENA missing"
+        lappend enable_faults "$input missing"
+        continue
+    }
+    set figures {}
+    foreach delay {max min} {
+        set paths [find_timing_paths -through $pin -to $enable -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        set figure untimed
+        if {[llength $paths]} {
+            set slack [get_property [lindex $paths 0] slack]
+            if {[string is double -strict $slack] && abs($slack) < 1e6} {
+                set figure [format %.2f $slack]
+            }
+        }
+        lappend figures $figure
+    }
+    lassign $figures setup hold
+    puts "flat enable $input [get_full_name $enable] setup $setup hold $hold"
+    if {"untimed" in $figures} {
+        lappend enable_faults "$input untimed"
+    }
+}
+if {[llength $enable_faults]} {
+    lappend failures "clock-gate enables from the statistics inputs: [join $enable_faults {, }]"
 }
 
 # Worst paths
