@@ -93,6 +93,11 @@ ECO_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x
 # inside a partition 4 to 6 ps worse than the partition alone; the clock spread stays 2 ps inside its
 # bound of 5% of the period.
 CLOSURE_MARGINS := CLOSURE_SETUP_MARGIN=8 CLOSURE_HOLD_MARGIN=6 CLOSURE_CLOCK_MARGIN=2
+# A later revision (TOP_BASE_DIR set) goes under a frozen top. Where the top's sign-off reads a port later
+# than the level's own budget, constraints/LEVEL.frozen_top.sdc holds that port to the top's reading for
+# the closure ECO; a level without such a file takes its own constraints.
+frozen_top_sdc = $(if $(TOP_BASE_DIR),$(wildcard $(REPO_DIR)/constraints/$(1).frozen_top.sdc))
+closure_sdc = $(or $(call frozen_top_sdc,$(1)),$(REPO_DIR)/constraints/$(1).func.sdc)
 OPEN_TIMER := openroad -exit -no_init -no_splash
 
 define layout_rules
@@ -143,7 +148,7 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL) $(REPO_DIR)/flow/closure_eco.tcl $(REPO_DIR)/flow/closure_apply.tcl \
 		$(REPO_DIR)/flow/write_def.tcl $(REPO_DIR)/constraints/$(1).func.sdc \
 		$(if $(TOP_BASE_DIR),$(REPO_DIR)/flow/insertion_eco.tcl $(REPO_DIR)/flow/qle_top/clock_cells.tcl \
-			$(wildcard $(dir $(TOP_BASE_DIR))$(1)/clock.txt))
+			$(wildcard $(dir $(TOP_BASE_DIR))$(1)/clock.txt) $(call frozen_top_sdc,$(1)))
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(if $(TOP_BASE_DIR),grep -v "^set_driving_cell" $(REPO_DIR)/constraints/$(1).func.sdc > $(BUILD_DIR)/$(1)/insertion.sdc && \
 		cd $(BUILD_DIR)/$(1) && REPO_DIR=$(REPO_DIR) ECO_DB=$$@ ECO_SDC=$(BUILD_DIR)/$(1)/insertion.sdc CLOCK_PORT=clk \
@@ -157,7 +162,7 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 		|| { tail -20 $(BUILD_DIR)/$(1)/closure/write_def.log; rm -f $$@; exit 1; }
 	for corner in slow fast; do \
 		cd $(BUILD_DIR)/$(1) && ECO_CORNER=$$$$corner ECO_DEF=$(BUILD_DIR)/$(1)/closure/routed.def \
-			CONSTRAINTS_SDC=$(REPO_DIR)/constraints/$(1).func.sdc CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
+			CONSTRAINTS_SDC=$(call closure_sdc,$(1)) CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
 			ECO_MACRO_LEFS="$(ECO_MACRO_LEFS)" ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(CLOSURE_MARGINS) \
 			$(OPEN_TIMER) $(REPO_DIR)/flow/closure_eco.tcl > $(BUILD_DIR)/$(1)/closure/$$$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD_DIR)/$(1)/closure/$$$$corner.log; rm -f $$@; exit 1; }; \
