@@ -1,4 +1,7 @@
 # Lane constraints for the closure ECO of a later revision, under the frozen top
+# Not read by the flow: the closure ECO of 9821e1b read it, before the insertion ECO measured the clock
+# port as the top drives it (runs/frozen_top_ingress.rst), which mended the same miss at its cause.
+# It stays for that commit's layout; `make` at 9821e1b uses it.
 # The frozen top's sign-off times a lane by its views, from the top's own reference register, and there
 # reads ing_valid at the lane's pin later than the lane's budget of 360 ps counts: on the final layouts
 # of the type-byte mend the top read -6.4 ps at u_lane0/ing_valid where the lane alone read +9.5 ps

@@ -93,11 +93,6 @@ ECO_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeregfile_128x
 # inside a partition 4 to 6 ps worse than the partition alone; the clock spread stays 2 ps inside its
 # bound of 5% of the period.
 CLOSURE_MARGINS := CLOSURE_SETUP_MARGIN=8 CLOSURE_HOLD_MARGIN=6 CLOSURE_CLOCK_MARGIN=2
-# A later revision (TOP_BASE_DIR set) goes under a frozen top. Where the top's sign-off reads a port later
-# than the level's own budget, constraints/LEVEL.frozen_top.sdc holds that port to the top's reading for
-# the closure ECO; a level without such a file takes its own constraints.
-frozen_top_sdc = $(if $(TOP_BASE_DIR),$(wildcard $(REPO_DIR)/constraints/$(1).frozen_top.sdc))
-closure_sdc = $(or $(call frozen_top_sdc,$(1)),$(REPO_DIR)/constraints/$(1).func.sdc)
 OPEN_TIMER := openroad -exit -no_init -no_splash
 
 define layout_rules
@@ -148,11 +143,11 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 		$(REPO_DIR)/flow/port_window.tcl $(TIMER_TCL) $(REPO_DIR)/flow/closure_eco.tcl $(REPO_DIR)/flow/closure_apply.tcl \
 		$(REPO_DIR)/flow/write_def.tcl $(REPO_DIR)/constraints/$(1).func.sdc \
 		$(if $(TOP_BASE_DIR),$(REPO_DIR)/flow/insertion_eco.tcl $(REPO_DIR)/flow/qle_top/clock_cells.tcl \
-			$(wildcard $(dir $(TOP_BASE_DIR))$(1)/clock.txt) $(call frozen_top_sdc,$(1)))
+			$(BUILD_DIR)/$(1)/base_insertion.txt)
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(if $(TOP_BASE_DIR),grep -v "^set_driving_cell" $(REPO_DIR)/constraints/$(1).func.sdc > $(BUILD_DIR)/$(1)/insertion.sdc && \
-		cd $(BUILD_DIR)/$(1) && REPO_DIR=$(REPO_DIR) ECO_DB=$$@ ECO_SDC=$(BUILD_DIR)/$(1)/insertion.sdc CLOCK_PORT=clk \
-		INSERTION_BASE=$(dir $(TOP_BASE_DIR))$(1)/clock.txt ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/insertion_drc.rpt \
+	$(if $(TOP_BASE_DIR),cd $(BUILD_DIR)/$(1) && REPO_DIR=$(REPO_DIR) ECO_DB=$$@ \
+		ECO_SDC=$(REPO_DIR)/constraints/$(1).func.sdc CLOCK_PORT=clk \
+		INSERTION_BASE=$(BUILD_DIR)/$(1)/base_insertion.txt ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/insertion_drc.rpt \
 		ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(call run_layout_script,$(REPO_DIR)/flow/insertion_eco.tcl) \
 		> $(BUILD_DIR)/$(1)/insertion_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/insertion_eco.log; rm -f $$@; exit 1; }; \
 		grep "^Insertion" $(BUILD_DIR)/$(1)/insertion_eco.log)
@@ -162,7 +157,7 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 		|| { tail -20 $(BUILD_DIR)/$(1)/closure/write_def.log; rm -f $$@; exit 1; }
 	for corner in slow fast; do \
 		cd $(BUILD_DIR)/$(1) && ECO_CORNER=$$$$corner ECO_DEF=$(BUILD_DIR)/$(1)/closure/routed.def \
-			CONSTRAINTS_SDC=$(call closure_sdc,$(1)) CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
+			CONSTRAINTS_SDC=$(REPO_DIR)/constraints/$(1).func.sdc CLOSURE_CHANGES=$(BUILD_DIR)/$(1)/closure/changes.txt \
 			ECO_MACRO_LEFS="$(ECO_MACRO_LEFS)" ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" $(CLOSURE_MARGINS) \
 			$(OPEN_TIMER) $(REPO_DIR)/flow/closure_eco.tcl > $(BUILD_DIR)/$(1)/closure/$$$$corner.log 2>&1 \
 			|| { tail -20 $(BUILD_DIR)/$(1)/closure/$$$$corner.log; rm -f $$@; exit 1; }; \
@@ -175,6 +170,17 @@ $(call route_db,$(1)): $(call global_route_db,$(1)) $(ROUTED_REPAIR_HOOK) $(REPO
 	grep "^Closure" $(BUILD_DIR)/$(1)/closure/apply.log
 
 route-$(1): $(call route_db,$(1))
+
+# A later revision's target for the insertion ECO: the base's routed partition, measured as the
+# insertion ECO measures the later one
+$(BUILD_DIR)/$(1)/base_insertion.txt: $(if $(TOP_BASE_DIR),$(dir $(TOP_BASE_DIR))$(1)/orfs/results/asap7/$(1)/base/6_final.odb) \
+		$(REPO_DIR)/flow/insertion_measure.tcl $(REPO_DIR)/constraints/$(1).func.sdc $(TIMER_TCL)
+	mkdir -p $(BUILD_DIR)/$(1)
+	cd $(BUILD_DIR)/$(1) && REPO_DIR=$(REPO_DIR) LEVEL=$(1) BASE_DB=$$< ECO_SDC=$(REPO_DIR)/constraints/$(1).func.sdc \
+		CLOCK_PORT=clk INSERTION_BASE=$$@ ECO_MACRO_LIBS="$(ECO_MACRO_LIBS)" \
+		$(call run_layout_script,$(REPO_DIR)/flow/insertion_measure.tcl) > $(BUILD_DIR)/$(1)/insertion_measure.log 2>&1 \
+		|| { tail -20 $(BUILD_DIR)/$(1)/insertion_measure.log; rm -f $$@; exit 1; }
+	grep "^Insertion" $(BUILD_DIR)/$(1)/insertion_measure.log
 
 # Final database, DEF and GDS, at the paths that sign-off reads
 $(call final_db,$(1)): $(call route_db,$(1))

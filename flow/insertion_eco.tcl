@@ -2,9 +2,13 @@
 # A later revision of a partition goes under a frozen top, whose clock branch to it was balanced to the
 # base's insertion delay. The tree of the later revision is built anew and can come out tens of ps
 # shorter (the final lane's came 46.6 ps short at SS of the base's), and the frozen top may not move its
-# branches. This stage measures the routed partition as its views do (one corner, extracted, constraints
-# without port drivers) and puts delay buffers between the clock port and the tree's root until the
-# registers' mean arrival at SS comes within half a buffer of the base's. A buffer at the root shifts
+# branches. This stage measures the routed partition as the top drives it (one corner, extracted, the
+# level's constraints with their driving cell on the clock port, which stands in for the top's tap
+# buffer), against the base measured the same way (flow/insertion_measure.tcl), and puts delay buffers
+# between the clock port and the tree's root until the registers' mean arrival at SS comes within half
+# a buffer of the base's. Timed with an ideal edge at the port, as the views are, a base tree whose root
+# buffer loads the port heavily reads some 20 ps faster than under the top's buffer, and a later
+# revision with a light delay buffer at its root only 4 ps faster. A buffer at the root shifts
 # every register alike, so no path inside the partition changes; only the new cells are placed and only
 # the nets they cut are routed again.
 source $::env(REPO_DIR)/flow/qle_top/clock_cells.tcl
