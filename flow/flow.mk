@@ -247,7 +247,7 @@ picture-$(1): $(BUILD_DIR)/$(1)/placed.def
 check-$(1): $(BUILD_DIR)/$(1)/placed.def
 	$(PYTHON) $(REPO_DIR)/scripts/check_floorplan.py $(1) $(BUILD_DIR)/$(1)/placed.def
 	$(PYTHON) $(REPO_DIR)/scripts/vt_mix.py $(BUILD_DIR)/$(1)/placed.def --level $(1).placed \
-		|| echo "placed SLVT share printed only; the final layout is judged by vt-$(1)"
+		| sed -e 's/^MISS /placed, not judged: /' -e 's/^CHECK [A-Z]*/placed, not judged:/'
 
 # Constraints and taps before routing
 early-$(1): $(BUILD_DIR)/$(1)/placed.def
