@@ -33,8 +33,11 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and come from the
-chip's reset controller. Each passes a two-flop synchronizer on its own clock inside the engine, so
-neither needs timing to our clocks, and they may be asserted and released in any order.
+chip's reset controller. Each passes a two-flop synchronizer on its own clock inside the engine, and
+they may be asserted and released in any order. ``rst_n`` needs no timing to our clocks. ``axi_rst_n``
+also clears ``s_axi_bvalid`` and ``s_axi_rvalid`` directly, so that both are 0 from the first
+``axi_clk`` edge at which it is low; drive it from a flop on ``axi_clk`` within the AXI input budget
+(710 ps), as for the other AXI inputs. Its release is taken only through the synchronizer.
 
 ==============  ==========================  ==================================================
 Reset           Minimum low time            Ready after release

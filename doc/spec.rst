@@ -957,7 +957,8 @@ Run             What it covers
                 PortalSuspended; COPY; ignored messages; FunctionCall; two named statements used in turn;
                 the unnamed hash overwritten by a named Bind; a Query in an open batch
 ``framing``     headers that span beats; four starts a beat on back-to-back beats of one connection;
-                partial beats; lengths below 4 and of 2^30; unknown types; StartupMessage, SSLRequest and
+                partial beats; lengths below 4 and of 2^30; unknown types, typed 0x00 to 0x02 among them
+                at every place in a beat and on the backend; StartupMessage, SSLRequest and
                 GSSENCRequest answered 'N', 'S' and 'G'; CancelRequest; Terminate; a first beat on the
                 backend; reopening with ``ing_first``; untyped messages whose length and code span beats,
                 at every cut of their first 8 bytes
