@@ -1,5 +1,5 @@
 ing_valid under the frozen top, and the insertion delay as the top drives it
-===========================================================================
+============================================================================
 
 The mends of the frontend type bytes (db42e35) and of the AXI reset (e8f1ce5) change the lane's and the
 top's RTL, so every level was laid out again from the flow: the base lane, statistics partition and top

@@ -49,12 +49,42 @@ Mutant 31 (bit 1 of ``occupancy + pushes`` stuck at 0 in the tracker) is equival
 against 8 reads only bits 3 and 4 of the sum. Control mutants 94, 96, 106 and 108 are the ones traced
 in ``runs/qle_lane_signoff.rst``.
 
+Runs of abbda52
+---------------
+
+The whole runs on the layouts of abbda52 (``runs/signoff_type_bytes.rst``) drew the mutants again on the
+mended RTL. Their survivors repeat those above under new numbers (the base top's 4, 16, 19 and control
+90; the base lane's 27, the tracker's sum bit traced as equivalent; both lanes' controls 94, 96, 106 and
+108), and two are new:
+
+=========  ==========================================  ===============================================
+Mutant     Fault                                       Verdict
+=========  ==========================================  ===============================================
+17 (base   bundle ``start``: bit 171 of ``framed``     visible: bit 171 is ``start_header_done[2]``,
+top)       (``start_header_done[2]``) inverted in the  read for ``start[1]`` only when ``shift`` is 1;
+           start selection of lane 1                   a true 1 read as 0 hides that message's body
+                                                       bytes in the beat. Lane 1 needs a beat after a
+                                                       lone type byte that holds the rest of that
+                                                       header, a whole short message, and a Query
+                                                       header with body bytes (for example the rest of
+                                                       a Sync, a Flush, then ``Q`` and two text bytes).
+                                                       ``framing_starts`` has that shape on lane 0
+                                                       only. A hand-made copy in all four lanes fails
+                                                       the framing run (a fingerprint counted 20 times
+                                                       for 21); limited to lane 1 it passes all twelve
+                                                       runs, as the mutant does. A lane 1 case of that
+                                                       shape is not yet in the bench
+5 (final   tracker ``body_starts_nul``: ``nul[5]``     not visible: for the third message of a pass
+lane)      stuck at 1 where the third message's body   the index is its offset plus 5, and byte 5 is
+           start selects the NUL flag                  chosen only at offset 0, where ``start[2]`` is
+                                                       not valid and ``has_body`` masks the flag; a
+                                                       hand-made copy passes all twelve runs of the
+                                                       final bench, and a probe never saw a third
+                                                       message's body start at byte 5
+=========  ==========================================  ===============================================
+
 Status
 ------
 
-The two new tests are on the branch ``bench-survivors`` (b5b75f8), not on main, because a bench change
-needs whole runs of every level in both revisions again. On that branch the top's run of the final
-revision (``--only bench,mutants``) caught 26 of 30 and 20 of 20, with mutant 90 now caught; the
-twelve runs took 37.1 to 38.3 s in sign-off's build on a loaded machine, against 34.7 s on main, and
-the workload figures stayed at 22.57 bytes a ns and 17 cycles. Coverage and the lane's mutants were not
-run again there. Mutant 4 stays open.
+The two tests were not landed, and the branch that held them is not in this repository; the bench of
+abbda52 does not have them. Mutant 4 stays open.

@@ -270,4 +270,40 @@ b7ca83f (final)      qle_top    whole sign-off,     +1.2          not recorded  
                                                                                                                                               changes; flat -0.5 ps (listed); final
                                                                                                                                               clock-tree bound passes (33.9 ps)
 
+c97259a (final)      qle_top    sign-off, --only    -6.4          -14.7         not recorded  not recorded    not run         not recorded    the final lane reads ing_valid 16 ps later
+                                slack               (ing0_valid                                                                               than its 360 ps budget under the frozen top;
+                                                    to u_lane0)                                                                               its closure ECO takes ing_valid 12 ps later
+                                                                                                                                              (9821e1b)
+
+9821e1b (final)      qle_top    sign-off, --only    +6.0          0             +6.8          not recorded    not run         not recorded    passes, but flat timing -12.6 ps at
+                                slack                                                                                                         rec_data[113]: the final lanes are clocked
+                                                                                                                                              18.9 ps early; the insertion ECO measured
+                                                                                                                                              the clock port with an ideal edge
+
+abbda52 (final)      qle_lane   insertion and       +8.95         0             +11.24        not recorded    0 (router)      not recorded    2 buffers before the root (194.9 to 233.3 ps
+                                closure ECO, open                                                                                             against the base 234.0 ps, port driven), 4
+                                timer                                                                                                         cells to SLVT
+
+abbda52 (final)      qle_top    sign-off, --only    +6.0          0             +11.8         not recorded    not run         not recorded    passes; flat +2.1 ps at SS and +8.2 ps at
+                                slack                                                                                                         FF, all pending rows removed
+
+abbda52 (base)       qle_lane   whole sign-off,     +16.0         0             +8.0          not recorded    pass            10,101 um2,     the base lane with the type-byte mend signed
+                                SIGNOFF PASS                                                                                  62.4%           off
+
+abbda52 (base)       qle_stats  whole sign-off,     +29.3         0             +8.2          not recorded    pass            9,053 um2,      the statistics partition signed off again,
+                                SIGNOFF PASS                                                                                  66.5%           with the new bench
+
+abbda52 (base)       qle_top    whole sign-off,     +6.0          0             +12.4         not recorded    pass            2,409 um2 (own  the base top with the AXI reset mend signed
+                                SIGNOFF PASS                                                                                  cells)          off
+
+abbda52 (final)      qle_lane   whole sign-off,     +9.0          0             +11.2         not recorded    pass            10,505 um2,     the final lane signed off; port-register
+                                SIGNOFF PASS                                                                                  64.9%           skew 19.7 ps
+
+abbda52 (final)      qle_stats  whole sign-off,     +29.3         0             +8.2          not recorded    pass            9,053 um2,      DEF and GDS identical to the base
+                                SIGNOFF PASS                                                                                  66.5%
+
+abbda52 (final)      qle_top    whole sign-off,     +6.0          0             +11.8         not recorded    pass            2,409 um2 (own  the final top signed off; frozen with 0
+                                SIGNOFF PASS                                                                                  cells)          changes; own checks pass, signoff/pending
+                                                                                                                                              empty
+
 ===================  =========  ==================  ============  ============  ============  ==============  ==============  ==============  ============================================
