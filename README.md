@@ -16,48 +16,73 @@ integration notes in `doc/integration.rst` and the design review in `doc/design_
 ## Status
 
 Both revisions are signed off at every level: `SIGNOFF PASS` in whole runs of `qle_lane`, `qle_stats`
-and `qle_top`, one at a time, for the base (layouts that the flow builds at b7ca83f, unchanged at
-162f33d) and for the final revision (literal normalization; layouts that the flow builds at 162f33d).
-The final lane now goes through a closure ECO after routing (`flow/closure_eco.tcl`, 162f33d), timed
-one corner a session in the open timer as sign-off times, which mended the final lane's last two
-misses (`runs/closure_eco.rst`). The project's own flat timing still misses setup at SS by 2.2 ps
-(base) and 0.5 ps (final), and the final lane's utilization is under its band (see Open). The layouts
-of a757a1b and e5ee961, on which both revisions were signed off before, are superseded, because the
-changes below to the lane's flow and constraints draw every lane anew:
+and `qle_top`, one at a time, on the layouts that the flow builds at abbda52 (the base, and the final
+revision with literal normalization). The project's own checks pass on both revisions, flat timing
+included, and `signoff/pending` is empty. These layouts replace those of b7ca83f and 162f33d, because
+two RTL mends changed the lane and the top:
 
-- the threshold recovery after routing (`flow/vt_recovery.tcl`) took the clock tree's SLVT buffers
-  first, since they carry no data slack, and so moved every register below them; it now leaves cells
-  that drive clock nets alone and judges on a fresh extraction (7679dbb). On a narrowed final lane its
-  first batch had turned +0.7 ps into -18.1 ps; on the final lane of a757a1b it had cost 3.5 ps (+9.3
-  to +5.8 ps in its session), which was put down to working parasitics before;
-- the lane takes 373 ps, not 413, on the completion and record acknowledges, which the top delivered
-  66 ps or more ahead of the link budget in the flat view (8949052, specification section Port budgets
-  of the partitions);
-- the lane's routed repair takes its further rounds (5950624), and `ing_valid`'s hold buffers at
-  `ing_ready` may go to SLVT down to the routed hold margin (`flow/port_window.tcl`, f328020);
-- a later revision's partitions take the base's insertion delay on the routed database
-  (`flow/insertion_eco.tcl`, b7ca83f), because the frozen top's clock branches were balanced to the
-  base's: without it the final lane's tree came out 46.6 ps shorter at SS and the final top read
-  -45.2 ps (`runs/final_insertion.rst`);
-- a closure ECO after routing (`flow/closure_eco.tcl`, `flow/closure_apply.tcl`, 162f33d) times the
-  routed DEF of each partition in OpenROAD, one corner a session, with the kit's via resistances and
-  the sign-off constraints, which reproduced sign-off's -2.84 ps to the hundredth where the layout
-  tool's timer read +1.9 ps. At SS it sizes up a clock buffer that makes a branch of the tree late and
-  moves the LVT cells of paths under 8 ps of setup to SLVT; at FF it takes back each change that leaves
-  hold under 6 ps. On the final lane it took one clock buffer from BUFx3 to BUFx8 (latest register
-  +42.0 to +32.7 ps from the mean) and 77 cells to SLVT; on the base lane and the statistics partition
-  it found nothing to change, and their DEF and GDS stayed byte-identical to those signed off;
-- every GDS that sign-off reads is written without time stamps (`scripts/gds_stamp.py`, 21bea8a), so
-  a level rebuilt from the same database gives the same bytes: the base lane and statistics partition,
-  built three times from unchanged inputs, gave identical DEF and GDS each time.
+- a typed frontend message of type 0x00, 0x01 or 0x02 is now a fault (lost connection), as the
+  specification's section Lengths and lost connections says; before, the tracker took it as an untyped
+  StartupMessage, SSLRequest or CancelRequest (db42e35). The `framing` run plays these types at every
+  place in a beat and on the backend;
+- `s_axi_bvalid` and `s_axi_rvalid` are 0 from the first `axi_clk` edge at which `axi_rst_n` is low;
+  before, they fell at the fourth, behind the reset's synchronizer and distribution flop (e8f1ce5). The
+  slave clears them from the pin itself, which is timed on `axi_clk`, and the synchronized reset keeps
+  them clear until its release. A port check of the bench holds this in every run, and `reset_axi`
+  sweeps a read and a write cut by the reset 0 to 5 cycles after acceptance.
 
-The lane outline was tried smaller for the final revision's 66% utilization in three ways; each missed
-timing in the final revision, so the outline of RTL freeze stays and the 66% is open
-(`runs/qle_lane_outline.rst`).
+Two changes of the flow and checks came with them:
 
-RTL freeze: commit 1a46554. One change followed, in 6bf24d1 (the lane sweep's per-set registers
-declared as packed arrays), because sign-off's RTL reader took the unpacked arrays, written on two
-gated clocks, for one memory and could not run its rtl check.
+- a later revision's insertion ECO (`flow/insertion_eco.tcl`) measures the partition's mean clock
+  arrival with its constraints' driving cell on the clock port, as the top's tap buffer drives it,
+  against the base measured the same way (`flow/insertion_measure.tcl`, abbda52). Timed with an ideal
+  edge, as before, the final lane matched the base on paper and sat 18.9 ps early under the frozen top,
+  which cost the final top -6.4 ps at `ing0_valid` and flat timing -12.6 ps on the record stream
+  (`runs/frozen_top_ingress.rst`). The final lane now takes two buffers before its root (194.9 to 233.3
+  ps at SS against the base's 234.0 ps). A first mend of 9821e1b, which held `ing_valid` to the frozen
+  top's reading in the closure ECO (`constraints/qle_lane.frozen_top.sdc`), is no longer read by the
+  flow; `make` at 9821e1b uses it;
+- a row of `signoff/pending` names the items that it covers with their figures, and
+  `scripts/run_check.sh` fails a listed check on any other failing item, a worse figure, an error of the
+  check itself, or a pass while the row stands (`make fault-run-check`). Flat timing names the
+  statistics partition's nine clock-gate enables from its pins (`bank_req_val[7:0]`, `reg_req_val`),
+  whose checks the partition's views do not carry to the top, and fails if one is missing, untimed or
+  negative (`make fault-flat-enables`).
+
+Whole sign-off runs (`--record`, one at a time, on the layouts of abbda52):
+
+| Level | Base | Final revision |
+| --- | --- | --- |
+| `qle_lane` | `SIGNOFF PASS qle_lane-base` (27 checks): setup +16.0 ps, hold +8.0 ps, IR 0.65%, power 111.1 mW, 63,884 synthesized cells, mutants 29 of 30 and 16 of 20, coverage 99.75% of lines and 99.39% of branches | `SIGNOFF PASS qle_lane-final` (28 checks, 23 minutes): setup +9.0 ps, hold +11.2 ps, port-register skew 19.7 ps (35.45 allowed), IR 0.66%, power 111.3 mW, 67,666 synthesized cells, mutants 29 of 30 and 16 of 20, coverage 99.78% and 99.30% |
+| `qle_stats` | `SIGNOFF PASS qle_stats-base` (27 checks): setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, 41,317 cells, mutants 28 of 30 and 18 of 20, coverage 100% | `SIGNOFF PASS qle_stats-final` (27 checks, 17 minutes): the base's layout, DEF and GDS identical; setup +29.3 ps, hold +8.2 ps, power 160.3 mW |
+| `qle_top` | `SIGNOFF PASS qle_top-base` (29 checks): setup +6.0 ps, hold +12.4 ps, IR 1.57%, power 606.4 mW, DRC, LVS, equivalence, mutants 26 of 30 and 19 of 20, coverage 99.79% and 99.37%, levels (both partitions' runs pass); 304,967 cells in all levels | `SIGNOFF PASS qle_top-final` (30 checks, 37 minutes): setup +6.0 ps, hold +11.8 ps, IR 1.57%, power 607.0 mW, DRC, LVS, equivalence, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels (both final partitions' runs pass); frozen ports, logic, placement, clock tree, pins, pin order and outline with 0 changes; 320,139 cells in all levels |
+
+Excerpts of the runs are in `runs/signoff_type_bytes.rst`, their figures in `runs/signoff.csv`.
+
+The project's own checks on the layouts of abbda52 (`make own-signoff`, `make final-own-signoff`, `make
+own-checks`, `make frozen-checks`):
+
+- flat timing across the levels passes in both modes at both corners: setup at SS +2.9 ps (base) and
+  +2.1 ps (final), hold at FF +8.2 ps (both); the nine statistics enables have 72.6 ps of setup at SS
+  at least;
+- every flop of a clock within 5% of the period (35.5 ps) of the clock's mean: at most 33.0 ps (base,
+  at FF) and 28.1 ps (final, at SS);
+- utilization: lane 62.4% (base, band 58 to 64%) and 64.9% (final, band 64 to 68%, under the 66% that
+  the outline was set for), statistics 66.5%; SLVT share: lane 26.9% and 27.0%, statistics 12.8%, top
+  27.0% (at most 28%); the top's drop with spread partition power 0.96% on VSS;
+- equivalence of the synthesized and final netlists of every level in both revisions, scan shift
+  through every chain of every level, the four-state reset simulation, die and macro placement of
+  every final level against the base: all pass;
+- each of these checks is seen to fail on a fault input (`make check-faults`, `make
+  own-signoff-faults`).
+
+The lanes' ingress window was measured again on these tops (`make ingress-window`, `make
+final-ingress-window`): `ing_valid` arrives inside the lane's 360 ps bound with 10.7 ps to spare at SS
+and 38.2 ps after its -50 ps bound at FF (base), and with 8.1 ps and 40.2 ps (final).
+
+RTL freeze: commit 1a46554. Changes since: 6bf24d1 (the lane sweep's per-set registers declared as
+packed arrays, because sign-off's RTL reader took the unpacked arrays, written on two gated clocks, for
+one memory and could not run its rtl check), db42e35 and e8f1ce5 (the two mends above).
 
 Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived from the partitions):
 
@@ -67,133 +92,69 @@ Outlines, fixed with the freeze (commit 9fbf867 for the lane, the top derived fr
 | `qle_stats` | 54.27 x 419.04 | 22,741 | 49.95 x 414.72 |
 | `qle_top` | 303.12 x 546.48 | 165,649 | 300.96 x 544.32 |
 
-The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
-copy and synthesizes the lane (+4.6% cells, +3.3% cell area at 709 ps with the patch of 827494b; the
-first patch, from which the lane outline was set for about 65% after routing, gave +7.0% and +4.7%),
-and `make eco-check` runs its unit testbench. The routed final lane measures 63.8% (below).
-
 ### Final revision
 
-`make final-layout` runs the same flow on the patched copy in `build/final`. The lane is laid out again
-inside its frozen outline, pins and macros, and after detailed routing takes the base lane's insertion
-delay (`flow/insertion_eco.tcl`: two buffers before its tree's root, 216.7 ps against the base's 218.5
-ps at SS), then the closure ECO. The statistics partition, whose RTL does not change, comes out with a DEF and GDS
-byte-identical to the base's. The top is not laid out again: the base's routed top goes through the
-routed ECO with the final lanes' views, which adds and resizes cells and keeps the frozen top's clock
-branches and cells in place. Each final configuration has a `[frozen]` section against the base's
-routed DEF, and `make frozen-checks` holds die and macro placement of every level to the base. The
-bench passes all twelve runs on the final revision (`make bench-final`), with every expected
-fingerprint normalized as the specification's Revisions section says and a final variant of every case.
+The final revision's literal normalization is in `eco/final.patch`. `make eco-final` applies it to a
+copy and synthesizes the lane, and `make eco-check` runs its unit testbench. `make final-layout` runs
+the same flow on the patched copy in `build/final`. The lane is laid out again inside its frozen
+outline, pins and macros, and after detailed routing takes the base lane's insertion delay
+(`flow/insertion_eco.tcl`), then the closure ECO (`flow/closure_eco.tcl`, `flow/closure_apply.tcl`),
+which moved 4 cells to SLVT. The statistics partition, whose RTL does not change, comes out with a DEF
+and GDS byte-identical to the base's. The top is not laid out again: the base's routed top goes through
+the routed ECO with the final lanes' views, which adds and resizes cells and keeps the frozen top's
+clock branches and cells in place. Each final configuration has a `[frozen]` section against the base's
+routed DEF. The bench passes all twelve runs on the final revision (`make bench-final`), with every
+expected fingerprint normalized as the specification's Revisions section says and a final variant of
+every case.
 
-Whole sign-off runs of the final revision (`-D rev=final`, one at a time; lane and top on the layouts
-of 162f33d, the statistics partition on those of b7ca83f, which 162f33d rebuilds byte for byte):
-
-| Level | Final layout | Sign-off |
-| --- | --- | --- |
-| `qle_lane` | 67,090 synthesized cells, 10,317 um2 of cells, utilization 63.8%, SLVT 21.7% | `SIGNOFF PASS qle_lane-final` (28 checks, 30 minutes): setup +1.0 ps, hold +7.4 ps, port-register skew 28.8 ps (35.45 allowed), IR 0.66%, power 111.1 mW, mutants 29 of 30 and 16 of 20, coverage 99.78% of lines and 99.30% of branches |
-| `qle_stats` | the base's layout, DEF and GDS identical | `SIGNOFF PASS qle_stats-final` (27 checks, 16 minutes): setup +29.3 ps, hold +8.2 ps, power 160.3 mW |
-| `qle_top` | base top through the routed ECO | `SIGNOFF PASS qle_top-final` (30 checks, 35 minutes): setup +3.7 ps, hold +7.5 ps, IR 1.57% VDD and 1.49% VSS, power 606.3 mW, DRC, LVS, equivalence, mutants 26 of 30 and 19 of 20, coverage 99.81% and 99.29%, levels (both final partitions' runs pass); frozen ports, logic, placement, clock tree, pins, pin order and outline with 0 changes; 317,851 cells in all levels |
-
-The project's own checks on the final layouts (`make final-own-signoff`, layouts of 162f33d): SLVT
-share (lane 21.7%, statistics 12.8%, top 26.2%), the statistics partition's utilization (66.5%), the
-top's drop (0.96% on VSS) and the clock-tree bound (every flop within 32.8 ps of its clock's mean at SS
-and 33.9 ps at FF, 35.5 ps allowed; 41.7 ps before the closure ECO) pass, and so does flat timing in
-shift mode and at FF (hold +8.2 ps). Two miss and stand in `signoff/pending`: flat setup at SS by 0.5
-ps at two endpoints (lane 3's ingress slot register from `ing3_data[121]`, -0.47 ps, and `scan_out[7]`,
--0.32 ps), and the final lane's utilization (63.8%, band 64 to 68%). `make frozen-checks` passes at
-every level.
-
-Closed (whole runs of the base on the layouts of b7ca83f, one at a time, with the bench that plays
-both revisions):
-- lane: `SIGNOFF PASS qle_lane-base` (27 checks, 21 minutes): setup +13.1 ps, hold +8.4 ps, IR 0.65%,
-  power 110.6 mW, 63,402 synthesized cells, mutants 29 of 30 and 16 of 20 control, coverage 99.75% of
-  lines and 99.39% of branches; see `runs/qle_lane_signoff.rst` for the lane's earlier runs;
-- statistics partition: `SIGNOFF PASS qle_stats-base` (27 checks, 17 minutes), DEF unchanged since
-  3c49d98: setup +29.3 ps, hold +8.2 ps, IR 0.50%, power 160.3 mW, mutants 28 of 30 and 18 of 20,
-  coverage 100%;
-- top: `SIGNOFF PASS qle_top-base` (29 checks, 35 minutes): setup +4.2 ps, hold +9.4 ps, both with
-  the chip's 25 ps alignment of `axi_clk` to `clk` timed between the clocks, IR 1.56% on VDD and 1.48%
-  on VSS, power 604.0 mW, DRC, LVS, equivalence, mutants 26 of 30 and 19 of 20, coverage 99.79% and
-  99.37%, and levels (both partitions' runs pass on the GDS that the top holds); 303,359 cells in all
-  levels; see `runs/qle_top_signoff.rst` for the top's earlier runs;
-- the project's own checks on the base layouts of b7ca83f (`make own-signoff` and `make
-  project-checks`): every flop of a clock within 5% of the period of the mean arrival, utilization
-  (lane 62.6%, statistics 66.5%), SLVT share (lane 27.0%, statistics 12.8%, top 26.4%), the top's
-  static drop with spread partition power (0.96% on VSS), equivalence of the synthesized and final
-  netlists of every level, scan shift through every chain of every final level and the assembled top
-  (8 chains each), and the four-state reset simulation; flat timing passes in shift mode and at FF
-  in functional mode, and misses at SS (below); each of these checks is seen to fail on a fault input
-  (`make check-faults`, `make own-signoff-faults`);
-- hand-off views of every level (`make handoff`): database, DEF, GDS, netlist, SPEF, SDC of each mode,
-  LEF, Liberty at three corners and pin files;
-- every level is built from the committed files alone, each level's flow at a fixed thread count, and
-  a level rebuilt from unchanged inputs gives byte-identical DEF and GDS (base lane and statistics
-  partition, three builds each). A clean clone of 2d86381, with the closure ECO in the flow, ran
-  `.ci/run` to exit 0 with an empty HOME in 38 minutes (beside another job; a2c4054 took 30 alone) and
-  built the base's DEF and GDS of all three levels byte-identical to those signed off above; the final
-  revision's layouts were not compared there.
+Every level is built from the committed files alone, each level's flow at a fixed thread count, and a
+level rebuilt from unchanged inputs gives byte-identical DEF and GDS. All ECO stages of the flow run in
+every build: the closure ECO on every partition (it found nothing to change on the base lane and the
+statistics partition), the insertion ECO on a later revision's partitions, the routed ECO on the final
+top. Hand-off views of every level: `make handoff` and `make final-handoff` (database, DEF, GDS,
+netlist, SPEF, SDC of each mode, LEF, Liberty at three corners and pin files).
 
 Open:
-- on the final layouts the project's flat timing misses setup at SS by 0.5 ps at two endpoints
-  (`signoff/pending`): lane 3's ingress slot register from `ing3_data[121]`, which the lane alone times
-  at +73.6 ps behind seven hold buffers and the top by the lanes' views at +3.7 ps, and `scan_out[7]`;
-  the flat view counts the top's port budgets from the mean clock arrival at every register of all
-  levels (see the base's miss below);
-- the final lane's utilization, 63.8% on the outline of RTL freeze, is under the 66% that the
-  requirements fix that outline for, and under the check's band of 64 to 68% (`signoff/pending`). Three
-  smaller outlines reached 66.3 to 66.9% and each missed in the final revision, limited by the paths
-  from `ing_valid` and by the routed repair's reading of the ports' hold at FF in a two-corner session
-  (`runs/qle_lane_outline.rst`);
-- flat timing across the levels misses at SS in functional mode on the base layouts: `scan_out[7]` by
-  2.2 ps (`signoff/pending`). The project's flat timing counts the top's port budgets from the mean
-  clock arrival at every register, and sign-off at the top from its own registers, which passes; the
-  flow holds only `rec_valid` and `rec_data` to the stricter reading (`RECORD_OUTPUT_MARGIN`). The same
-  margin on the scan outputs mended both revisions' flat readings (+2.1 and +1.5 ps), but the rebuilt
-  top moved the register that its port budgets count from, and the frozen final top then missed
-  sign-off by 2.44 ps at `ing0_valid`; the margin was taken back (`runs/flat_port_margin.rst`);
-- the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so the
-  flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
-  (`CROSSING_HOLD_MARGIN`; `runs/qle_top_extraction.rst`). The partitions agree within 1 ps;
-- the routed repair times both corners in one session, where the fast corner's clock arrivals read some
-  10 ps later than in a session of that corner alone, so it reads the ports' hold at FF too well (-3.9
-  ps in the routed timing against +1.3 to +3.1 ps in the repair on the lowered lane outline); the
-  closure ECO after it times one corner a session in the open timer, as sign-off does, and mends what
-  remains under its margins by threshold swaps and clock buffer sizing only;
-- surviving mutants (`runs/mutant_survivors.rst`): of the final top's run, the framer's header-complete
-  term (control) now has a test that catches it and the ring's sweep-cancel compare one that catches
-  the whole compare but not the one netlist compare drawn (open); the normalizer's untyped-start term,
-  the statistics link's busy term and a context register file's inverted write clock were traced as
-  not visible to any legal stimulus. The two tests are on the branch `bench-survivors`, not on main,
-  because a bench change needs whole runs of every level in both revisions again;
+- surviving mutants (`runs/mutant_survivors.rst`): the ring's sweep-cancel compare (one of its sixteen
+  netlist compares is drawn and not met by the bench; a sweep test for each would take about one sweep
+  pass each, beyond the bench's 40 s) and the framer's header-complete term of the control draw (caught
+  by short headers split across beats on every lane, a test not yet in the bench). The runs of abbda52
+  name them again, with two new survivors: the bundle's start selection on lane 1 (visible with a beat
+  shape that the bench plays on lane 0 only; a lane 1 case is not yet in the bench) and a NUL-flag
+  select of the final lane's tracker (not visible to any legal stimulus). The statistics partition's
+  own survivors (a lookup gate's enable, and three reset terms of the banks) are not traced;
 - the lane's completion slot buffers can drop a completion (counted) when a slot gets no acknowledge
   for several cycles; a fix needs about 12 entries a slot (about 4% of the lane) and was not made
   before the freeze;
-- the lanes' ingress window has to be measured again on each new top (`make ingress-window`,
-  `make final-ingress-window`); `ing_valid` arrives inside the lane's 360 ps bound with 14.1 ps to
-  spare at SS and 40.3 ps after the -50 ps bound at FF on the base layouts of b7ca83f, and with 5.5 ps
-  and 37.3 ps on the final layouts of 162f33d (`runs/ingress_window.rst`);
-- the partitions' timing views carry no clock-gating check from an input pin, so the top's flow cannot
-  see the setup of a lane's slot clock gates from `ing_valid`; the lane's own window on that pin covers
-  it, and only flat timing shows it at the top. The routed ECO keeps the `ing_valid` nets free of new
-  buffers.
+- the routed repair times both corners in one session, where it reads the ports' hold at FF too well;
+  the closure ECO after it times one corner a session in the open timer, as sign-off does, and mends
+  what remains under its margins by threshold swaps and clock buffer sizing only;
+- the router's own extraction reads the top's long wires lighter than sign-off's extraction does, so
+  the flow repairs hold from `axi_clk` into `clk` with 12 ps more than the constraints ask
+  (`CROSSING_HOLD_MARGIN`; `runs/qle_top_extraction.rst`);
+- the lanes' ingress window has to be measured again on each new top (`make ingress-window`, `make
+  final-ingress-window`; figures above);
+- the partitions' timing views carry no clock-gating check from an input pin, so the top's sign-off
+  cannot see the lanes' slot gates from `ing_valid` or the statistics partition's nine gates from its
+  request valids; the lane holds `ing_valid`'s window itself, and flat timing names all of them.
 
 ## Targets and measured results
 
-| Target | Goal | Measured | Run |
+| Target | Goal | Measured (layouts of abbda52) | Run |
 | --- | --- | --- | --- |
 | lane rate, `lane_bytes_per_ns` | at least 22.56 | 22.57 | bench `workload`, RTL and gate level |
 | ingress to counter, `update_latency_cycles` | at most 18 | 17 | bench `workload` |
-| core clock, setup | 709 ps, slack 0 | base (layouts of b7ca83f): lane +13.1 ps, statistics +29.3 ps, top +4.2 ps, flat -2.2 ps at `scan_out[7]` (listed); final (layouts of 162f33d): lane +1.0 ps, statistics +29.3 ps, top +3.7 ps, flat -0.5 ps (listed) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| hold | 0 ps | base: lane +8.4 ps, statistics +8.2 ps, top +9.4 ps, flat +8.2 ps (layouts of b7ca83f); final: lane +7.4 ps, top +7.5 ps, flat +8.2 ps (layouts of 162f33d) | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
-| SLVT share | at most 28% | lane 27.0%, statistics 12.8%, top 26.4% (base, layouts of b7ca83f); final lane 21.7%, final top 26.2% (layouts of 162f33d) | `make own-signoff`, `make final-own-signoff` |
-| utilization | lane base about 61% (66% final), statistics 66% | lane 62.6%, statistics 66.5% (base, layouts of b7ca83f); final lane 63.8%, under the 66% (listed; layouts of 162f33d) | `make own-signoff`, `make final-own-signoff` |
-| static IR drop | 0.8% partition, 2.2% top | lane 0.65%, statistics 0.50%, top 1.56% VDD and 1.48% VSS (base); final lane 0.66%, final top 1.57% VDD and 1.49% VSS (layouts of 162f33d); top with spread partition power 0.96% VSS (both) | whole sign-off runs; `make own-signoff` |
-| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: 50.4 ps at SS and 65.0 ps at FF over 52,162 flops, at most 35.3 ps from the mean (at FF); final (layouts of 162f33d): 52.8 ps at SS and 64.4 ps at FF over 52,626 flops, at most 33.9 ps from the mean (at FF); the final lane alone has its port registers within 28.8 ps of its mean at SS | `make own-signoff` (clock-tree), whole sign-off runs |
+| core clock, setup | 709 ps, slack 0 | base: lane +16.0 ps, statistics +29.3 ps, top +6.0 ps, flat +2.9 ps; final: lane +9.0 ps, statistics +29.3 ps, top +6.0 ps, flat +2.1 ps | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| hold | 0 ps | base: lane +8.0 ps, statistics +8.2 ps, top +12.4 ps, flat +8.2 ps; final: lane +11.2 ps, statistics +8.2 ps, top +11.8 ps, flat +8.2 ps | whole sign-off runs; `make own-signoff`, `make final-own-signoff` |
+| SLVT share | at most 28% | base: lane 26.9%, statistics 12.8%, top 27.0%; final: lane 27.0%, statistics 12.8%, top 27.0% | `make own-signoff`, `make final-own-signoff` |
+| utilization | lane base about 61% (66% final), statistics 66% | base: lane 62.4%, statistics 66.5%; final: lane 64.9% (band 64 to 68%), statistics 66.5% | `make own-signoff`, `make final-own-signoff` |
+| static IR drop | 0.8% partition, 2.2% top | base: lane 0.65%, statistics 0.50%, top 1.57%; lane 0.66%, statistics 0.50%, top 1.57%; top with spread partition power 0.96% on VSS (both) | whole sign-off runs; `make own-signoff` |
+| clock skew across levels | every flop within 5% of the period (35.5 ps) of its clock's mean | base: at most 33.0 ps from the mean (52,162 flops, at FF); final: at most 28.1 ps (52,626 flops, at SS) | `make own-signoff`, `make final-own-signoff` (clock-tree) |
 | channels between partitions | at most 10 um | 5.04 um | top floorplan |
-| mutants | 85% of 30, 70% of 20 control | lane 97% / 80%, statistics 93% / 90%, top 87% / 95% (base, layouts of b7ca83f; final, layouts of 162f33d) | whole sign-off runs |
-| bench run time | twelve runs under 40 s in all | 29.5 s (lane), 29.7 s (statistics), 31.9 s (top) in sign-off's own build in the base runs, 31.1 s (statistics) in the final run of b7ca83f, 33.3 s (lane) and 34.7 s (top) in the final runs of 162f33d (sums of the runs' wall times) | whole sign-off runs |
-| coverage | 90% lines and branches | 99.7% / 99.4% (lane), 100% / 100% (statistics), 99.8% / 99.4% (top) (base); final lane 99.8% / 99.3%, final top 99.8% / 99.3% (layouts of 162f33d) | whole sign-off runs |
-| cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | 63,402 / 41,317 / 9,879 (base); final lane 67,090; 303,359 in all levels of the base, 317,851 of the final (sign-off's all_levels_cells) | whole sign-off runs |
+| mutants | 85% of 30, 70% of 20 control | base: lane 97% / 80%, statistics 93% / 90%, top 87% / 95%; lane 97% / 80%, statistics 93% / 90%, top 87% / 95% | whole sign-off runs |
+| bench run time | twelve runs under 40 s in all | base: 26.1 s (lane), 24.1 s (statistics), 25.6 s (top) in sign-off's own build (`rtl_simulation_s`); 27.4 s (lane), 25.8 s (statistics), 29.2 s (top) | whole sign-off runs |
+| coverage | 90% lines and branches | base: 99.75% / 99.39% (lane), 100% / 100% (statistics), 99.79% / 99.37% (top); 99.78% / 99.30% (lane), 100% / 100% (statistics), 99.81% / 99.29% (top) | whole sign-off runs |
+| cells (synthesized) | 50,000 / 68,000 / 20,000 planned; corrected to about 64,000 / 41,000 / 10,000 (`runs/first_synthesis.rst`) | base: 63,884 / 41,317 / 9,847, 304,967 in all levels; lane 67,666, 320,139 in all levels (sign-off's all_levels_cells) | whole sign-off runs |
 
 Power, IR and timing that touch the SRAM macros rest on their typical-only views and are estimates.
 
@@ -223,7 +184,7 @@ Tools the project needs: the `signoff` command (the project's sign-off), OpenROA
 OpenROAD, Yosys and Verilator, Python 3.11, and the synthesis, place-and-route, simulation and
 equivalence tools named in `tools/README.rst`, which also gives their versions and the step each runs.
 Sign-off items that fail stand in `signoff/pending`, and so do the project's own checks that miss, by
-key: it lists the final lane's utilization and the flat timing at SS of both revisions. A row of our own
+key; it holds no row now. A row of our own
 names the items that it covers with their figures, then the reason, for example
 `flat-timing-func  setup:SS:scan_out[7]=-2.2ps  reason`. `scripts/run_check.sh` holds a check open only
 while every item that it fails on is in the row at that figure or better, and fails it on anything else,
